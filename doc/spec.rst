@@ -1,0 +1,377 @@
+.. ===========================================================================
+.. spec.rst
+.. Specification of the affine motion estimator
+.. ===========================================================================
+
+=================================================
+Ortler-AME affine motion estimator: specification
+=================================================
+
+1 Design
+========
+
+``ame`` is the affine motion estimator of the camera SoC's VVC encoder, a flat
+ASAP7 block with eight SRAM macros, closed at 1.1 GHz. For each 64x64 CTU it
+searches every 4x4 luma subblock over -8 to +7 pel around the CTU's
+predictor, fits a 4-parameter affine model to each of the 196 CUs whose sides
+are 8, 16 or 32, rejects outlying subblocks and refits once, derives the VVC
+subblock vectors of the fit and compares their warped SAD with the search.
+CUs that pass leave south with two control-point vectors and their cost. The
+top's reference-pixel bus crosses the block through two register stages, and
+configuration arrives on a register ring. Ports, records and registers are
+specified in the interface document (``doc/interface.rst``).
+
+4K60 needs one CTU every 8,986 cycles. The block sustains one CTU every
+8,800 cycles or fewer.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+Table 1 lists the clocks. They are asynchronous to each other.
+
+=========  ========  ===============  ========  ==================================
+Clock      Port      func             shift     Contents
+=========  ========  ===============  ========  ==================================
+clk        clk       909 ps           10 ns     datapath, SRAMs, pass-through,
+                                                handshake ports, clk side of the
+                                                configuration crossing
+ring_clk   ring_clk  4 ns             10 ns     ring stage, configuration
+                                                registers, sending side of the
+                                                crossing
+=========  ========  ===============  ========  ==================================
+
+Setup uncertainty is 27 ps and hold uncertainty 10 ps in both modes, with 5%
+OCV on cells and nets. Setup is closed at SS (0.63 V, 100 C), hold at SS and
+FF. The SRAMs have a typical view only, so they carry a 10% derate, and every
+figure that rests on them is an estimate.
+
+2.2 Modes
+---------
+
+In ``func``, ``scan_en`` is held at 0 by case analysis. In ``shift``,
+``scan_en`` is held at 1 and both clocks run at 100 MHz.
+
+2.3 Resets
+----------
+
+``rst_n`` (on clk) and ``ring_rst_n`` (on ring_clk) are active low and
+synchronous. Each is registered once at the boundary and then buffered as a
+tree. The registered reset gates every valid and ready output, and it is ORed
+into every clock-gate enable, so gated registers see the reset edge.
+
+A ``clk`` reset alone empties the datapath and both queues and frees both
+buffer sets. The ``clk`` copy of the configuration is marked absent, and
+``cmd_ready`` stays low until the ring domain has sent it again. The ring
+domain sees the request through a synchronizer and sends its current values.
+
+A ``ring_clk`` reset alone restores the register defaults. The holding
+register of the crossing is not reset, and it is loaded only while the
+handshake is idle, so a transfer under way completes with its own data and
+the ``clk`` domain never captures a mix of old and new bits. The defaults
+follow in a second transfer. The ``clk`` domain keeps its values until they
+arrive.
+
+The minimum lengths follow from the crossing:
+
+- ``ring_rst_n``: one cycle for the boundary register, one to clear the
+  request, and two more so that the ``clk`` side, which samples the request
+  through two flops (at most 3 ns), has seen it low before the holding
+  register may reload. Minimum 4 ``ring_clk`` cycles (16 ns).
+- ``rst_n``: at power-up the ring request starts in an unknown state and is
+  cleared by the second ``ring_clk`` edge of its own reset (8 ns). The
+  ``clk`` side must still be in reset then, so that its synchronizer never
+  passes the unknown request. 8 ns plus the boundary register and one cycle
+  of margin is 10.9 ns; the minimum is set at 16 ``clk`` cycles (14.5 ns).
+  A ``clk`` reset alone needs only two cycles, since all clk state is reset
+  at once and no clock gate adds a cycle (the gate's latch is open in the low
+  phase before the first reset edge).
+
+2.4 Configuration crossing
+--------------------------
+
+The ring side keeps RES_THR and SAD_MUL (20 bits). A transfer starts when the
+registers were written or reset since the last transfer, or when the ``clk``
+side asks for them, and the handshake is idle (request low and the
+synchronized acknowledge low). The ring side then loads the holding register
+and raises the request. The ``clk`` side captures the holding register once
+its two-flop synchronizer shows the request high while its acknowledge is low,
+and raises the acknowledge. The ring side drops the request when it sees the
+acknowledge, and the ``clk`` side drops the acknowledge when it sees the
+request low. A write reaches the ``clk`` domain within 16 ``ring_clk``
+cycles of the edge that samples its data word, including one transfer
+already under way.
+
+3 Memories
+==========
+
+Table 2 lists the memories. A CTU owns buffer set n mod 2 (its window pair,
+source and field SRAM) from its load until its warped check ends.
+
+===========  ===============  ==========================================  ==============
+Instance     Macro            Contents                                    Address
+===========  ===============  ==========================================  ==============
+W0, W1       fakeram_256x128  set 0 window, even and odd rows             5 (row / 2) + word
+W2, W3       fakeram_256x128  set 1 window, even and odd rows             as W0, W1
+S0, S1       fakeram_256x128  set 0 and set 1 source, a subblock a word   16 by + bx
+F0, F1       fakeram7_256x32  set 0 and set 1 motion field                16 by + bx
+regfile      standard cells   one quadrant's field, 8 read, 2 write       8 row + column
+===========  ===============  ==========================================  ==============
+
+Every SRAM is single-ported, so each is read or written in a cycle, never
+both. Every macro sits behind a wrapper. The wrapper registers the read data
+next to the macro's pins before any logic, because read data arrives about
+240 ps after the edge with the derate. A unit that drives the enable and
+address from its registers in cycle t finds the data at the wrapper's output
+in cycle t + 2. The wrapper's output register loads only in the cycle after a
+read, so it holds its data until the next read.
+
+A field word holds dx in bits 3:0 and dy in bits 7:4 (two's complement,
+-8 to 7), the best SAD in bits 19:8, and zeros in bits 31:20. A register-file
+entry holds dx, dy, a valid bit (the subblock is inside the CTU's valid area)
+and an inlier bit.
+
+4 Function
+==========
+
+All arithmetic in this section is exact integer arithmetic. The reference
+model (``model/ame_model.py``) follows it bit for bit.
+
+4.1 Integer search
+------------------
+
+For subblock (bx, by) of the CTU and candidate (dx, dy), with dx and dy in
+-8 to 7, the SAD is the sum over i, j in 0 to 3 of
+|src(4bx + i, 4by + j) - win(4bx + dx + 8 + i, 4by + dy + 8 + j)|. The best
+vector is the candidate of least SAD. Among candidates of equal SAD the one
+with the smaller dy wins, and then the one with the smaller dx. Every
+subblock is searched, valid or not.
+
+4.2 Fit
+-------
+
+CU coordinates count subblocks from the CU's top-left subblock: i is the
+column and j the row. A pass over a set of subblocks forms these sums, each
+over the set's subblocks with their best vectors (u, v):
+
+=====  =========================  =====
+Sum    Term                       Bits
+=====  =========================  =====
+N      1                          7
+Sx     i                          9
+Sy     j                          9
+Sq     i*i + j*j                  13
+Su     u                          11
+Sv     v                          11
+P      i*u + j*v                  15
+Q      i*v - j*u                  15
+=====  =========================  =====
+
+The least-squares model u = a i - b j + c, v = b i + a j + d is held as
+integers:
+
+- D  = N Sq - Sx Sx - Sy Sy (positive once two distinct subblocks are in
+  the set)
+- Na = N P - (Sx Su + Sy Sv), so that a = Na / D
+- Nb = N Q - (Sx Sv - Sy Su), so that b = Nb / D
+- Kx = D Su - Na Sx + Nb Sy, so that c = Kx / (N D)
+- Ky = D Sv - Nb Sx - Na Sy, so that d = Ky / (N D)
+
+For subblock (i, j) the count-scaled errors are
+
+- Ex = N D u - (N Na i - N Nb j + Kx)
+- Ey = N D v - (N Nb i + N Na j + Ky)
+
+and the subblock is an inlier when 16 (|Ex| + |Ey|) <= RES_THR x N D, which
+is the L1 residual in pel held against RES_THR in 1/16 pel with no divide.
+
+A CU is handled in four steps:
+
+1. If any of its subblocks is outside the CTU's valid area, it fails.
+2. Pass 1 takes every subblock of the CU. Its model marks the inliers.
+3. If fewer than two subblocks are inliers, the CU fails.
+4. Pass 3, the refit, takes the inliers, and its model gives the
+   control-point vectors.
+
+4.3 Control-point vectors
+-------------------------
+
+A subblock's centre lies at pel (4i + 2, 4j + 2) from the CU's top-left
+corner, so the top-left control point is at i = j = -1/2 and the top-right
+at i = w - 1/2, j = -1/2, where w is the CU width in subblocks. With the
+refit's sums, the numerators over 2 N D are
+
+- n0x = 2 Kx + N (Nb - Na)
+- n0y = 2 Ky - N (Nb + Na)
+- n1x = n0x + 2 N w Na
+- n1y = n0y + 2 N w Nb
+
+Each vector in 1/16 pel is R(8 n / (N D)) + 16 p, where p is the predictor
+component in integer pel, and the sum is rounded once, to nearest with ties
+away from zero. With q = floor(8 n / (N D)) and r = 8 n - q N D
+(0 <= r < N D), s = q + 16 p, the result is s + 1 when 2 r > N D, or when
+2 r = N D and s >= 0, and s otherwise. A CU whose vector lies outside
+-131,072 to 131,071 fails, so a record never carries a wrapped vector.
+
+4.4 Warped check
+----------------
+
+The subblock vectors of a passing fit follow VVC's derivation of motion
+vector arrays from affine control-point motion vectors for the 4-parameter
+model (Versatile Video Coding, ITU-T H.266, clause 8.5.5.9), with the CU's
+width cbWidth = 4 w:
+
+- mvScaleHor = cpv0_x << 7, mvScaleVer = cpv0_y << 7
+- dHorX = (cpv1_x - cpv0_x) << (7 - log2(cbWidth)), dVerX likewise with y
+- dHorY = -dVerX, dVerY = dHorX
+- xPos = 2 + 4 i, yPos = 2 + 4 j
+- mvx = mvScaleHor + dHorX xPos + dHorY yPos, mvy = mvScaleVer + dVerX xPos
+  + dVerY yPos
+- each component is rounded by VVC's rounding with a right shift of 7
+  (offset 64, ties away from zero) and clipped to -131,072 to 131,071
+
+The clause's fallback to one vector for the whole CU is not applied, because
+the search window already bounds the reference fetch. Each component is then
+rounded to integer pel, to nearest with ties away from zero ((|m| + 8) >> 4
+with the sign of m), and the predictor is subtracted. The subblock at pel
+(X, Y) of the CTU reads the window at x = clip(X + rx + 8, 0, 76) and
+y = clip(Y + ry + 8, 0, 76), where (rx, ry) is that relative integer vector.
+
+The warped SAD is the sum over the CU's subblocks of the SAD between the
+source subblock and the 4x4 window block at (x, y). The CU's summed best SAD
+is the sum of its subblocks' best SADs from the search. The CU passes when
+16 x warped SAD <= SAD_MUL x summed best SAD, and it then leaves as a result
+record.
+
+5 Units and pipeline
+====================
+
+5.1 Units
+---------
+
+Table 3 lists the units and their rates at LANES = 16.
+
+===========  ======================================================  ====================
+Unit         Function                                                Cycles per CTU
+===========  ======================================================  ====================
+input        2-entry command queue with the configuration at         400 window words,
+             acceptance, window and source writers into the free     256 source words
+             set, set states and context per set
+search       row buffer, LANES SAD lanes, per-subblock minimum,      about 4,200
+             field write
+fit          register-file loader, register file, 8 lanes,           at most 5,000
+             solver, control-point dividers, queue of 8 CUs
+warp         VVC subblock vectors, window and source reads, SAD,     about 5,600
+             comparison, records
+result       record queue to the south port
+passthru     two stages each way
+ring         ring stage, register map, sending side of the crossing
+===========  ======================================================  ====================
+
+5.2 Buffer sets
+---------------
+
+Each set moves through four states: free, loaded, search and post. The input
+unit writes the free set that the load pointer names, and marks it loaded
+when both streams are complete. A loaded set enters search when the command
+queue holds its command and the search unit is idle; the command's
+configuration is then copied into the set's context. After the search the set
+enters post: the fit reads its field SRAM and the warp reads its window and
+source SRAMs. The set is free again when the warp has sent the CTU's end
+record.
+
+In each state one unit owns each SRAM port of the set: the input unit in
+free, the search unit in search, and in post the fit (field) and the warp
+(window and source). The memory unit selects the port by the set's state.
+
+5.3 Unit interfaces
+-------------------
+
+Every unit runs on ``clk`` with the internal active-high reset ``rst`` and
+passes ``scan_en`` to its clock gates.
+
+The search unit takes a one-cycle ``start`` and returns a one-cycle ``done``
+after the CTU's last field word is written. Its memory ports are
+``win_rd_en_even``, ``win_rd_addr_even``, ``win_rd_en_odd``,
+``win_rd_addr_odd``, ``src_rd_en``, ``src_rd_addr``, with the read data
+``win_rdata_even``, ``win_rdata_odd`` and ``src_rdata``, and the field
+write port ``fld_wr_en``, ``fld_wr_addr``, ``fld_wr_data``.
+
+The fit unit takes ``start`` with the context ``ctx_tag``, ``ctx_pred_x``,
+``ctx_pred_y``, ``ctx_valid_w``, ``ctx_valid_h`` and ``ctx_thr``, and holds
+``busy`` high until the CTU's end marker has entered its queue. It reads the
+field through ``fld_rd_en``, ``fld_rd_addr`` and ``fld_rdata``. Its queue
+drives ``cu_valid``, takes ``cu_ready``, and carries ``cu_last`` (the
+end marker, with no CU), ``cu_x``, ``cu_y``, ``cu_size_w``, ``cu_size_h``,
+``cu_cpv0_x``, ``cu_cpv0_y``, ``cu_cpv1_x``, ``cu_cpv1_y`` and
+``cu_best_sad``. Only CUs whose fit passed enter the queue, in record order.
+
+The warp unit takes the CU queue, the context of the set in post
+(``ctx_pred_x``, ``ctx_pred_y``, ``ctx_mul``, ``ctx_tag``), and reads the
+window and source through ports named as the search unit's. It drives
+``rec_valid`` and ``rec_data`` (the record as it leaves the block) and takes
+``rec_ready``. It pulses ``ctu_done`` when the end record is taken.
+
+5.4 Rate
+--------
+
+The fit and warp of CTU n overlap the load and search of CTU n + 1, and the
+fit runs ahead of the warp through its queue. The period is about
+max(warp, fit, (load + search + warp) / 2), about 5,600 cycles, against the
+limit of 8,800.
+
+6 Floorplan
+===========
+
+The outline is a rectangle at 1.4:1, long side west to east, at 53%
+utilization. The six 256x128 SRAMs form a row along the north edge in pairs
+that face a shared pin channel of at least 14 um (W0 and W1, S0 and S1, W2
+and W3), placed R0, MY, MX or R180 only. F0 and F1 sit at the ends of the
+row. The search array sits under the west half of the row and the warp under
+the east half. The register file, its eight lanes and the solver sit at the
+centre of the band below, with the result queue at the south edge. The
+pass-through's west stage sits at the west edge and its east stage at the
+east edge, and its 274 wires run on M6 over the SRAM row.
+
+Pin order: north carries win, src, cmd, clk and rst_n; south carries res and
+scan; west carries pt_in, pt_credit_out, ring_in, ring_clk and ring_rst_n;
+east carries pt_out, pt_credit_in and ring_out.
+
+7 Power, clock and test
+=======================
+
+The grid uses the M1 and M2 rails, M5 and M6 straps, and M7 straps that are
+the block's supply pins. M8 and M9 stay empty for the top's power, and no
+signal goes above M7. For IR drop each 256x128 counts at 4 mW and each
+256x32 at 1.5 mW, all active, added to the power that the SRAMs' Liberty
+gives. The limit is 3% a rail.
+
+The clock tree hangs the SRAM clock pins on the register tree, and balances
+the pass-through stages and every port register to the mean. Clock gates
+stand behind a wrapper round the kit's ICG cell, with ``scan_en`` on its test
+enable.
+
+Every flop is a scan flop. There are 16 chains, stitched by location after
+the first global placement. The ring_clk flops lead one chain, followed by a
+lockup latch and clk flops, and the chains are balanced. No chain ends on a
+synchronizer's first stage.
+
+8 Targets
+=========
+
+Table 4 lists each target and where it is measured.
+
+===========================  =======================  ================================
+Target                       Limit                    Measured by
+===========================  =======================  ================================
+setup at SS, hold at SS, FF  0 ps or better, 5% OCV   sign-off, both modes
+SLVT share of cells          at most 28%              own script, final netlist
+static IR drop               3% a rail                sign-off
+register-file read           one cycle                own script, RTL assertion
+refit loop                   at most 20 cycles        RTL assertion, fit bench
+pass-through latency         exactly two cycles       testbench
+throughput                   8,800 cycles per CTU     testbench, sign-off goal
+utilization                  53%                      own script
+===========================  =======================  ================================
