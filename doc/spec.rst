@@ -144,7 +144,7 @@ model (``model/ame_model.py``) follows it bit for bit.
 
 For subblock (bx, by) of the CTU and candidate (dx, dy), with dx and dy in
 -8 to 7, the SAD is the sum over i, j in 0 to 3 of
-|src(4bx + i, 4by + j) - win(4bx + dx + 8 + i, 4by + dy + 8 + j)|. The best
+``|src(4bx + i, 4by + j) - win(4bx + dx + 8 + i, 4by + dy + 8 + j)|``. The best
 vector is the candidate of least SAD. Among candidates of equal SAD the one
 with the smaller dy wins, and then the one with the smaller dx. Every
 subblock is searched, valid or not.
@@ -184,7 +184,7 @@ For subblock (i, j) the count-scaled errors are
 - Ex = N D u - (N Na i - N Nb j + Kx)
 - Ey = N D v - (N Nb i + N Na j + Ky)
 
-and the subblock is an inlier when 16 (|Ex| + |Ey|) <= RES_THR x N D, which
+and the subblock is an inlier when ``16 (|Ex| + |Ey|) <= RES_THR x N D``, which
 is the L1 residual in pel held against RES_THR in 1/16 pel with no divide.
 
 A CU is handled in four steps:
@@ -234,7 +234,7 @@ width cbWidth = 4 w:
 
 The clause's fallback to one vector for the whole CU is not applied, because
 the search window already bounds the reference fetch. Each component is then
-rounded to integer pel, to nearest with ties away from zero ((|m| + 8) >> 4
+rounded to integer pel, to nearest with ties away from zero (``(|m| + 8) >> 4``
 with the sign of m), and the predictor is subtracted. The subblock at pel
 (X, Y) of the CTU reads the window at x = clip(X + rx + 8, 0, 76) and
 y = clip(Y + ry + 8, 0, 76), where (rx, ry) is that relative integer vector.
