@@ -229,13 +229,14 @@ width cbWidth = 4 w:
 - xPos = 2 + 4 i, yPos = 2 + 4 j
 - mvx = mvScaleHor + dHorX xPos + dHorY yPos, mvy = mvScaleVer + dVerX xPos
   + dVerY yPos
-- each component is rounded by VVC's rounding with a right shift of 7
-  (offset 64, ties away from zero) and clipped to -131,072 to 131,071
+- each component is rounded by the clause's rounding process for motion
+  vectors with a right shift of 7, ``(m + 64 - (m >= 0)) >> 7``, which
+  rounds ties toward zero, and clipped to -131,072 to 131,071
 
 The clause's fallback to one vector for the whole CU is not applied, because
 the search window already bounds the reference fetch. Each component is then
-rounded to integer pel, to nearest with ties away from zero (``(|m| + 8) >> 4``
-with the sign of m), and the predictor is subtracted. The subblock at pel
+rounded to integer pel by the same process with a right shift of 4,
+``(m + 8 - (m >= 0)) >> 4``, and the predictor is subtracted. The subblock at pel
 (X, Y) of the CTU reads the window at x = clip(X + rx + 8, 0, 76) and
 y = clip(Y + ry + 8, 0, 76), where (rx, ry) is that relative integer vector.
 
