@@ -163,7 +163,8 @@ Bits       Field     Meaning
 A write addressed to this block loads the data word into the register. A read
 addressed to this block replaces the data word, as it passes, with the
 register's value, so the frame leaves east with the answer. A header followed
-by another header is dropped, and the second starts a new frame. A data word
+by another header has no effect, and the second starts a new frame. Every
+word still passes unchanged. A data word
 that no header precedes passes unchanged. Writes to read-only or unmapped
 addresses change nothing, and reads of unmapped addresses return 0.
 
@@ -210,7 +211,8 @@ ring_rst_n    4 ring cycles   restores the register defaults and sends them to
                               then; the ring stage outputs 0 during the reset
 ============  ==============  ===================================================
 
-Every valid and ready output on ``clk`` is low from the cycle after the edge
+Every valid and ready output of a handshake port (win, src, cmd, res) is low
+from the cycle after the edge
 that first samples ``rst_n`` low until the cycle after the edge that first
 samples it high. A transfer can be accepted at the first edge after that
 release edge. When both resets are applied together from power-up, each is

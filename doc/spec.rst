@@ -284,7 +284,8 @@ source SRAMs. The set is free again when the warp has sent the CTU's end
 record.
 
 In each state one unit owns each SRAM port of the set: the input unit in
-free, the search unit in search, and in post the fit (field) and the warp
+free and loaded (the last write lands in the first loaded cycle), the search
+unit in search, and in post the fit (field) and the warp
 (window and source). The memory unit selects the port by the set's state.
 
 5.3 Unit interfaces
@@ -301,8 +302,9 @@ after the CTU's last field word is written. Its memory ports are
 write port ``fld_wr_en``, ``fld_wr_addr``, ``fld_wr_data``.
 
 The fit unit takes ``start`` with the context ``ctx_tag``, ``ctx_pred_x``,
-``ctx_pred_y``, ``ctx_valid_w``, ``ctx_valid_h`` and ``ctx_thr``, and holds
-``busy`` high until the CTU's end marker has entered its queue. It reads the
+``ctx_pred_y``, ``ctx_valid_w``, ``ctx_valid_h`` and ``ctx_thr``. It raises
+``busy`` in the cycle after ``start`` and holds it until the CTU's end marker
+has entered its queue. It reads the
 field through ``fld_rd_en``, ``fld_rd_addr`` and ``fld_rdata``. Its queue
 drives ``cu_valid``, takes ``cu_ready``, and carries ``cu_last`` (the
 end marker, with no CU), ``cu_x``, ``cu_y``, ``cu_size_w``, ``cu_size_h``,
@@ -313,7 +315,11 @@ The warp unit takes the CU queue, the context of the set in post
 (``ctx_pred_x``, ``ctx_pred_y``, ``ctx_mul``, ``ctx_tag``), and reads the
 window and source through ports named as the search unit's. It drives
 ``rec_valid`` and ``rec_data`` (the record as it leaves the block) and takes
-``rec_ready``. It pulses ``ctu_done`` when the end record is taken.
+``rec_ready``. It pulses ``ctu_done`` in the cycle after the edge that takes
+the end record, and takes no CU of the next CTU before then. The scheduler
+switches the warp's context and SRAM ports at the edge that samples
+``ctu_done``, and the warp reads the new context no earlier than three
+cycles later.
 
 5.4 Rate
 --------
