@@ -25,225 +25,547 @@ module ame_search #(
   output logic [31:0]   fld_wr_data
 );
 
-  if (LANES != 16) begin : g_lanes_check
-    $error("ame_search: LANES = %0d is not implemented, only 16 is", LANES);
+  localparam int QUADS = LANES / 4;
+
+  if (LANES != 12 && LANES != 16) begin : g_lanes_check
+    $error("ame_search: LANES = %0d is not implemented, only 12 and 16 are", LANES);
   end
 
-  logic          busy;
-  logic          seq_run;
-  logic          seq_warm;
-  logic [7:0]    seq_pass;
-  logic [3:0]    seq_phase;
-  logic          seq_end;
+  logic                busy;
+  logic                fld_last;
+  logic                row_step;
+  logic                boundary;
+  logic                load_first;
+  logic                load_second;
+  logic                load_hold;
+  logic                lane_valid;
+  logic [1:0]          lane_phase;
+  logic [1:0]          sum_valid;
+  logic [1:0]          sum_phase [2];
 
-  logic [7:0]    next_pass;
-  logic [7:0]    read_pass;
-  logic [3:0]    read_half_even;
-  logic          current_real;
-  logic          next_real;
-  logic          window_read;
-  logic [3:0]    window_offset;
-  logic          source_read;
-  logic [3:0]    source_row;
-
-  logic          plan_window_read;
-  logic [5:0]    plan_half_even;
-  logic [5:0]    plan_half_odd;
-  logic [3:0]    plan_offset;
-  logic          plan_source_read;
-  logic [7:0]    plan_source_addr;
-  logic [3:0]    plan_phase;
-  logic          plan_parity;
-  logic          plan_valid;
-
-  logic          boundary;
-  logic          load_first;
-  logic          load_second;
-  logic          load_hold;
-  logic          lane_valid;
-  logic [1:0]    sum_valid;
-
-  logic [127:0]  source_word;
-  logic [127:0]  lane_source;
-  logic [151:0]  row_even_first;
-  logic [151:0]  row_even_second;
-  logic [151:0]  row_odd_first;
-  logic [151:0]  row_odd_second;
-  logic [191:0]  lane_sad;
-  logic          fld_last;
-  logic          gclk_source;
-  logic [3:0]    gclk_quad;
+  logic [151:0]        row_even_first;
+  logic [151:0]        row_even_second;
+  logic [151:0]        row_odd_first;
+  logic [151:0]        row_odd_second;
+  logic [127:0]        lane_window [LANES];
+  logic [127:0]        quad_source [QUADS];
+  logic [12*LANES-1:0] lane_sad;
+  logic [QUADS-1:0]    gclk_quad;
 
   // --------------------------------------------------------------------------
-  // Sequencer
+  // Sequencer, read plan and source
   // --------------------------------------------------------------------------
 
-  // A pass is one subblock row and dy, and its phase is the subblock column
-  // that the lanes take two cycles later. A partial pass from phase 9 fills
-  // the row buffer before the first one.
-  assign seq_end = seq_run & ~seq_warm & (seq_pass == 8'hff) & (seq_phase == 4'd15);
+  if (QUADS == 4) begin : g_sixteen
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      busy      <= 1'b0;
-      seq_run   <= 1'b0;
-      seq_warm  <= 1'b0;
-      seq_pass  <= '0;
-      seq_phase <= '0;
-    end else begin
-      if (start & ~busy) begin
-        busy      <= 1'b1;
-        seq_run   <= 1'b1;
-        seq_warm  <= 1'b1;
-        seq_pass  <= 8'hff;
-        seq_phase <= 4'd9;
+    logic          seq_run;
+    logic          seq_warm;
+    logic [7:0]    seq_pass;
+    logic [3:0]    seq_phase;
+    logic          seq_end;
+
+    logic [7:0]    next_pass;
+    logic [7:0]    read_pass;
+    logic [3:0]    read_half_even;
+    logic          current_real;
+    logic          next_real;
+    logic          window_read;
+    logic [3:0]    window_offset;
+    logic          source_read;
+    logic [3:0]    source_row;
+
+    logic          plan_window_read;
+    logic [5:0]    plan_half_even;
+    logic [5:0]    plan_half_odd;
+    logic [3:0]    plan_offset;
+    logic          plan_source_read;
+    logic [7:0]    plan_source_addr;
+    logic [3:0]    plan_phase;
+    logic          plan_parity;
+    logic          plan_valid;
+
+    logic [127:0]  source_word;
+    logic [127:0]  lane_source;
+    logic          gclk_source;
+
+    // sequencer
+
+    // A pass is one subblock row and dy, and its phase is the subblock column
+    // that the lanes take two cycles later. A partial pass from phase 9 fills
+    // the row buffer before the first one.
+    assign seq_end = seq_run & ~seq_warm & (seq_pass == 8'hff) & (seq_phase == 4'd15);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        busy      <= 1'b0;
+        seq_run   <= 1'b0;
+        seq_warm  <= 1'b0;
+        seq_pass  <= '0;
+        seq_phase <= '0;
       end else begin
-        if (fld_last) begin
-          busy <= 1'b0;
-        end
-        if (seq_run) begin
-          seq_phase <= seq_phase + 4'd1;
-          if (seq_phase == 4'd15) begin
-            seq_pass <= seq_pass + 8'd1;
-            seq_warm <= 1'b0;
+        if (start & ~busy) begin
+          busy      <= 1'b1;
+          seq_run   <= 1'b1;
+          seq_warm  <= 1'b1;
+          seq_pass  <= 8'hff;
+          seq_phase <= 4'd9;
+        end else begin
+          if (fld_last) begin
+            busy <= 1'b0;
           end
-          if (seq_end) begin
-            seq_run <= 1'b0;
+          if (seq_run) begin
+            seq_phase <= seq_phase + 4'd1;
+            if (seq_phase == 4'd15) begin
+              seq_pass <= seq_pass + 8'd1;
+              seq_warm <= 1'b0;
+            end
+            if (seq_end) begin
+              seq_run <= 1'b0;
+            end
           end
         end
       end
     end
-  end
 
-  // --------------------------------------------------------------------------
-  // Read plan
-  // --------------------------------------------------------------------------
+    // read plan
 
-  // Window reads of a pass, by phase: the third to fifth words of the
-  // current rows, then the first two and the third words of the next pass's
-  // rows. The offset is 5 for the second row of a bank, plus the word.
-  assign next_pass      = seq_pass + 8'd1;
-  assign current_real   = seq_run & ~seq_warm;
-  assign next_real      = seq_run & (seq_warm | (seq_pass != 8'hff));
-  assign read_pass      = seq_phase[3] ? next_pass : seq_pass;
-  assign read_half_even = {1'b0, read_pass[3:1]} + {3'b000, read_pass[0]};
+    // Window reads of a pass, by phase: the third to fifth words of the
+    // current rows, then the first two and the third words of the next pass's
+    // rows. The offset is 5 for the second row of a bank, plus the word.
+    assign next_pass      = seq_pass + 8'd1;
+    assign current_real   = seq_run & ~seq_warm;
+    assign next_real      = seq_run & (seq_warm | (seq_pass != 8'hff));
+    assign read_pass      = seq_phase[3] ? next_pass : seq_pass;
+    assign read_half_even = {1'b0, read_pass[3:1]} + {3'b000, read_pass[0]};
 
-  always_comb begin
-    window_read   = 1'b0;
-    window_offset = 4'd0;
-    case (seq_phase)
-      4'd2: begin
-        window_read   = current_real;
-        window_offset = 4'd3;
-      end
-      4'd3: begin
-        window_read   = current_real;
-        window_offset = 4'd8;
-      end
-      4'd6: begin
-        window_read   = current_real;
-        window_offset = 4'd4;
-      end
-      4'd7: begin
-        window_read   = current_real;
-        window_offset = 4'd9;
-      end
-      4'd9: begin
-        window_read   = next_real;
-        window_offset = 4'd6;
-      end
-      4'd10: begin
-        window_read   = next_real;
-        window_offset = 4'd0;
-      end
-      4'd11: begin
-        window_read   = next_real;
-        window_offset = 4'd5;
-      end
-      4'd12: begin
-        window_read   = next_real;
-        window_offset = 4'd1;
-      end
-      4'd14: begin
-        window_read   = next_real;
-        window_offset = 4'd2;
-      end
-      4'd15: begin
-        window_read   = next_real;
-        window_offset = 4'd7;
-      end
-      default: begin
-        window_read   = 1'b0;
-        window_offset = 4'd0;
-      end
-    endcase
-  end
-
-  // source read four subblocks ahead of the lanes
-  assign source_read = (seq_phase >= 4'd12) ? next_real : current_real;
-  assign source_row  = (seq_phase >= 4'd12) ? next_pass[7:4] : seq_pass[7:4];
-
-  // Rows 4 by + dy + 8 to + 3 hold two even and two odd rows. The first
-  // even row is at half-row 2 by + ceil(dyi / 2), the first odd row at
-  // 2 by + floor(dyi / 2), with dyi = dy + 8.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      plan_window_read <= 1'b0;
-      plan_source_read <= 1'b0;
-      plan_valid       <= 1'b0;
-    end else begin
-      plan_window_read <= window_read;
-      plan_source_read <= source_read;
-      plan_valid       <= current_real;
+    always_comb begin
+      window_read   = 1'b0;
+      window_offset = 4'd0;
+      case (seq_phase)
+        4'd2: begin
+          window_read   = current_real;
+          window_offset = 4'd3;
+        end
+        4'd3: begin
+          window_read   = current_real;
+          window_offset = 4'd8;
+        end
+        4'd6: begin
+          window_read   = current_real;
+          window_offset = 4'd4;
+        end
+        4'd7: begin
+          window_read   = current_real;
+          window_offset = 4'd9;
+        end
+        4'd9: begin
+          window_read   = next_real;
+          window_offset = 4'd6;
+        end
+        4'd10: begin
+          window_read   = next_real;
+          window_offset = 4'd0;
+        end
+        4'd11: begin
+          window_read   = next_real;
+          window_offset = 4'd5;
+        end
+        4'd12: begin
+          window_read   = next_real;
+          window_offset = 4'd1;
+        end
+        4'd14: begin
+          window_read   = next_real;
+          window_offset = 4'd2;
+        end
+        4'd15: begin
+          window_read   = next_real;
+          window_offset = 4'd7;
+        end
+        default: begin
+          window_read   = 1'b0;
+          window_offset = 4'd0;
+        end
+      endcase
     end
-  end
 
-  always_ff @(posedge clk) begin
-    plan_half_even   <= {1'b0, read_pass[7:4], 1'b0} + {2'b00, read_half_even};
-    plan_half_odd    <= {1'b0, read_pass[7:4], 1'b0} + {3'b000, read_pass[3:1]};
-    plan_offset      <= window_offset;
-    plan_source_addr <= {source_row, seq_phase + 4'd4};
-    plan_phase       <= seq_phase;
-    plan_parity      <= seq_pass[0];
-  end
+    // source read four subblocks ahead of the lanes
+    assign source_read = (seq_phase >= 4'd12) ? next_real : current_real;
+    assign source_row  = (seq_phase >= 4'd12) ? next_pass[7:4] : seq_pass[7:4];
 
-  // --------------------------------------------------------------------------
-  // Memory ports and lane controls
-  // --------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      win_rd_en_even <= 1'b0;
-      win_rd_en_odd  <= 1'b0;
-      src_rd_en      <= 1'b0;
-      lane_valid     <= 1'b0;
-    end else begin
-      win_rd_en_even <= plan_window_read;
-      win_rd_en_odd  <= plan_window_read;
-      src_rd_en      <= plan_source_read;
-      lane_valid     <= plan_valid;
+    // Rows 4 by + dy + 8 to + 3 hold two even and two odd rows. The first
+    // even row is at half-row 2 by + ceil(dyi / 2), the first odd row at
+    // 2 by + floor(dyi / 2), with dyi = dy + 8.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        plan_window_read <= 1'b0;
+        plan_source_read <= 1'b0;
+        plan_valid       <= 1'b0;
+      end else begin
+        plan_window_read <= window_read;
+        plan_source_read <= source_read;
+        plan_valid       <= current_real;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    win_rd_addr_even <= {plan_half_even, 2'b00} + {2'b00, plan_half_even} + {4'd0, plan_offset};
-    win_rd_addr_odd  <= {plan_half_odd, 2'b00} + {2'b00, plan_half_odd} + {4'd0, plan_offset};
-    src_rd_addr      <= plan_source_addr;
-    boundary         <= plan_phase == 4'd15;
-    load_first       <= plan_phase[1:0] == 2'd1;
-    load_second      <= plan_phase[1:0] == 2'd2;
-    load_hold        <= plan_phase == 4'd12;
+    always_ff @(posedge clk) begin
+      plan_half_even   <= {1'b0, read_pass[7:4], 1'b0} + {2'b00, read_half_even};
+      plan_half_odd    <= {1'b0, read_pass[7:4], 1'b0} + {3'b000, read_pass[3:1]};
+      plan_offset      <= window_offset;
+      plan_source_addr <= {source_row, seq_phase + 4'd4};
+      plan_phase       <= seq_phase;
+      plan_parity      <= seq_pass[0];
+    end
+
+    // memory ports and lane controls
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        win_rd_en_even <= 1'b0;
+        win_rd_en_odd  <= 1'b0;
+        src_rd_en      <= 1'b0;
+        lane_valid     <= 1'b0;
+      end else begin
+        win_rd_en_even <= plan_window_read;
+        win_rd_en_odd  <= plan_window_read;
+        src_rd_en      <= plan_source_read;
+        lane_valid     <= plan_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      win_rd_addr_even <= {plan_half_even, 2'b00} + {2'b00, plan_half_even} + {4'd0, plan_offset};
+      win_rd_addr_odd  <= {plan_half_odd, 2'b00} + {2'b00, plan_half_odd} + {4'd0, plan_offset};
+      src_rd_addr      <= plan_source_addr;
+      boundary         <= plan_phase == 4'd15;
+      load_first       <= plan_phase[1:0] == 2'd1;
+      load_second      <= plan_phase[1:0] == 2'd2;
+      load_hold        <= plan_phase == 4'd12;
+    end
+
+    ame_clock_gate u_cg_source (
+      .clk         (clk),
+      .enable      (busy | rst),
+      .test_enable (scan_en),
+      .gclk        (gclk_source)
+    );
+
+    // Lane rows are the even and odd bank's first rows, then their second
+    // rows. When the pass starts on an odd row, the odd row comes first, so
+    // the source rows are swapped in pairs instead.
+    always_ff @(posedge gclk_source) begin
+      source_word <= src_rdata;
+      if (plan_parity) begin
+        lane_source <= {source_word[95:64], source_word[127:96], source_word[31:0], source_word[63:32]};
+      end else begin
+        lane_source <= source_word;
+      end
+    end
+
+
+    // lane inputs
+    assign row_step   = 1'b1;
+    assign lane_phase = 2'd0;
+
+    for (genvar l = 0; l < 16; l++) begin : g_window
+      assign lane_window[l] = {row_odd_second[8*l +: 32], row_even_second[8*l +: 32],
+                               row_odd_first[8*l +: 32], row_even_first[8*l +: 32]};
+    end
+
+    for (genvar q = 0; q < 4; q++) begin : g_source
+      assign quad_source[q] = lane_source;
+    end
+
+  end else begin : g_twelve
+
+    // A pass takes 22 slots. In slot c the lanes take quarters 3c to
+    // 3c + 2 of the pass, a quarter being four dx of one subblock. Quads A, B
+    // and C stand 4, 8 and 12 columns into the row buffer, which stands one
+    // subblock left of the pass's first quarter in slot 0. It holds in the
+    // slots with c mod 4 = 3 and moves by 16 columns at the end of the pass,
+    // so that its other steps match the 16 phases of a pass at 16 lanes,
+    // whose loads it keeps.
+
+    logic          seq_run;
+    logic          seq_warm;
+    logic [7:0]    seq_pass;
+    logic [4:0]    seq_slot;
+    logic          seq_end;
+
+    logic          ahead_wrap;
+    logic [4:0]    ahead_slot;
+    logic [3:0]    ahead_base;
+    logic          ahead_step;
+    logic [3:0]    read_phase;
+    logic          read_later;
+    logic [7:0]    read_pass;
+    logic [3:0]    read_half_even;
+    logic          current_real;
+    logic          next_real;
+    logic          window_read;
+    logic [3:0]    window_offset;
+    logic          source_take;
+    logic [4:0]    source_block;
+    logic          source_later;
+    logic [7:0]    source_pass;
+    logic          source_read;
+
+    logic          plan_window_read;
+    logic [5:0]    plan_half_even;
+    logic [5:0]    plan_half_odd;
+    logic [3:0]    plan_offset;
+    logic          plan_source_read;
+    logic [7:0]    plan_source_addr;
+    logic [4:0]    plan_slot;
+    logic [3:0]    plan_base;
+    logic [1:0]    plan_next_phase;
+    logic          plan_parity;
+    logic          plan_valid;
+
+    logic [1:0]    source_phase;
+    logic          source_parity;
+    logic [127:0]  source_new;
+    logic [127:0]  source_a;
+    logic [127:0]  source_b;
+    logic [127:0]  source_c;
+    logic          gclk_source_a;
+    logic          gclk_source_b;
+    logic          gclk_source_c;
+
+    function automatic logic [3:0] slot_base(input logic [4:0] slot);
+      return 4'(7'd3 * 7'(slot[4:2]) + 7'(slot[1:0]) - 7'd1);
+    endfunction
+
+    // sequencer
+    // The partial pass from slot 14 fills the row buffer and the sources
+    // before the first pass.
+    assign seq_end = seq_run & ~seq_warm & (seq_pass == 8'hff) & (seq_slot == 5'd21);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        busy     <= 1'b0;
+        seq_run  <= 1'b0;
+        seq_warm <= 1'b0;
+        seq_pass <= '0;
+        seq_slot <= '0;
+      end else begin
+        if (start & ~busy) begin
+          busy     <= 1'b1;
+          seq_run  <= 1'b1;
+          seq_warm <= 1'b1;
+          seq_pass <= 8'hff;
+          seq_slot <= 5'd14;
+        end else begin
+          if (fld_last) begin
+            busy <= 1'b0;
+          end
+          if (seq_run) begin
+            if (seq_slot == 5'd21) begin
+              seq_slot <= '0;
+              seq_pass <= seq_pass + 8'd1;
+              seq_warm <= 1'b0;
+            end else begin
+              seq_slot <= seq_slot + 5'd1;
+            end
+            if (seq_end) begin
+              seq_run <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+
+    // read plan
+    // A word is read two slots ahead of the edge that takes it from the
+    // memory's output, because a later read would replace it there. The
+    // window word is the one that the 16-lane plan reads two phases before
+    // that step.
+    assign ahead_wrap   = seq_slot >= 5'd20;
+    assign ahead_slot   = ahead_wrap ? seq_slot - 5'd20 : seq_slot + 5'd2;
+    assign ahead_base   = slot_base(ahead_slot);
+    assign ahead_step   = ahead_slot[1:0] != 2'd3;
+    assign read_phase   = ahead_base - 4'd2;
+    assign read_later   = read_phase[3] & (ahead_wrap | (ahead_slot >= 5'd3));
+    assign read_pass    = seq_pass + {7'd0, read_later};
+    assign current_real = seq_run & ~seq_warm;
+    assign next_real    = seq_run & (seq_warm | (seq_pass != 8'hff));
+
+    assign read_half_even = {1'b0, read_pass[3:1]} + {3'b000, read_pass[0]};
+
+    always_comb begin
+      window_read   = 1'b0;
+      window_offset = 4'd0;
+      case (read_phase)
+        4'd2:    window_offset = 4'd3;
+        4'd3:    window_offset = 4'd8;
+        4'd6:    window_offset = 4'd4;
+        4'd7:    window_offset = 4'd9;
+        4'd9:    window_offset = 4'd6;
+        4'd10:   window_offset = 4'd0;
+        4'd11:   window_offset = 4'd5;
+        4'd12:   window_offset = 4'd1;
+        4'd14:   window_offset = 4'd2;
+        4'd15:   window_offset = 4'd7;
+        default: window_offset = 4'd0;
+      endcase
+      case (read_phase)
+        4'd2, 4'd3, 4'd6, 4'd7, 4'd9, 4'd10, 4'd11, 4'd12, 4'd14, 4'd15: begin
+          window_read = ahead_step & (read_later ? next_real : current_real);
+        end
+        default: begin
+          window_read = 1'b0;
+        end
+      endcase
+    end
+
+    // The source word taken at the end of slot a is the subblock that first
+    // appears in slot a + 1. Slot 21 takes the next pass's subblock 0, and
+    // slot 20 takes none, because quads A and B idle in slot 21.
+    always_comb begin
+      source_take  = 1'b1;
+      source_block = 5'd0;
+      case (ahead_slot[1:0])
+        2'd0: source_block = 5'(7'd3 * 7'(ahead_slot[4:2]) + 7'd1);
+        2'd1: source_block = 5'(7'd3 * 7'(ahead_slot[4:2]) + 7'd2);
+        2'd3: source_block = 5'(7'd3 * 7'(ahead_slot[4:2]) + 7'd3);
+        default: source_take = 1'b0;
+      endcase
+      if (ahead_slot == 5'd20) begin
+        source_take = 1'b0;
+      end
+      if (ahead_slot == 5'd21) begin
+        source_block = 5'd16;
+      end
+    end
+
+    assign source_later = ahead_wrap | source_block[4];
+    assign source_pass  = seq_pass + {7'd0, source_later};
+    assign source_read  = source_take & (source_later ? next_real : current_real);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        plan_window_read <= 1'b0;
+        plan_source_read <= 1'b0;
+        plan_valid       <= 1'b0;
+      end else begin
+        plan_window_read <= window_read;
+        plan_source_read <= source_read;
+        plan_valid       <= current_real;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      plan_half_even   <= {1'b0, read_pass[7:4], 1'b0} + {2'b00, read_half_even};
+      plan_half_odd    <= {1'b0, read_pass[7:4], 1'b0} + {3'b000, read_pass[3:1]};
+      plan_offset      <= window_offset;
+      plan_source_addr <= {source_pass[7:4], source_block[3:0]};
+      plan_slot        <= seq_slot;
+      plan_base        <= slot_base(seq_slot);
+      plan_next_phase  <= (seq_slot == 5'd21) ? 2'd0 : seq_slot[1:0] + 2'd1;
+      plan_parity      <= seq_pass[0] ^ (seq_slot == 5'd21);
+    end
+
+    // memory ports and lane controls
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        win_rd_en_even <= 1'b0;
+        win_rd_en_odd  <= 1'b0;
+        src_rd_en      <= 1'b0;
+        lane_valid     <= 1'b0;
+      end else begin
+        win_rd_en_even <= plan_window_read;
+        win_rd_en_odd  <= plan_window_read;
+        src_rd_en      <= plan_source_read;
+        lane_valid     <= plan_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      win_rd_addr_even <= {plan_half_even, 2'b00} + {2'b00, plan_half_even} + {4'd0, plan_offset};
+      win_rd_addr_odd  <= {plan_half_odd, 2'b00} + {2'b00, plan_half_odd} + {4'd0, plan_offset};
+      src_rd_addr      <= plan_source_addr;
+      row_step         <= plan_slot[1:0] != 2'd3;
+      boundary         <= plan_slot == 5'd21;
+      load_first       <= plan_base[1:0] == 2'd1;
+      load_second      <= plan_base[1:0] == 2'd2;
+      load_hold        <= (plan_base == 4'd12) & (plan_slot[1:0] != 2'd3);
+      lane_phase       <= plan_slot[1:0];
+      source_phase     <= plan_next_phase;
+      source_parity    <= plan_parity;
+    end
+
+    // sources of the quads
+    // Each quad keeps its own source, so that no select stands in front of
+    // the lanes. By the phase of the coming slot, A takes the new subblock
+    // unless the phase is 3, B takes A's in phase 3 and holds in phase 2,
+    // and C takes the new one in phase 0, holds in phase 1 and takes A's
+    // otherwise. The new subblock's rows are swapped in pairs when its pass
+    // starts on an odd row.
+    assign source_new = source_parity ?
+                        {src_rdata[95:64], src_rdata[127:96], src_rdata[31:0], src_rdata[63:32]} :
+                        src_rdata;
+
+    ame_clock_gate u_cg_source_a (
+      .clk         (clk),
+      .enable      ((busy & (source_phase != 2'd3)) | rst),
+      .test_enable (scan_en),
+      .gclk        (gclk_source_a)
+    );
+
+    ame_clock_gate u_cg_source_b (
+      .clk         (clk),
+      .enable      ((busy & (source_phase != 2'd2)) | rst),
+      .test_enable (scan_en),
+      .gclk        (gclk_source_b)
+    );
+
+    ame_clock_gate u_cg_source_c (
+      .clk         (clk),
+      .enable      ((busy & (source_phase != 2'd1)) | rst),
+      .test_enable (scan_en),
+      .gclk        (gclk_source_c)
+    );
+
+    always_ff @(posedge gclk_source_a) begin
+      source_a <= source_new;
+    end
+
+    always_ff @(posedge gclk_source_b) begin
+      source_b <= (source_phase == 2'd3) ? source_a : source_new;
+    end
+
+    always_ff @(posedge gclk_source_c) begin
+      source_c <= (source_phase == 2'd0) ? source_new : source_a;
+    end
+
+    // lane inputs
+    for (genvar m = 0; m < 4; m++) begin : g_window
+      assign lane_window[m]     = {row_odd_second[8*(m+4) +: 32], row_even_second[8*(m+4) +: 32],
+                                   row_odd_first[8*(m+4) +: 32], row_even_first[8*(m+4) +: 32]};
+      assign lane_window[m + 4] = {row_odd_second[8*(m+8) +: 32], row_even_second[8*(m+8) +: 32],
+                                   row_odd_first[8*(m+8) +: 32], row_even_first[8*(m+8) +: 32]};
+      assign lane_window[m + 8] = {row_odd_second[8*(m+12) +: 32], row_even_second[8*(m+12) +: 32],
+                                   row_odd_first[8*(m+12) +: 32], row_even_first[8*(m+12) +: 32]};
+    end
+
+    assign quad_source[0] = source_a;
+    assign quad_source[1] = source_b;
+    assign quad_source[2] = source_c;
+
   end
 
   // --------------------------------------------------------------------------
-  // Row buffer and source
+  // Row buffer
   // --------------------------------------------------------------------------
 
-  ame_search_rowbank u_rowbank_even (
+  ame_search_rowbank #(
+    .BOUNDARY    ((QUADS == 3) ? 16 : 20)
+  ) u_rowbank_even (
     .clk         (clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .active      (busy),
+    .step        (row_step),
     .boundary    (boundary),
     .load_first  (load_first),
     .load_second (load_second),
@@ -253,11 +575,14 @@ module ame_search #(
     .row_second  (row_even_second)
   );
 
-  ame_search_rowbank u_rowbank_odd (
+  ame_search_rowbank #(
+    .BOUNDARY    ((QUADS == 3) ? 16 : 20)
+  ) u_rowbank_odd (
     .clk         (clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .active      (busy),
+    .step        (row_step),
     .boundary    (boundary),
     .load_first  (load_first),
     .load_second (load_second),
@@ -267,30 +592,11 @@ module ame_search #(
     .row_second  (row_odd_second)
   );
 
-  ame_clock_gate u_cg_source (
-    .clk         (clk),
-    .enable      (busy | rst),
-    .test_enable (scan_en),
-    .gclk        (gclk_source)
-  );
-
-  // Lane rows are the even and odd bank's first rows, then their second
-  // rows. When the pass starts on an odd row, the odd row comes first, so
-  // the source rows are swapped in pairs instead.
-  always_ff @(posedge gclk_source) begin
-    source_word <= src_rdata;
-    if (plan_parity) begin
-      lane_source <= {source_word[95:64], source_word[127:96], source_word[31:0], source_word[63:32]};
-    end else begin
-      lane_source <= source_word;
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Lanes
   // --------------------------------------------------------------------------
 
-  for (genvar q = 0; q < 4; q++) begin : g_quad
+  for (genvar q = 0; q < QUADS; q++) begin : g_quad
     ame_clock_gate u_cg_quad (
       .clk         (clk),
       .enable      (busy | rst),
@@ -301,9 +607,8 @@ module ame_search #(
     for (genvar l = 4 * q; l < 4 * q + 4; l++) begin : g_lane
       ame_search_lane u_lane (
         .clk    (gclk_quad[q]),
-        .window ({row_odd_second[8*l +: 32], row_even_second[8*l +: 32],
-                  row_odd_first[8*l +: 32], row_even_first[8*l +: 32]}),
-        .source (lane_source),
+        .window (lane_window[l]),
+        .source (quad_source[q]),
         .sad    (lane_sad[12*l +: 12])
       );
     end
@@ -317,16 +622,24 @@ module ame_search #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    sum_phase[0] <= lane_phase;
+    sum_phase[1] <= sum_phase[0];
+  end
+
   // --------------------------------------------------------------------------
   // Minimum and field write
   // --------------------------------------------------------------------------
 
-  ame_search_min u_min (
+  ame_search_min #(
+    .QUADS       (QUADS)
+  ) u_min (
     .clk         (clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .active      (busy),
     .valid       (sum_valid[1]),
+    .phase       (sum_phase[1]),
     .sad         (lane_sad),
     .fld_wr_en   (fld_wr_en),
     .fld_wr_addr (fld_wr_addr),

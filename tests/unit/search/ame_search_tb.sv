@@ -3,7 +3,9 @@
 // Unit testbench of the search against the model
 // ==========================================================================
 
-module ame_search_tb;
+module ame_search_tb #(
+  parameter int LANES = 16
+);
 
   localparam int MAX_CASES = 16;
   localparam int TIMEOUT   = 10000;
@@ -32,7 +34,9 @@ module ame_search_tb;
 
   always #1 clk = ~clk;
 
-  ame_search u_dut (
+  ame_search #(
+    .LANES (LANES)
+  ) u_dut (
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
@@ -237,6 +241,7 @@ module ame_search_tb;
     $readmemh({vectors, "/src.hex"}, src_all);
     $readmemh({vectors, "/fld.hex"}, fld_all);
 
+    $display("search bench at %0d lanes", LANES);
     repeat (3) @(negedge clk);
     rst = 1'b0;
     repeat (2) @(negedge clk);
