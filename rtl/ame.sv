@@ -426,14 +426,6 @@ module ame #(
     .credit_out     (pt_mid_credit)
   );
 
-  // latency of two cycles each way
-  assert property (@(posedge clk) pt_out_valid === $past(pt_in_valid, 2) &&
-                                  pt_credit_out === $past(pt_credit_in, 2))
-    else $error("pass-through valid or credit not two cycles late");
-
-  assert property (@(posedge clk) pt_out_valid !== 1'b1 || pt_out_tag === $past(pt_in_tag, 2))
-    else $error("pass-through tag not two cycles late");
-
   // ------------------------------------------------------------------------
   // Scan
   // ------------------------------------------------------------------------

@@ -682,7 +682,7 @@ module ame_tb;
   end
 
   // ========================================================================
-  // Test helpers
+  // Test tasks
   // ========================================================================
   task automatic wait_cycles(int count);
     repeat (count) @(cycle_done);

@@ -1,0 +1,112 @@
+// ==========================================================================
+// ame_fit_context.sv
+// One CU context: geometry, model terms, marks, SAD
+// ==========================================================================
+
+module ame_fit_context (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
+  input  logic               alloc_en,
+  input  logic [1:0]         alloc_lw,
+  input  logic [1:0]         alloc_lh,
+  input  logic [1:0]         alloc_x,
+  input  logic [1:0]         alloc_y,
+  input  logic [1:0]         alloc_quadrant,
+  input  logic               model_en,
+  input  logic signed [24:0] model_nd,
+  input  logic signed [25:0] model_nna,
+  input  logic signed [25:0] model_nnb,
+  input  logic signed [28:0] model_kx,
+  input  logic signed [28:0] model_ky,
+  input  logic               mark_en,
+  input  logic [2:0]         mark_chunk,
+  input  logic [7:0]         mark_bits,
+  input  logic               sad_en,
+  input  logic [17:0]        sad_value,
+  output logic [1:0]         lw,
+  output logic [1:0]         lh,
+  output logic [1:0]         origin_x,
+  output logic [1:0]         origin_y,
+  output logic [1:0]         quadrant,
+  output logic signed [24:0] nd,
+  output logic signed [25:0] nna,
+  output logic signed [25:0] nnb,
+  output logic signed [28:0] kx,
+  output logic signed [28:0] ky,
+  output logic [7:0][7:0]    marks,
+  output logic [17:0]        sad
+);
+
+  logic gclk_geometry;
+  logic gclk_model;
+  logic gclk_marks;
+  logic gclk_sad;
+
+  // geometry
+  ame_clock_gate u_cg_geometry (
+    .clk         (clk),
+    .enable      (alloc_en | rst),
+    .test_enable (scan_en),
+    .gclk        (gclk_geometry)
+  );
+
+  always_ff @(posedge gclk_geometry) begin
+    if (alloc_en) begin
+      lw       <= alloc_lw;
+      lh       <= alloc_lh;
+      origin_x <= alloc_x;
+      origin_y <= alloc_y;
+      quadrant <= alloc_quadrant;
+    end
+  end
+
+  // model terms
+  ame_clock_gate u_cg_model (
+    .clk         (clk),
+    .enable      (model_en | rst),
+    .test_enable (scan_en),
+    .gclk        (gclk_model)
+  );
+
+  always_ff @(posedge gclk_model) begin
+    if (model_en) begin
+      nd    <= model_nd;
+      nna   <= model_nna;
+      nnb   <= model_nnb;
+      kx    <= model_kx;
+      ky    <= model_ky;
+    end
+  end
+
+  // inlier marks
+  ame_clock_gate u_cg_marks (
+    .clk         (clk),
+    .enable      (mark_en | rst),
+    .test_enable (scan_en),
+    .gclk        (gclk_marks)
+  );
+
+  always_ff @(posedge gclk_marks) begin
+    for (int k = 0; k < 8; k++) begin
+      if (mark_en && (mark_chunk == 3'(k))) begin
+        marks[k] <= mark_bits;
+      end
+    end
+  end
+
+  // summed best SAD
+  ame_clock_gate u_cg_sad (
+    .clk         (clk),
+    .enable      (sad_en | rst),
+    .test_enable (scan_en),
+    .gclk        (gclk_sad)
+  );
+
+  always_ff @(posedge gclk_sad) begin
+    if (sad_en) begin
+      sad <= sad_value;
+    end
+  end
+
+endmodule
