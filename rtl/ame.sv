@@ -4,7 +4,7 @@
 // ==========================================================================
 
 module ame #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   // clock and reset
   input  logic         clk,
