@@ -86,20 +86,21 @@ module ame_fit (
   logic                    iss_valid;
   logic [1:0]              iss_pass;
   logic [1:0]              iss_ctx;
-  logic [2:0]              iss_chunk;
+  logic [4:0]              iss_step;
   logic                    iss_first;
   logic                    iss_last;
   logic [7:0]              iss_lane_en;
   logic [1:0]              iss_lw;
-  logic [7:0][2:0]         iss_j;
+  logic [3:0][2:0]         iss_j;
+  logic [1:0]              iss_pair_column;
   logic [3:0][4:0]         rd_addr;
   logic [1:0][3:0]         iss_block;
   logic [1:0]              iss_block_en;
-  logic signed [24:0]      sel_nd;
-  logic signed [25:0]      sel_nna;
-  logic signed [25:0]      sel_nnb;
-  logic signed [28:0]      sel_kx;
-  logic signed [28:0]      sel_ky;
+  logic signed [22:0]      sel_nd;
+  logic signed [24:0]      sel_nna;
+  logic signed [24:0]      sel_nnb;
+  logic signed [27:0]      sel_kx;
+  logic signed [27:0]      sel_ky;
   logic                    sums_valid;
   logic [1:0]              sums_ctx;
   logic                    sums_pass3;
@@ -116,23 +117,23 @@ module ame_fit (
   logic                    mdl_valid;
   logic [1:0]              mdl_ctx;
   logic                    mdl_fail;
-  logic signed [24:0]      mdl_nd;
-  logic signed [25:0]      mdl_nna;
-  logic signed [25:0]      mdl_nnb;
-  logic signed [28:0]      mdl_kx;
-  logic signed [28:0]      mdl_ky;
+  logic signed [22:0]      mdl_nd;
+  logic signed [24:0]      mdl_nna;
+  logic signed [24:0]      mdl_nnb;
+  logic signed [27:0]      mdl_kx;
+  logic signed [27:0]      mdl_ky;
   logic                    inl_valid;
   logic [1:0]              inl_ctx;
-  logic [2:0]              inl_chunk;
+  logic [4:0]              inl_step;
   logic                    inl_last;
-  logic [7:0]              inl_bits;
+  logic [1:0]              inl_bits;
   logic                    ret_valid;
   logic                    ret_ready;
-  logic signed [24:0]      ret_nd;
-  logic signed [25:0]      ret_nna;
-  logic signed [25:0]      ret_nnb;
-  logic signed [28:0]      ret_kx;
-  logic signed [28:0]      ret_ky;
+  logic signed [22:0]      ret_nd;
+  logic signed [24:0]      ret_nna;
+  logic signed [24:0]      ret_nnb;
+  logic signed [27:0]      ret_kx;
+  logic signed [27:0]      ret_ky;
   logic [1:0]              ret_lw;
   logic [2:0]              ret_cu_x;
   logic [2:0]              ret_cu_y;
@@ -153,12 +154,13 @@ module ame_fit (
     .iss_valid     (iss_valid),
     .iss_pass      (iss_pass),
     .iss_ctx       (iss_ctx),
-    .iss_chunk     (iss_chunk),
+    .iss_step      (iss_step),
     .iss_first     (iss_first),
     .iss_last      (iss_last),
     .iss_lane_en   (iss_lane_en),
     .iss_lw        (iss_lw),
     .iss_j         (iss_j),
+    .iss_pair_column (iss_pair_column),
     .rd_addr       (rd_addr),
     .iss_block     (iss_block),
     .iss_block_en  (iss_block_en),
@@ -180,7 +182,7 @@ module ame_fit (
     .mdl_ky        (mdl_ky),
     .inl_valid     (inl_valid),
     .inl_ctx       (inl_ctx),
-    .inl_chunk     (inl_chunk),
+    .inl_step      (inl_step),
     .inl_last      (inl_last),
     .inl_bits      (inl_bits),
     .ret_valid     (ret_valid),
@@ -306,21 +308,20 @@ module ame_fit (
     .iss_valid   (iss_valid),
     .iss_pass    (iss_pass),
     .iss_ctx     (iss_ctx),
-    .iss_chunk   (iss_chunk),
+    .iss_step    (iss_step),
     .iss_last    (iss_last),
-    .iss_lane_en (iss_lane_en),
-    .iss_lw      (iss_lw),
-    .iss_j       (iss_j),
+    .iss_pair_column (iss_pair_column),
+    .iss_j       (iss_j[0]),
     .sel_nd      (sel_nd),
     .sel_nna     (sel_nna),
     .sel_nnb     (sel_nnb),
     .sel_kx      (sel_kx),
     .sel_ky      (sel_ky),
     .thr         (thr),
-    .lane_data   (lane_data),
+    .lane_data   ({lane_data[1][7:0], lane_data[0][7:0]}),
     .inl_valid   (inl_valid),
     .inl_ctx     (inl_ctx),
-    .inl_chunk   (inl_chunk),
+    .inl_step    (inl_step),
     .inl_last    (inl_last),
     .inl_bits    (inl_bits)
   );

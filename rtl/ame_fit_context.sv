@@ -14,14 +14,14 @@ module ame_fit_context (
   input  logic [1:0]         alloc_y,
   input  logic [1:0]         alloc_quadrant,
   input  logic               model_en,
-  input  logic signed [24:0] model_nd,
-  input  logic signed [25:0] model_nna,
-  input  logic signed [25:0] model_nnb,
-  input  logic signed [28:0] model_kx,
-  input  logic signed [28:0] model_ky,
+  input  logic signed [22:0] model_nd,
+  input  logic signed [24:0] model_nna,
+  input  logic signed [24:0] model_nnb,
+  input  logic signed [27:0] model_kx,
+  input  logic signed [27:0] model_ky,
   input  logic               mark_en,
-  input  logic [2:0]         mark_chunk,
-  input  logic [7:0]         mark_bits,
+  input  logic [4:0]         mark_pair,
+  input  logic [1:0]         mark_bits,
   input  logic               sad_en,
   input  logic [17:0]        sad_value,
   output logic [1:0]         lw,
@@ -29,12 +29,12 @@ module ame_fit_context (
   output logic [1:0]         origin_x,
   output logic [1:0]         origin_y,
   output logic [1:0]         quadrant,
-  output logic signed [24:0] nd,
-  output logic signed [25:0] nna,
-  output logic signed [25:0] nnb,
-  output logic signed [28:0] kx,
-  output logic signed [28:0] ky,
-  output logic [7:0][7:0]    marks,
+  output logic signed [22:0] nd,
+  output logic signed [24:0] nna,
+  output logic signed [24:0] nnb,
+  output logic signed [27:0] kx,
+  output logic signed [27:0] ky,
+  output logic [63:0]        marks,
   output logic [17:0]        sad
 );
 
@@ -88,9 +88,9 @@ module ame_fit_context (
   );
 
   always_ff @(posedge gclk_marks) begin
-    for (int k = 0; k < 8; k++) begin
-      if (mark_en && (mark_chunk == 3'(k))) begin
-        marks[k] <= mark_bits;
+    for (int k = 0; k < 32; k++) begin
+      if (mark_en && (mark_pair == 5'(k))) begin
+        marks[2 * k +: 2] <= mark_bits;
       end
     end
   end

@@ -7,22 +7,23 @@ module ame_fit_divider (
   input  logic        clk,
   input  logic        load,
   input  logic        step,
-  input  logic [33:0] dividend,
-  input  logic [24:0] divisor,
-  input  logic [26:0] divisor3,
+  input  logic [32:0] dividend,
+  input  logic [21:0] divisor,
+  input  logic [23:0] divisor3,
   output logic [19:0] quotient,
-  output logic [24:0] remainder,
+  output logic [21:0] remainder,
   output logic        overflow
 );
 
   // The quotient is kept to 20 bits. A dividend of 2^19 divisors or more
   // only sets overflow and fails the CU, because such a quotient, with any
-  // predictor added, lies outside the 18-bit vector range.
+  // predictor added, lies outside the 18-bit vector range. The divisor N D
+  // is below 2^22.
   logic [19:0] low;
-  logic [26:0] trial;
-  logic [27:0] minus1;
-  logic [27:0] minus2;
-  logic [27:0] minus3;
+  logic [23:0] trial;
+  logic [24:0] minus1;
+  logic [24:0] minus2;
+  logic [24:0] minus3;
 
   assign trial  = {remainder, low[19:18]};
   assign minus1 = {1'b0, trial} - {3'b000, divisor};
@@ -31,23 +32,23 @@ module ame_fit_divider (
 
   always_ff @(posedge clk) begin
     if (load) begin
-      remainder <= {11'd0, dividend[33:20]};
+      remainder <= {9'd0, dividend[32:20]};
       low       <= dividend[19:0];
       quotient  <= '0;
-      overflow  <= {10'd0, dividend[33:19]} >= divisor;
+      overflow  <= {8'd0, dividend[32:19]} >= divisor;
     end else if (step) begin
       low <= {low[17:0], 2'b00};
-      if (!minus3[27]) begin
-        remainder <= minus3[24:0];
+      if (!minus3[24]) begin
+        remainder <= minus3[21:0];
         quotient  <= {quotient[17:0], 2'd3};
-      end else if (!minus2[27]) begin
-        remainder <= minus2[24:0];
+      end else if (!minus2[24]) begin
+        remainder <= minus2[21:0];
         quotient  <= {quotient[17:0], 2'd2};
-      end else if (!minus1[27]) begin
-        remainder <= minus1[24:0];
+      end else if (!minus1[24]) begin
+        remainder <= minus1[21:0];
         quotient  <= {quotient[17:0], 2'd1};
       end else begin
-        remainder <= trial[24:0];
+        remainder <= trial[21:0];
         quotient  <= {quotient[17:0], 2'd0};
       end
     end

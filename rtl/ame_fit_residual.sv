@@ -1,6 +1,6 @@
 // ==========================================================================
 // ame_fit_residual.sv
-// Pass-2 residual lanes and inlier marks
+// Pass-2 residual pair lanes and inlier marks
 // ==========================================================================
 
 module ame_fit_residual (
@@ -10,23 +10,22 @@ module ame_fit_residual (
   input  logic                    iss_valid,
   input  logic [1:0]              iss_pass,
   input  logic [1:0]              iss_ctx,
-  input  logic [2:0]              iss_chunk,
+  input  logic [4:0]              iss_step,
   input  logic                    iss_last,
-  input  logic [7:0]              iss_lane_en,
-  input  logic [1:0]              iss_lw,
-  input  logic [7:0][2:0]         iss_j,
-  input  logic signed [24:0]      sel_nd,
-  input  logic signed [25:0]      sel_nna,
-  input  logic signed [25:0]      sel_nnb,
-  input  logic signed [28:0]      sel_kx,
-  input  logic signed [28:0]      sel_ky,
+  input  logic [1:0]              iss_pair_column,
+  input  logic [2:0]              iss_j,
+  input  logic signed [22:0]      sel_nd,
+  input  logic signed [24:0]      sel_nna,
+  input  logic signed [24:0]      sel_nnb,
+  input  logic signed [27:0]      sel_kx,
+  input  logic signed [27:0]      sel_ky,
   input  logic [11:0]             thr,
-  input  logic [7:0][8:0]         lane_data,
+  input  logic [1:0][7:0]         lane_data,
   output logic                    inl_valid,
   output logic [1:0]              inl_ctx,
-  output logic [2:0]              inl_chunk,
+  output logic [4:0]              inl_step,
   output logic                    inl_last,
-  output logic [7:0]              inl_bits
+  output logic [1:0]              inl_bits
 );
 
   // --------------------------------------------------------------------------
@@ -36,9 +35,8 @@ module ame_fit_residual (
   logic       load;
   logic [3:0] valid;
   logic [1:0] ctx [4];
-  logic [2:0] chunk [4];
+  logic [4:0] step [4];
   logic [3:0] last;
-  logic [7:0] lane_en [4];
 
   assign load = iss_valid && (iss_pass == 2'd2);
 
@@ -51,15 +49,13 @@ module ame_fit_residual (
   end
 
   always_ff @(posedge clk) begin
-    ctx[0]     <= iss_ctx;
-    chunk[0]   <= iss_chunk;
-    last[0]    <= iss_last;
-    lane_en[0] <= iss_lane_en;
+    ctx[0]  <= iss_ctx;
+    step[0] <= iss_step;
+    last[0] <= iss_last;
     for (int s = 1; s < 4; s++) begin
-      ctx[s]     <= ctx[s - 1];
-      chunk[s]   <= chunk[s - 1];
-      last[s]    <= last[s - 1];
-      lane_en[s] <= lane_en[s - 1];
+      ctx[s]  <= ctx[s - 1];
+      step[s] <= step[s - 1];
+      last[s] <= last[s - 1];
     end
   end
 
@@ -67,13 +63,14 @@ module ame_fit_residual (
   // Model broadcast, beside the lane registers
   // --------------------------------------------------------------------------
 
-  logic signed [24:0] b_nd;
-  logic signed [25:0] b_nna;
-  logic signed [25:0] b_nnb;
-  logic signed [28:0] b_kx;
-  logic signed [28:0] b_ky;
-  logic [1:0]         b_lw;
-  logic [7:0][2:0]    b_j;
+  // The pair's even column is 2 b_i.
+  logic signed [22:0] b_nd;
+  logic signed [24:0] b_nna;
+  logic signed [24:0] b_nnb;
+  logic signed [27:0] b_kx;
+  logic signed [27:0] b_ky;
+  logic [1:0]         b_i;
+  logic [2:0]         b_j;
   logic               gclk_broadcast;
 
   ame_clock_gate u_cg_broadcast (
@@ -90,26 +87,38 @@ module ame_fit_residual (
       b_nnb <= sel_nnb;
       b_kx  <= sel_kx;
       b_ky  <= sel_ky;
-      b_lw  <= iss_lw;
+      b_i   <= iss_pair_column;
       b_j   <= iss_j;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 1: lane products, threshold product halves
+  // Stage 1: data products, model at the even column, threshold halves
   // --------------------------------------------------------------------------
 
-  logic signed [28:0] e1_du [8];
-  logic signed [28:0] e1_dv [8];
-  logic signed [28:0] e1_ai [1:7];
-  logic signed [28:0] e1_aj [8];
-  logic signed [28:0] e1_bi [1:7];
-  logic signed [28:0] e1_bj [8];
-  logic signed [28:0] e1_kx;
-  logic signed [28:0] e1_ky;
-  logic        [24:0] e1_thr_lo;
-  logic        [23:0] e1_thr_hi;
-  logic gclk_stage1;
+  // The test 16 (|Ex| + |Ey|) <= RES_THR x N D needs only the threshold
+  // product over 16, so its low four bits are never formed.
+
+  logic signed [25:0] e1_du [2];
+  logic signed [25:0] e1_dv [2];
+  logic signed [28:0] e1_mx;
+  logic signed [28:0] e1_my;
+  logic signed [24:0] e1_nna;
+  logic signed [24:0] e1_nnb;
+  logic        [20:0] e1_thr_lo;
+  logic        [20:0] e1_thr_hi;
+  logic signed [28:0] model_ai;
+  logic signed [28:0] model_bi;
+  logic signed [28:0] model_aj;
+  logic signed [28:0] model_bj;
+  logic               gclk_stage1;
+
+  always_comb begin
+    model_ai = 29'(b_nna * $signed({1'b0, b_i})) <<< 1;
+    model_bi = 29'(b_nnb * $signed({1'b0, b_i})) <<< 1;
+    model_aj = 29'(b_nna * $signed({1'b0, b_j}));
+    model_bj = 29'(b_nnb * $signed({1'b0, b_j}));
+  end
 
   ame_clock_gate u_cg_stage1 (
     .clk         (clk),
@@ -120,25 +129,16 @@ module ame_fit_residual (
 
   always_ff @(posedge gclk_stage1) begin
     if (valid[0]) begin
-      for (int l = 0; l < 8; l++) begin
-        logic signed [3:0] j;
-        j = $signed({1'b0, b_j[l]});
-        e1_du[l] <= b_nd * $signed(lane_data[l][3:0]);
-        e1_dv[l] <= b_nd * $signed(lane_data[l][7:4]);
-        e1_aj[l] <= b_nna * j;
-        e1_bj[l] <= b_nnb * j;
+      for (int k = 0; k < 2; k++) begin
+        e1_du[k] <= b_nd * $signed(lane_data[k][3:0]);
+        e1_dv[k] <= b_nd * $signed(lane_data[k][7:4]);
       end
-      // Lane 0 is always in the CU's first column (i = 0).
-      for (int l = 1; l < 8; l++) begin
-        logic signed [3:0] i;
-        i = $signed({1'b0, 3'(l) & ~(3'b111 << b_lw)});
-        e1_ai[l] <= b_nna * i;
-        e1_bi[l] <= b_nnb * i;
-      end
-      e1_kx     <= b_kx;
-      e1_ky     <= b_ky;
-      e1_thr_lo <= thr * b_nd[12:0];
-      e1_thr_hi <= thr * b_nd[24:13];
+      e1_mx     <= 29'(b_kx) + model_ai - model_bj;
+      e1_my     <= 29'(b_ky) + model_bi + model_aj;
+      e1_nna    <= b_nna;
+      e1_nnb    <= b_nnb;
+      e1_thr_lo <= 21'(25'(thr * b_nd[12:0]) >> 4);
+      e1_thr_hi <= thr * b_nd[21:13];
     end
   end
 
@@ -146,10 +146,12 @@ module ame_fit_residual (
   // Stage 2: count-scaled errors, threshold product
   // --------------------------------------------------------------------------
 
-  logic signed [30:0] e2_ex [8];
-  logic signed [30:0] e2_ey [8];
-  logic        [35:0] e2_thrnd;
-  logic gclk_stage2;
+  // The odd column lies one step of the model beyond the even one. Every
+  // error and the model at every subblock stay below 2^28 in magnitude.
+  logic signed [28:0] e2_ex [2];
+  logic signed [28:0] e2_ey [2];
+  logic        [29:0] e2_thrnd;
+  logic               gclk_stage2;
 
   ame_clock_gate u_cg_stage2 (
     .clk         (clk),
@@ -160,13 +162,11 @@ module ame_fit_residual (
 
   always_ff @(posedge gclk_stage2) begin
     if (valid[1]) begin
-      e2_ex[0] <= 31'(e1_du[0]) + 31'(e1_bj[0]) - 31'(e1_kx);
-      e2_ey[0] <= 31'(e1_dv[0]) - 31'(e1_aj[0]) - 31'(e1_ky);
-      for (int l = 1; l < 8; l++) begin
-        e2_ex[l] <= 31'(e1_du[l]) - 31'(e1_ai[l]) + 31'(e1_bj[l]) - 31'(e1_kx);
-        e2_ey[l] <= 31'(e1_dv[l]) - 31'(e1_bi[l]) - 31'(e1_aj[l]) - 31'(e1_ky);
-      end
-      e2_thrnd <= 36'(e1_thr_lo) + (36'(e1_thr_hi) << 13);
+      e2_ex[0] <= 29'(e1_du[0]) - e1_mx;
+      e2_ey[0] <= 29'(e1_dv[0]) - e1_my;
+      e2_ex[1] <= 29'(e1_du[1]) - e1_mx - 29'(e1_nna);
+      e2_ey[1] <= 29'(e1_dv[1]) - e1_my - 29'(e1_nnb);
+      e2_thrnd <= 30'(e1_thr_lo) + (30'(e1_thr_hi) << 9);
     end
   end
 
@@ -174,9 +174,9 @@ module ame_fit_residual (
   // Stage 3: L1 error, then the threshold test as the marks are written
   // --------------------------------------------------------------------------
 
-  logic [31:0] e3_error [8];
-  logic [35:0] e3_thrnd;
-  logic gclk_stage3;
+  logic [28:0] e3_error [2];
+  logic [29:0] e3_thrnd;
+  logic        gclk_stage3;
 
   ame_clock_gate u_cg_stage3 (
     .clk         (clk),
@@ -187,9 +187,9 @@ module ame_fit_residual (
 
   always_ff @(posedge gclk_stage3) begin
     if (valid[2]) begin
-      for (int l = 0; l < 8; l++) begin
-        e3_error[l] <= 32'(e2_ex[l][30] ? -e2_ex[l] : e2_ex[l]) +
-                       32'(e2_ey[l][30] ? -e2_ey[l] : e2_ey[l]);
+      for (int k = 0; k < 2; k++) begin
+        e3_error[k] <= 29'(e2_ex[k][28] ? -e2_ex[k] : e2_ex[k]) +
+                       29'(e2_ey[k][28] ? -e2_ey[k] : e2_ey[k]);
       end
       e3_thrnd <= e2_thrnd;
     end
@@ -197,12 +197,12 @@ module ame_fit_residual (
 
   assign inl_valid = valid[3];
   assign inl_ctx   = ctx[3];
-  assign inl_chunk = chunk[3];
+  assign inl_step  = step[3];
   assign inl_last  = last[3];
 
   always_comb begin
-    for (int l = 0; l < 8; l++) begin
-      inl_bits[l] = lane_en[3][l] && ({e3_error[l], 4'b0000} <= e3_thrnd);
+    for (int k = 0; k < 2; k++) begin
+      inl_bits[k] = {1'b0, e3_error[k]} <= e3_thrnd;
     end
   end
 

@@ -18,22 +18,23 @@ module ame_fit_sched (
   output logic                    iss_valid,
   output logic [1:0]              iss_pass,
   output logic [1:0]              iss_ctx,
-  output logic [2:0]              iss_chunk,
+  output logic [4:0]              iss_step,
   output logic                    iss_first,
   output logic                    iss_last,
   output logic [7:0]              iss_lane_en,
   output logic [1:0]              iss_lw,
-  output logic [7:0][2:0]         iss_j,
+  output logic [3:0][2:0]         iss_j,
+  output logic [1:0]              iss_pair_column,
   output logic [3:0][4:0]         rd_addr,
   output logic [1:0][3:0]         iss_block,
   output logic [1:0]              iss_block_en,
 
   // model of the CU being read, for the residual lanes
-  output logic signed [24:0]      sel_nd,
-  output logic signed [25:0]      sel_nna,
-  output logic signed [25:0]      sel_nnb,
-  output logic signed [28:0]      sel_kx,
-  output logic signed [28:0]      sel_ky,
+  output logic signed [22:0]      sel_nd,
+  output logic signed [24:0]      sel_nna,
+  output logic signed [24:0]      sel_nnb,
+  output logic signed [27:0]      sel_kx,
+  output logic signed [27:0]      sel_ky,
 
   // pass results
   input  logic                    sad_valid,
@@ -42,25 +43,25 @@ module ame_fit_sched (
   input  logic                    mdl_valid,
   input  logic [1:0]              mdl_ctx,
   input  logic                    mdl_fail,
-  input  logic signed [24:0]      mdl_nd,
-  input  logic signed [25:0]      mdl_nna,
-  input  logic signed [25:0]      mdl_nnb,
-  input  logic signed [28:0]      mdl_kx,
-  input  logic signed [28:0]      mdl_ky,
+  input  logic signed [22:0]      mdl_nd,
+  input  logic signed [24:0]      mdl_nna,
+  input  logic signed [24:0]      mdl_nnb,
+  input  logic signed [27:0]      mdl_kx,
+  input  logic signed [27:0]      mdl_ky,
   input  logic                    inl_valid,
   input  logic [1:0]              inl_ctx,
-  input  logic [2:0]              inl_chunk,
+  input  logic [4:0]              inl_step,
   input  logic                    inl_last,
-  input  logic [7:0]              inl_bits,
+  input  logic [1:0]              inl_bits,
 
   // finished CUs, oldest first
   output logic                    ret_valid,
   input  logic                    ret_ready,
-  output logic signed [24:0]      ret_nd,
-  output logic signed [25:0]      ret_nna,
-  output logic signed [25:0]      ret_nnb,
-  output logic signed [28:0]      ret_kx,
-  output logic signed [28:0]      ret_ky,
+  output logic signed [22:0]      ret_nd,
+  output logic signed [24:0]      ret_nna,
+  output logic signed [24:0]      ret_nnb,
+  output logic signed [27:0]      ret_kx,
+  output logic signed [27:0]      ret_ky,
   output logic [1:0]              ret_lw,
   output logic [2:0]              ret_cu_x,
   output logic [2:0]              ret_cu_y,
@@ -104,7 +105,7 @@ module ame_fit_sched (
 
   ctx_state_t      ctx_state [4];
   logic [3:0]      ctx_fail;
-  logic [2:0]      ctx_chunk [4];
+  logic [4:0]      ctx_step [4];
   logic [1:0]      alloc_ptr;
   logic [1:0]      retire_ptr;
   logic            lock_valid;
@@ -116,12 +117,12 @@ module ame_fit_sched (
   logic [1:0]              ctx_x [4];
   logic [1:0]              ctx_y [4];
   logic [1:0]              ctx_quadrant [4];
-  logic signed [24:0]      ctx_nd [4];
-  logic signed [25:0]      ctx_nna [4];
-  logic signed [25:0]      ctx_nnb [4];
-  logic signed [28:0]      ctx_kx [4];
-  logic signed [28:0]      ctx_ky [4];
-  logic [7:0][7:0]         ctx_marks [4];
+  logic signed [22:0]      ctx_nd [4];
+  logic signed [24:0]      ctx_nna [4];
+  logic signed [24:0]      ctx_nnb [4];
+  logic signed [27:0]      ctx_kx [4];
+  logic signed [27:0]      ctx_ky [4];
+  logic [63:0]             ctx_marks [4];
   logic [17:0]             ctx_sad [4];
 
   // --------------------------------------------------------------------------
@@ -265,24 +266,36 @@ module ame_fit_sched (
   // --------------------------------------------------------------------------
 
   // Pass-2 reads go first, because they feed no accumulator and lie on the
-  // refit loop. A pass-1 or pass-3 stream keeps the accumulator until its
-  // last chunk.
+  // refit loop. Among them a CU that has not yet started pass 2 goes ahead
+  // of one under way, so that a long pass 2 never holds a new model back
+  // from the lanes. A pass-1 or pass-3 stream keeps the accumulator until
+  // its last chunk.
   logic       pass2_found;
   logic [1:0] pass2_ctx;
+  logic       fresh_found;
+  logic [1:0] fresh_ctx;
   logic       stream_found;
   logic [1:0] stream_ctx;
+  logic       pick_found;
   logic       pick_valid;
   logic [1:0] pick;
+  logic       stream_end;
 
   always_comb begin
     pass2_found  = 1'b0;
     pass2_ctx    = '0;
+    fresh_found  = 1'b0;
+    fresh_ctx    = '0;
     stream_found = 1'b0;
     stream_ctx   = '0;
     for (int offset = 3; offset >= 0; offset--) begin
       if (ctx_state[retire_ptr + 2'(offset)] == CTX_PASS2) begin
         pass2_found = 1'b1;
         pass2_ctx   = retire_ptr + 2'(offset);
+        if (ctx_step[retire_ptr + 2'(offset)] == 5'd0) begin
+          fresh_found = 1'b1;
+          fresh_ctx   = retire_ptr + 2'(offset);
+        end
       end
       if ((ctx_state[retire_ptr + 2'(offset)] == CTX_PASS1) ||
           (ctx_state[retire_ptr + 2'(offset)] == CTX_PASS3)) begin
@@ -290,29 +303,33 @@ module ame_fit_sched (
         stream_ctx   = retire_ptr + 2'(offset);
       end
     end
-    if (pass2_found) begin
-      pick_valid = 1'b1;
+    if (fresh_found) begin
+      pick_found = 1'b1;
+      pick       = fresh_ctx;
+    end else if (pass2_found) begin
+      pick_found = 1'b1;
       pick       = pass2_ctx;
     end else if (lock_valid) begin
-      pick_valid = 1'b1;
+      pick_found = 1'b1;
       pick       = lock_ctx;
     end else begin
-      pick_valid = stream_found;
+      pick_found = stream_found;
       pick       = stream_ctx;
     end
   end
 
   // chunk geometry
-  // A CU starts on an even column and every width is even, so lanes 2p and
-  // 2p + 1 always read the two entries of one even-odd pair, and share an
-  // address.
+  // Passes 1 and 3 read a chunk of eight subblocks a cycle, pass 2 one
+  // even-odd pair. A CU starts on an even column and every width is even,
+  // so lanes 2p and 2p + 1 always read the two entries of one pair, and
+  // share an address.
   logic [1:0]      pick_lw;
   logic [1:0]      pick_lh;
   logic [2:0]      pick_x0;
   logic [2:0]      pick_y0;
-  logic [2:0]      pick_chunk;
+  logic [4:0]      pick_step;
   logic [2:0]      pick_size;
-  logic [2:0]      pick_last_chunk;
+  logic [4:0]      pick_last_step;
   logic            pick_last;
   logic [1:0]      pick_pass;
   logic [7:0]      pick_marks;
@@ -327,20 +344,9 @@ module ame_fit_sched (
   assign pick_lh    = ctx_lh[pick];
   assign pick_x0    = {ctx_x[pick], 1'b0};
   assign pick_y0    = {ctx_y[pick], 1'b0};
-  assign pick_chunk = ctx_chunk[pick];
+  assign pick_step  = ctx_step[pick];
   assign pick_size  = {1'b0, pick_lw} + {1'b0, pick_lh};
-  assign pick_marks = ctx_marks[pick][pick_chunk];
-
-  always_comb begin
-    case (pick_size)
-      3'd4:    pick_last_chunk = 3'd1;
-      3'd5:    pick_last_chunk = 3'd3;
-      3'd6:    pick_last_chunk = 3'd7;
-      default: pick_last_chunk = 3'd0;
-    endcase
-  end
-
-  assign pick_last = pick_chunk == pick_last_chunk;
+  assign pick_marks = ctx_marks[pick][8 * pick_step[2:0] +: 8];
 
   always_comb begin
     case (ctx_state[pick])
@@ -351,9 +357,35 @@ module ame_fit_sched (
   end
 
   always_comb begin
+    if (pick_pass == 2'd2) begin
+      case (pick_size)
+        3'd3:    pick_last_step = 5'd3;
+        3'd4:    pick_last_step = 5'd7;
+        3'd5:    pick_last_step = 5'd15;
+        3'd6:    pick_last_step = 5'd31;
+        default: pick_last_step = 5'd1;
+      endcase
+    end else begin
+      case (pick_size)
+        3'd4:    pick_last_step = 5'd1;
+        3'd5:    pick_last_step = 5'd3;
+        3'd6:    pick_last_step = 5'd7;
+        default: pick_last_step = 5'd0;
+      endcase
+    end
+  end
+
+  assign pick_last = pick_step == pick_last_step;
+
+  // The solver takes sums at most every other cycle, so the last chunk of a
+  // stream waits a cycle when another stream ended in the cycle before.
+  assign pick_valid = pick_found &&
+                      !(stream_end && (pick_pass != 2'd2) && pick_last);
+
+  always_comb begin
     for (int l = 0; l < 8; l++) begin
       logic [5:0] index;
-      index = {pick_chunk, 3'(l)};
+      index = (pick_pass == 2'd2) ? {pick_step, 1'(l)} : {pick_step[2:0], 3'(l)};
       case (pick_lw)
         2'd1:    begin lane_i[l] = {2'b00, index[0]}; lane_j[l] = index[3:1]; end
         2'd2:    begin lane_i[l] = {1'b0, index[1:0]}; lane_j[l] = index[4:2]; end
@@ -371,7 +403,7 @@ module ame_fit_sched (
       logic [3:0] index;
       logic [1:0] block_x;
       logic [1:0] block_y;
-      index = {pick_chunk, 1'(b)};
+      index = {pick_step[2:0], 1'(b)};
       case (pick_lw)
         2'd1:    begin block_x = 2'd0; block_y = index[1:0]; end
         2'd2:    begin block_x = {1'b0, index[0]}; block_y = index[2:1]; end
@@ -388,8 +420,10 @@ module ame_fit_sched (
       iss_valid  <= 1'b0;
       lock_valid <= 1'b0;
       lock_ctx   <= '0;
+      stream_end <= 1'b0;
     end else begin
-      iss_valid <= pick_valid;
+      iss_valid  <= pick_valid;
+      stream_end <= pick_valid && (pick_pass != 2'd2) && pick_last;
       if (pick_valid && (pick_pass != 2'd2)) begin
         lock_valid <= !pick_last;
         lock_ctx   <= pick;
@@ -400,12 +434,15 @@ module ame_fit_sched (
   always_ff @(posedge clk) begin
     iss_pass     <= pick_pass;
     iss_ctx      <= pick;
-    iss_chunk    <= pick_chunk;
-    iss_first    <= pick_chunk == 3'd0;
+    iss_step     <= pick_step;
+    iss_first    <= pick_step == 5'd0;
     iss_last     <= pick_last;
     iss_lane_en  <= lane_en;
     iss_lw       <= pick_lw;
-    iss_j        <= lane_j;
+    for (int p = 0; p < 4; p++) begin
+      iss_j[p] <= lane_j[2 * p];
+    end
+    iss_pair_column <= lane_i[0][2:1];
     for (int p = 0; p < 4; p++) begin
       rd_addr[p] <= lane_addr[2 * p][5:1];
     end
@@ -428,7 +465,7 @@ module ame_fit_sched (
       for (int c = 0; c < 4; c++) begin
         ctx_state[c] <= CTX_FREE;
         ctx_fail[c]  <= 1'b0;
-        ctx_chunk[c] <= '0;
+        ctx_step[c]  <= '0;
       end
       alloc_ptr  <= '0;
       retire_ptr <= '0;
@@ -443,10 +480,10 @@ module ame_fit_sched (
         if (alloc_fire && (alloc_ptr == 2'(c))) begin
           ctx_state[c] <= CTX_PASS1;
           ctx_fail[c]  <= 1'b0;
-          ctx_chunk[c] <= '0;
+          ctx_step[c]  <= '0;
         end
         if (pick_valid && (pick == 2'(c))) begin
-          ctx_chunk[c] <= pick_last ? 3'd0 : ctx_chunk[c] + 3'd1;
+          ctx_step[c]  <= pick_last ? 5'd0 : ctx_step[c] + 5'd1;
           if (pick_last) begin
             case (ctx_state[c])
               CTX_PASS1: ctx_state[c] <= CTX_WAIT1;
@@ -495,7 +532,7 @@ module ame_fit_sched (
       .model_kx       (mdl_kx),
       .model_ky       (mdl_ky),
       .mark_en        (inl_valid && (inl_ctx == 2'(c))),
-      .mark_chunk     (inl_chunk),
+      .mark_pair      (inl_step),
       .mark_bits      (inl_bits),
       .sad_en         (sad_valid && (sad_ctx == 2'(c))),
       .sad_value      (sad_value),
@@ -544,7 +581,7 @@ module ame_fit_sched (
         if (armed[c]) begin
           age[c] = age[c] + 1;
         end
-        if (armed[c] && iss_valid && (iss_pass == 2'd2) && (iss_chunk == 3'd0) &&
+        if (armed[c] && iss_valid && (iss_pass == 2'd2) && (iss_step == 5'd0) &&
             (iss_ctx == 2'(c))) begin
           assert (age[c] + 1 <= 20)
             else $error("refit loop of context %0d took %0d cycles", c, age[c] + 1);

@@ -14,7 +14,7 @@ module ame_fit_sums (
   input  logic                    iss_last,
   input  logic [7:0]              iss_lane_en,
   input  logic [1:0]              iss_lw,
-  input  logic [7:0][2:0]         iss_j,
+  input  logic [3:0][2:0]         iss_j,
   input  logic [1:0]              iss_block_en,
   input  logic [1:0][13:0]        sad_rd_data,
   input  logic [7:0][8:0]         lane_data,
@@ -44,7 +44,7 @@ module ame_fit_sums (
   logic                r1_last;
   logic [7:0]          r1_en;
   logic [1:0]          r1_lw;
-  logic [7:0][2:0]     r1_j;
+  logic [3:0][2:0]     r1_j;
   logic [1:0][13:0]    r1_sad;
 
   always_ff @(posedge clk) begin
@@ -104,7 +104,7 @@ module ame_fit_sums (
       logic signed [7:0] iv;
       logic signed [7:0] ju;
       i  = r1_en[l] ? $signed({1'b0, 3'(l) & ~(3'b111 << r1_lw)}) : 4'sd0;
-      j  = r1_en[l] ? $signed({1'b0, r1_j[l]}) : 4'sd0;
+      j  = r1_en[l] ? $signed({1'b0, r1_j[l / 2]}) : 4'sd0;
       u  = r1_en[l] ? $signed(lane_data[l][3:0]) : 4'sd0;
       v  = r1_en[l] ? $signed(lane_data[l][7:4]) : 4'sd0;
       iu = i * u;

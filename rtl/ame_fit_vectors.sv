@@ -11,11 +11,11 @@ module ame_fit_vectors (
   input  logic signed [13:0] pred_y,
   input  logic               ret_valid,
   output logic               ret_ready,
-  input  logic signed [24:0] ret_nd,
-  input  logic signed [25:0] ret_nna,
-  input  logic signed [25:0] ret_nnb,
-  input  logic signed [28:0] ret_kx,
-  input  logic signed [28:0] ret_ky,
+  input  logic signed [22:0] ret_nd,
+  input  logic signed [24:0] ret_nna,
+  input  logic signed [24:0] ret_nnb,
+  input  logic signed [27:0] ret_kx,
+  input  logic signed [27:0] ret_ky,
   input  logic [1:0]         ret_lw,
   input  logic [2:0]         ret_cu_x,
   input  logic [2:0]         ret_cu_y,
@@ -91,18 +91,18 @@ module ame_fit_vectors (
   // Numerators over 2 N D
   // --------------------------------------------------------------------------
 
-  logic signed [30:0] n0x;
-  logic signed [30:0] n0y;
-  logic signed [30:0] tx;
-  logic signed [30:0] ty;
-  logic [24:0]        divisor;
-  logic [26:0]        divisor3;
+  logic signed [29:0] n0x;
+  logic signed [29:0] n0y;
+  logic signed [29:0] tx;
+  logic signed [29:0] ty;
+  logic [21:0]        divisor;
+  logic [23:0]        divisor3;
   logic [2:0]         cu_x;
   logic [2:0]         cu_y;
   logic [1:0]         size_w;
   logic [1:0]         size_h;
   logic [17:0]        sad;
-  logic signed [30:0] numerator [4];
+  logic signed [29:0] numerator [4];
   logic               gclk_take;
 
   ame_clock_gate u_cg_take (
@@ -114,11 +114,11 @@ module ame_fit_vectors (
 
   always_ff @(posedge gclk_take) begin
     if (take) begin
-      n0x     <= (31'(ret_kx) <<< 1) + 31'(ret_nnb) - 31'(ret_nna);
-      n0y     <= (31'(ret_ky) <<< 1) - 31'(ret_nnb) - 31'(ret_nna);
-      tx      <= 31'(ret_nna) <<< ({1'b0, ret_lw} + 3'd1);
-      ty      <= 31'(ret_nnb) <<< ({1'b0, ret_lw} + 3'd1);
-      divisor <= ret_nd[24:0];
+      n0x     <= (30'(ret_kx) <<< 1) + 30'(ret_nnb) - 30'(ret_nna);
+      n0y     <= (30'(ret_ky) <<< 1) - 30'(ret_nnb) - 30'(ret_nna);
+      tx      <= 30'(ret_nna) <<< ({1'b0, ret_lw} + 3'd1);
+      ty      <= 30'(ret_nnb) <<< ({1'b0, ret_lw} + 3'd1);
+      divisor <= ret_nd[21:0];
       cu_x    <= ret_cu_x;
       cu_y    <= ret_cu_y;
       size_w  <= ret_size_w;
@@ -143,27 +143,27 @@ module ame_fit_vectors (
 
   logic [3:0]        negative;
   logic [3:0][19:0]  quotient;
-  logic [3:0][24:0]  remainder;
+  logic [3:0][21:0]  remainder;
   logic [3:0]        overflow;
 
   always_ff @(posedge clk) begin
     if (state == VEC_ABS) begin
       for (int k = 0; k < 4; k++) begin
-        negative[k] <= numerator[k][30];
+        negative[k] <= numerator[k][29];
       end
     end
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_divider
-    logic [30:0] magnitude;
+    logic [29:0] magnitude;
 
-    assign magnitude = numerator[k][30] ? 31'(-numerator[k]) : numerator[k];
+    assign magnitude = numerator[k][29] ? 30'(-numerator[k]) : numerator[k];
 
     ame_fit_divider u_divider (
       .clk       (clk),
       .load      (state == VEC_ABS),
       .step      (state == VEC_DIVIDE),
-      .dividend  ({magnitude[30:0], 3'b000}),
+      .dividend  ({magnitude, 3'b000}),
       .divisor   (divisor),
       .divisor3  (divisor3),
       .quotient  (quotient[k]),
@@ -177,9 +177,9 @@ module ame_fit_vectors (
   // --------------------------------------------------------------------------
 
   logic signed [20:0] p1_q [4];
-  logic [24:0]        p1_r [4];
+  logic [21:0]        p1_r [4];
   logic               p1_overflow;
-  logic [24:0]        p1_divisor;
+  logic [21:0]        p1_divisor;
   logic [2:0]         p1_cu_x;
   logic [2:0]         p1_cu_y;
   logic [1:0]         p1_size_w;

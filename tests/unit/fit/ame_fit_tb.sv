@@ -272,7 +272,7 @@ module ame_fit_tb;
       if ((dut.u_sched.iss_pass == 2'd1) && dut.u_sched.iss_last) begin
         loop_start[dut.u_sched.iss_ctx] = cycle;
       end
-      if ((dut.u_sched.iss_pass == 2'd2) && (dut.u_sched.iss_chunk == 3'd0)) begin
+      if ((dut.u_sched.iss_pass == 2'd2) && (dut.u_sched.iss_step == 5'd0)) begin
         loop_count = loop_count + 1;
         if (cycle - loop_start[dut.u_sched.iss_ctx] + 1 > loop_max) begin
           loop_max = cycle - loop_start[dut.u_sched.iss_ctx] + 1;
@@ -314,7 +314,7 @@ module ame_fit_tb;
       end
     end
     $display("FIGURE cycles_per_ctu_max %0d", worst);
-    $display("FIGURE cycles_per_ctu_mean %0d", (finished > 0) ? int'(total / finished) : 0);
+    $display("FIGURE cycles_per_ctu_mean %0d", (finished > 0) ? int'(total / longint'(finished)) : 0);
     $display("FIGURE refit_loop_cycles %0d", loop_max);
     $display("FIGURE refit_loops %0d", loop_count);
     $display("%0d passed, %0d failed", passed, failed);
