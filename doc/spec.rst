@@ -117,7 +117,7 @@ W0, W1       fakeram_256x128  set 0 window, even and odd rows             5 (row
 W2, W3       fakeram_256x128  set 1 window, even and odd rows             as W0, W1
 S0, S1       fakeram_256x128  set 0 and set 1 source, a subblock a word   16 by + bx
 F0, F1       fakeram7_256x32  set 0 and set 1 motion field                16 by + bx
-regfile      standard cells   one quadrant's field, 8 read, 2 write       8 row + column
+regfile      standard cells   one quadrant's field, 4 paired read, 1 wr   8 row + column
 ===========  ===============  ==========================================  ==============
 
 Every SRAM is single-ported, so each is read or written in a cycle, never
@@ -130,8 +130,9 @@ read, so it holds its data until the next read.
 
 A field word holds dx in bits 3:0 and dy in bits 7:4 (two's complement,
 -8 to 7), the best SAD in bits 19:8, and zeros in bits 31:20. A register-file
-entry holds dx, dy, a valid bit (the subblock is inside the CTU's valid area)
-and an inlier bit.
+entry holds dx, dy and a valid bit (the subblock is inside the CTU's valid
+area), 9 bits. The inlier marks are kept in the CU contexts, not in the
+register file (section 5.5).
 
 4 Function
 ==========
@@ -252,7 +253,7 @@ record.
 5.1 Units
 ---------
 
-Table 3 lists the units and their rates at LANES = 16.
+Table 3 lists the units and their rates.
 
 ===========  ======================================================  ====================
 Unit         Function                                                Cycles per CTU
@@ -260,11 +261,12 @@ Unit         Function                                                Cycles per 
 input        2-entry command queue with the configuration at         400 window words,
              acceptance, window and source writers into the free     256 source words
              set, set states and context per set
-search       row buffer, LANES SAD lanes, per-subblock minimum,      about 4,200
-             field write
-fit          register-file loader, register file, 8 lanes,           at most 5,000
-             solver, control-point dividers, queue of 8 CUs
-warp         VVC subblock vectors, window and source reads, SAD,     about 5,600
+search       row buffer, LANES SAD lanes, per-subblock minimum,      5,651 (LANES = 12)
+             field write                                             4,113 (LANES = 16)
+fit          register-file loader, register file, 8 sum lanes,       at most 3,205
+             2 residual lanes, solver, control-point dividers,
+             queue of 8 CUs
+warp         VVC subblock vectors, window and source reads, SAD,     about 5,550
              comparison, records
 result       record queue to the south port
 passthru     two stages each way
@@ -326,8 +328,58 @@ cycles later.
 
 The fit and warp of CTU n overlap the load and search of CTU n + 1, and the
 fit runs ahead of the warp through its queue. The period is about
-max(warp, fit, (load + search + warp) / 2), about 5,600 cycles, against the
-limit of 8,800.
+max(warp, fit, (load + search + warp) / 2). At LANES = 12 that is
+(400 + 5,651 + 5,550) / 2, about 5,800 cycles, against the limit of 8,800.
+The warp's share depends on content: a subblock whose reference block spans
+two window words needs four reads instead of two, so a CTU in which every
+block spans two words would take about 9,200 warp cycles. The rate is
+therefore stated for the sustained workload of the testbench.
+
+5.5 Fit pipeline
+----------------
+
+The register file holds one quadrant: 64 entries of 9 bits, written by the
+loader one entry a cycle. A CU always starts on an even column and has an
+even width in subblocks, so the eight lanes read four even-odd pairs, and
+the file has four read ports of two entries each. Each port is a pure
+multiplexer from the read-address register to the lane register, so a read
+takes one cycle.
+
+Up to four CUs are in flight, each with its own context: position, sums,
+model terms, the summed best SAD and 64 inlier marks. The contexts are
+allocated and retired in record order. Because the marks live in the
+contexts, CUs of overlapping shape classes can be in flight together
+without sharing a mark. Passes 1 and 3 read up to eight subblocks a cycle.
+Pass 2 takes one pair a cycle through two residual lanes, which keeps the
+unit small while its rate stays well inside the warp's. A CU that has not
+yet started pass 2 goes ahead of one already in it, so the refit loop stays
+short.
+
+Table 4 gives the cycle budget of the refit loop, from a CU's last pass-1
+address register to its model terms at the residual lanes' input register.
+The limit is 20. An assertion checks every CU.
+
+==========================================  ======
+Step                                        Cycles
+==========================================  ======
+address register to lane register           1
+lane terms and pair sums                    1
+chunk total                                 1
+CU accumulator                              1
+products of the sums                        1
+divisor and numerators (D, Na, Nb)          1
+Kx and Ky products on shared multipliers    2
+Kx, Ky and the count-scaled terms           1
+context write                               1
+first pass-2 read to the residual lanes     1
+Total                                       11
+==========================================  ======
+
+The fit unit's bench measures the total on every CU and prints it as
+``FIGURE refit_loop_cycles`` (11).
+
+After the refit, four radix-4 dividers form the control-point vectors of a
+CU in parallel, 13 cycles each, outside the loop.
 
 6 Floorplan
 ===========
@@ -368,7 +420,7 @@ synchronizer's first stage.
 8 Targets
 =========
 
-Table 4 lists each target and where it is measured.
+Table 5 lists each target and where it is measured.
 
 ===========================  =======================  ================================
 Target                       Limit                    Measured by
