@@ -80,14 +80,19 @@ function fails, and minor otherwise.
        and a subblock lies in nine CUs, so one stored bit keeps only the last
        CU's mark.
      - minor
-     - CUs in flight come from one shape class, which tiles the quadrant.
-     - bench run ``test=directed`` (overlapping CUs with outliers)
+     - Each CU context keeps its own 64 inlier marks, so no stored bit is
+       shared between CUs in flight, whatever their class. The register file
+       holds only dx, dy and the valid bit.
+     - bench run ``test=directed`` (overlapping CUs with outliers); fit unit
+       bench
    * - R9
      - At 20 and 24 lanes two subblocks finish in one cycle, and the next row
        restarts a minimum before it is written.
      - minor
-     - A 16-entry shadow of the final minima above 16 lanes.
-     - search unit bench at the lane count built
+     - Not built. The block uses 12 lanes, where at most one subblock
+       finishes a cycle, and 20 and 24 lanes stop elaboration, so the case
+       cannot arise.
+     - search unit bench at 12 and 16 lanes (one field write a cycle)
    * - R10
      - Ready outputs stay high one cycle into reset, so a transfer is counted
        and lost.
