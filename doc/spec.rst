@@ -268,7 +268,7 @@ fit          register-file loader, register file, 8 sum lanes,       at most 3,2
              queue of 8 CUs
 warp         VVC subblock vectors, window and source reads, SAD,     about 5,550
              comparison, records
-result       record queue to the south port
+result       record queue of 4 to the south port
 passthru     two stages each way
 ring         ring stage, register map, sending side of the crossing
 ===========  ======================================================  ====================
@@ -317,7 +317,8 @@ The warp unit takes the CU queue, the context of the set in post
 (``ctx_pred_x``, ``ctx_pred_y``, ``ctx_mul``, ``ctx_tag``), and reads the
 window and source through ports named as the search unit's. It drives
 ``rec_valid`` and ``rec_data`` (the record as it leaves the block) and takes
-``rec_ready``. It pulses ``ctu_done`` in the cycle after the edge that takes
+``rec_ready``. It holds up to three CUs in its table. It pulses ``ctu_done``
+in the cycle after the edge that takes
 the end record, and takes no CU of the next CTU before then. The scheduler
 switches the warp's context and SRAM ports at the edge that samples
 ``ctu_done``, and the warp reads the new context no earlier than three

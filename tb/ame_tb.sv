@@ -455,6 +455,16 @@ module ame_tb;
     case (res_mode)
       0: res_ready = 1'b1;
       1: res_ready = $urandom_range(99) < res_percent;
+      3: res_ready = 1'b0;
+      4: begin
+        // short releases between holds long enough to stall the warp
+        if (cycle >= res_stretch_end) begin
+          res_percent     = (res_percent == 0) ? 100 : 0;
+          res_stretch_end = cycle + ((res_percent == 0) ? 150 + longint'($urandom_range(350))
+                                                       : 4 + longint'($urandom_range(36)));
+        end
+        res_ready = res_percent != 0;
+      end
       default: begin
         // back-pressure: stretches of random, full and no acceptance
         if (cycle >= res_stretch_end) begin
@@ -630,10 +640,31 @@ module ame_tb;
     if (cmd_slot - (win_slot < src_slot ? win_slot : src_slot) > 2)
       fail($sformatf("%s: %0d commands accepted, but only %0d window and %0d source loads complete; the queue holds two",
                      where(), cmd_slot, win_slot, src_slot));
-    if (cmd_slot - rec_slot > 4)
-      fail($sformatf("%s: %0d commands accepted beyond the last completed CTU; the queue holds two and two sets are in use",
-                     where(), cmd_slot - rec_slot));
+    if (cmd_slot - rec_slot > 4 + ends_queued())
+      fail($sformatf("%s: %0d commands accepted beyond the last completed CTU with %0d end records possibly queued; the queue holds two and two sets are in use",
+                     where(), cmd_slot - rec_slot, ends_queued()));
   endtask
+
+  // A set is freed once its end record enters the result queue, so the CTUs
+  // whose end records may wait there count as complete.
+  function automatic int ends_queued();
+    int slot;
+    int pos;
+    int ends;
+    slot = rec_slot;
+    pos  = rec_pos;
+    ends = 0;
+    for (int k = 0; k < RESULT_QUEUE_DEPTH && slot < sched_len; k++) begin
+      if (exp_mem[ctu_first[ctu_of(slot)] + pos][108]) begin
+        ends++;
+        slot++;
+        pos = 0;
+      end else begin
+        pos++;
+      end
+    end
+    return ends;
+  endfunction
 
   function automatic string progress_text();
     return $sformatf("window slot %0d word %0d, source slot %0d word %0d, command slot %0d (valid %b ready %b), record slot %0d",
@@ -936,6 +967,41 @@ module ame_tb;
     finish_run();
   endtask
 
+  // The case alternates CTUs that have CUs with CTUs that have no valid
+  // subblock, so the fit of an empty CTU can end while the CTU before it
+  // still owns its set. Each round holds the records of the first CTU, whose
+  // CUs all pass, at another distance from its end: with 16 results left the
+  // fit is drained behind a full CU queue (result queue 4, warp output 1,
+  // warp table 3, CU queue 8), with fewer both end markers are queued.
+  // Short releases between holds then stall the warp table with each entry
+  // in turn at its head, over a CTU of mixed warp verdicts.
+  task automatic test_hold();
+    int rounds;
+    int results;
+    int left;
+    int lefts [6] = '{18, 17, 16, 14, 10, 6};
+    if (case_ctus != 4 || ctu_first[1] - ctu_first[0] < 20 || ctu_first[2] - ctu_first[1] != 1
+        || ctu_first[4] - ctu_first[3] != 1)
+      fail($sformatf("case %s must hold a CTU with at least 19 results, an empty CTU, any CTU, an empty CTU",
+                     case_name));
+    rounds    = $size(lefts);
+    sched_len = 4 * rounds;
+    results   = ctu_first[1] - ctu_first[0] - 1;
+    for (int r = 0; r < rounds; r++) begin
+      left = lefts[r];
+      while (rec_slot < 4 * r)
+        @(cycle_done);
+      res_mode = 0;
+      while (rec_slot == 4 * r && rec_pos < results - left)
+        @(cycle_done);
+      $display("%s: slot %0d: records held with %0d of %0d results left", where(), 4 * r, left, results);
+      res_mode = 3;
+      wait_cycles(3000);
+      res_mode = 4;
+    end
+    finish_run();
+  endtask
+
   task automatic report_cycles_per_ctu();
     longint span;
     int     intervals;
@@ -1051,6 +1117,10 @@ module ame_tb;
         test_reset_min();
       end
       "passthru_ring": test_passthru_ring();
+      "hold": begin
+        ring.background = 1;
+        test_hold();
+      end
       "workload": begin
         print_ctus = 1'b1;
         test_plain();

@@ -16,6 +16,9 @@ package ame_tb_pkg;
   localparam int MAX_CTUS    = 128;
   localparam int MAX_RECORDS = MAX_CTUS * 197;
 
+  // records that can wait between the warp and res_data
+  localparam int RESULT_QUEUE_DEPTH = 4;
+
   localparam logic [6:0]  RING_NODE       = 7'h15;
   localparam logic [7:0]  ADDR_RES_THR    = 8'h00;
   localparam logic [7:0]  ADDR_SAD_MUL    = 8'h01;

@@ -301,6 +301,14 @@ def short_ctus(rng):
     return [ordinary_ctu(rng, 0x5C + k) for k in range(2)]
 
 
+def hold_ctus(rng):
+    """Every CU passing, then mixed warp verdicts, each before a CTU with no valid subblock."""
+    return [ordinary_ctu(rng, 0x70, mul=0xFF),
+            ordinary_ctu(rng, 0x71, valid_h=0),
+            ordinary_ctu(rng, 0x72, mul=0x12),
+            ordinary_ctu(rng, 0x73, valid_w=0)]
+
+
 CASES = (
     ("directed", 1, directed_ctus),
     ("random", 2, random_ctus),
@@ -309,6 +317,7 @@ CASES = (
     ("config", 5, config_ctus),
     ("workload", 6, workload_ctus),
     ("short", 7, short_ctus),
+    ("hold", 8, hold_ctus),
 )
 
 

@@ -11,7 +11,7 @@ import pytest
 from model import ame_model as m
 
 CASES = pathlib.Path(__file__).resolve().parents[1] / "cases"
-CASE_NAMES = ("directed", "random", "edge", "outliers", "config", "workload", "short")
+CASE_NAMES = ("directed", "random", "edge", "outliers", "config", "workload", "short", "hold")
 
 
 # --------------------------------------------------------------------------
