@@ -1,0 +1,256 @@
+# ==========================================================================
+# Makefile
+# Build, verification and sign-off targets of ame
+# ==========================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS      := 8
+BUILD        := build
+SYNTH_DIR    := $(BUILD)/synth
+FLOW_DIR     := $(BUILD)/flow
+VIEWS_DIR    := $(BUILD)/views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+PYTHON       := python3
+
+FUNC_SDC     := constraints/ame_func.sdc
+SHIFT_SDC    := constraints/ame_shift.sdc
+SDC_FILES    := $(sort $(wildcard constraints/*.sdc))
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+include tools/tools.mk
+
+# --------------------------------------------------------------------------
+# Sources and libraries
+# --------------------------------------------------------------------------
+
+RTL_LIST  := rtl/files.f
+RTL_FILES := $(shell grep -v '^\s*\(\#\|//\|$$\)' $(RTL_LIST) 2>/dev/null)
+
+MACROS    := fakeram_256x128 fakeram7_256x32
+
+# Slow corner for synthesis: LVT first, so that it sets the units and gives
+# the flops, then SLVT and RVT logic, and the SRAM views last
+lib_set    = $(foreach group,INVBUF_$(1)_$(2)_nldm_220122.lib.gz SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+                 AO_$(1)_$(2)_nldm_211120.lib.gz OA_$(1)_$(2)_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(group))
+corner_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
+              $(foreach flavour,LVT SLVT RVT,$(call lib_set,$(flavour),$(1))) \
+              $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+SYNTH_LIBS := $(call corner_libs,SS)
+
+# --------------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes. Its stamp holds
+# the sha256 of every input and its settings, and is rewritten only when
+# they differ, so the stage's own date check sees content alone.
+define stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(sort $(2)) | sed 's|  $(CURDIR)/|  |'; printf '%s\n' $(3); } > $(1).new
+@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# flow/N_* belongs to stage N; other flow scripts are shared by every stage
+FLOW_SHARED  = $(filter-out $(wildcard flow/[0-9]_*),$(wildcard flow/*.tcl flow/*.py))
+stage_files  = $(wildcard flow/$(1)_*.tcl flow/$(1)_*.py) $(FLOW_SHARED) $(SDC_FILES) tools/tools.mk
+STAGE_SETTINGS = THREADS=$(THREADS) "$(TOOL_VERSIONS)"
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+.PHONY: synth
+synth: $(FLOW_DIR)/1_synth.v $(SYNTH_DIR)/slvt.txt
+
+$(SYNTH_DIR)/1_synth.stamp: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no sources in $(RTL_LIST)"; exit 1; }
+	$(call stamp,$@,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES),\
+	    $(STAGE_SETTINGS) SYNTH_EFFORT=$(SYNTH_EFFORT) $(notdir $(SYNTH_LIBS)))
+
+$(FLOW_DIR)/1_synth.v: $(SYNTH_DIR)/1_synth.stamp
+	@mkdir -p $(FLOW_DIR) $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(call syn_run,$(RTL_LIST),$(FUNC_SDC),$@,$(SYNTH_DIR))
+	@cat $(SYNTH_DIR)/units.txt
+
+$(SYNTH_DIR)/slvt.txt: $(FLOW_DIR)/1_synth.v scripts/check_slvt.py
+	$(PYTHON) scripts/check_slvt.py $< > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $@
+
+# --------------------------------------------------------------------------
+# Layout stages
+# --------------------------------------------------------------------------
+
+# $(eval $(call layout_stage,STAGE,NUMBER,PREVIOUS_TARGET[,OUTPUT])); the
+# stage writes OUTPUT.odb and OUTPUT.def, named as the stage unless given.
+# The last stage also writes the netlist, the parasitics and the GDS.
+define layout_stage
+$(FLOW_DIR)/$(1).stamp: $(3) FORCE
+	$$(call stamp,$$@,$(3) $$(call stage_files,$(2)),$$(STAGE_SETTINGS))
+
+$(FLOW_DIR)/$(or $(4),$(1)).odb: $(FLOW_DIR)/$(1).stamp
+	$$(call pnr_run,flow/$(1).tcl,$(FLOW_DIR)/$(1).log)
+	@test -s $(FLOW_DIR)/$(or $(4),$(1)).odb && test -s $(FLOW_DIR)/$(or $(4),$(1)).def
+endef
+
+$(eval $(call layout_stage,2_floorplan,2,$(FLOW_DIR)/1_synth.v))
+$(eval $(call layout_stage,3_place,3,$(FLOW_DIR)/2_floorplan.odb))
+$(eval $(call layout_stage,4_cts,4,$(FLOW_DIR)/3_place.odb))
+$(eval $(call layout_stage,5_route,5,$(FLOW_DIR)/4_cts.odb))
+$(eval $(call layout_stage,6_finish,6,$(FLOW_DIR)/5_route.odb,6_final))
+
+.PHONY: floorplan place cts route finish
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+place:     $(FLOW_DIR)/3_place.odb
+cts:       $(FLOW_DIR)/4_cts.odb
+route:     $(FLOW_DIR)/5_route.odb
+finish:    $(FLOW_DIR)/6_final.odb
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+CORNERS := SS TT FF
+
+.PHONY: views
+views: $(VIEWS_DIR)/ame.gds $(VIEWS_DIR)/ame.lef $(VIEWS_DIR)/ame.v $(VIEWS_DIR)/ame.spef \
+       $(foreach corner,$(CORNERS),$(VIEWS_DIR)/ame_$(corner).lib) \
+       $(VIEWS_DIR)/ame_func.sdc $(VIEWS_DIR)/ame_shift.sdc
+
+$(VIEWS_DIR)/ame.gds: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_DIR)/6_final.gds $@
+
+$(VIEWS_DIR)/ame.spef: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_DIR)/6_final.spef $@
+
+# Sourced constraint files are inlined, so that each mode is one file
+$(VIEWS_DIR)/ame_%.sdc: constraints/ame_%.sdc $(SDC_FILES)
+	@mkdir -p $(VIEWS_DIR)
+	awk '/^source constraints\// { while ((getline line < $$2) > 0) print line; close($$2); next } { print }' $< > $@
+
+# The timing models come from an SDC without the input driver, which would
+# count into every arc of the model
+$(VIEWS_DIR)/ame_model.sdc: $(VIEWS_DIR)/ame_func.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/ame.lef $(VIEWS_DIR)/ame.v &: $(FLOW_DIR)/6_final.odb flow/7_views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	$(call pnr_run,flow/7_views.tcl,$(VIEWS_DIR)/layout.log,AME_VIEWS=$(VIEWS_DIR) AME_VIEW=layout)
+
+$(VIEWS_DIR)/ame_%.lib: $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/ame.spef $(VIEWS_DIR)/ame_model.sdc flow/7_views.tcl
+	$(call pnr_run,flow/7_views.tcl,$(VIEWS_DIR)/timing_$*.log,\
+	    AME_VIEWS=$(VIEWS_DIR) AME_VIEW=$* AME_LIBS="$(call corner_libs,$*)" AME_SDC=$(VIEWS_DIR)/ame_model.sdc)
+
+# --------------------------------------------------------------------------
+# Simulation
+# --------------------------------------------------------------------------
+
+UNITS := $(notdir $(patsubst %/,%,$(dir $(wildcard tests/unit/*/files.f))))
+
+.PHONY: sim-unit $(addprefix sim-unit-,$(UNITS))
+sim-unit: $(addprefix sim-unit-,$(UNITS))
+
+# A unit's generator, if it has one, writes its vectors to the bench's
+# default folder first. The bench is the *_tb.sv file of the unit's folder,
+# and the paths of its list count from the root or from the list's folder.
+unit_list = $(if $(wildcard $(firstword $(shell grep -v '^\s*\(\#\|//\|$$\)' $(1)))),-f,-F) $(1)
+unit_top  = $(basename $(notdir $(firstword $(wildcard tests/unit/$(1)/*_tb.sv))))
+
+$(addprefix sim-unit-,$(UNITS)): sim-unit-%:
+	@mkdir -p $(BUILD)/unit_$*
+	@for generator in $(wildcard tests/unit/$*/gen_*.py); do \
+	    $(PYTHON) $$generator $(BUILD)/unit_$*/vectors > $(BUILD)/unit_$*/vectors.log || exit 1; done
+	$(call sim_run,$(call unit_list,tests/unit/$*/files.f),$(call unit_top,$*),1,$(BUILD)/unit_$*/sim.log)
+	@echo "$*: $$(tail -1 $(BUILD)/unit_$*/sim.log)"
+
+.PHONY: bench
+bench:
+	$(PYTHON) scripts/check_bench.py --design design.json --build $(FLOW_DIR)/bench --threads $(THREADS)
+
+.PHONY: model-test
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+# The generator rewrites tests/cases in place; any difference from the
+# committed files, or a file that is not committed, fails.
+.PHONY: cases
+cases:
+	$(PYTHON) tests/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+	@test -z "$$(git status --porcelain -- tests/cases)" || { git status --short -- tests/cases | head; exit 1; }
+
+# --------------------------------------------------------------------------
+# Equivalence and checks
+# --------------------------------------------------------------------------
+
+# Netlists without tap and fill cells, for the equivalence check and the
+# SLVT count
+$(FLOW_DIR)/%.cells.v: $(FLOW_DIR)/%.odb flow/7_netlist.tcl
+	$(call pnr_run,flow/7_netlist.tcl,$(FLOW_DIR)/$*.cells.log,AME_DB=$< AME_VERILOG=$@)
+
+.PHONY: eqcheck
+eqcheck: $(FLOW_DIR)/3_place.cells.v
+	$(call eq_run,$<,$(RTL_LIST))
+
+.PHONY: early
+early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/ame.toml --early $(FLOW_DIR)/3_place.def
+
+.PHONY: ci-flow
+ci-flow: synth place early eqcheck
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/3_place.def --stage placed
+
+# Continuous integration: checks of the sources, then the flow through
+# global placement. Coverage joins CI_CHECKS once the RTL is frozen.
+CI_CHECKS := lock,design,bench,mutants
+
+.PHONY: ci ci-signoff
+ci: model-test cases sim-unit ci-signoff ci-flow
+ci-signoff:
+	signoff run signoff/ame.toml --only $(CI_CHECKS)
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+
+FINAL_NETLIST := $(FLOW_DIR)/6_final.cells.v
+
+# The project's own checks of the targets that the sign-off command does
+# not measure, on the final layout and netlist
+.PHONY: own-checks
+own-checks: $(FINAL_NETLIST)
+	$(PYTHON) scripts/check_slvt.py $(FINAL_NETLIST)
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/6_final.def --stage placed
+	$(PYTHON) scripts/check_rf_read.py $(FINAL_NETLIST)
+	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST)
+	$(PYTHON) scripts/check_xprop.py
+	$(PYTHON) scripts/check_xprop.py --netlist $(FINAL_NETLIST)
+
+# Feed points of the final grid under the top's M8 straps
+signoff/ame_power.toml: $(FLOW_DIR)/6_final.odb scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/6_final.def -o $@
+
+# Both the command and the own checks run, and either failing fails
+.PHONY: signoff
+signoff: synth finish views signoff/ame_power.toml
+	signoff run signoff/ame.toml; echo $$? > $(FLOW_DIR)/signoff.status
+	$(MAKE) -k own-checks
+	@exit $$(cat $(FLOW_DIR)/signoff.status)
+
+.PHONY: clean
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)

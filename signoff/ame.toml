@@ -1,0 +1,128 @@
+# ==========================================================================
+# ame.toml
+# Sign-off configuration of the affine motion estimator
+# ==========================================================================
+
+include = ["signoff/ame.limits.toml", "signoff/ame_power.toml"]
+design  = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+def   = "build/flow/6_final.def"
+gds   = "build/flow/6_final.gds"
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ame_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ame_shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Port budgets that the specification derives
+# --------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["rst_n"]               # north, with the window and command ports
+modes     = ["func"]
+input_ns  = [0.0, 0.410]
+
+[[timing.port]]
+name      = ["ring_rst_n"]          # west, with the ring words
+modes     = ["func"]
+input_ns  = [0.0, 1.600]
+
+[[timing.port]]
+name      = ["scan_en", "scan_in*"] # south, held or unused in functional mode
+modes     = ["func"]
+input_ns  = [0.0, 0.365]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.365]
+
+[[timing.port]]
+name      = ["win_*", "src_*", "cmd_*", "rst_n"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name      = ["res_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.365]
+output_ns = [0.0, 0.365]
+
+[[timing.port]]
+name      = ["pt_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = ["ring_in_*", "ring_out_*", "ring_rst_n"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.600]
+output_ns = [0.0, 1.600]
+
+[[timing.port]]
+name      = ["scan_en", "scan_in*", "scan_out*"]  # 40% of the shift period
+modes     = ["shift"]
+input_ns  = [0.0, 4.000]
+output_ns = [0.0, 4.000]
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# --------------------------------------------------------------------------
+# Configuration crossing
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_send.cfg_req*", "u_cfg.cfg_ack*", "u_cfg.cfg_need*"]
+reason = "handshake request into clk, acknowledge and request for values into ring_clk, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_send.cfg_hold*"]
+reason = "holding register, loaded only while the handshake is idle and captured when the synchronized request rises"
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup*"]
+reason = "lockup latch where scan chain 0 passes from the ring_clk flops to the clk flops"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and their chains are inserted and stitched after the first global placement"
+
+# --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+
+# Each rail is fed where the top's M8 straps cross the block's M7 straps of
+# the same net; signoff/ame_power.toml lists the points for the final layout.
+[power]
+workload = "test=workload"
