@@ -61,10 +61,13 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# flow/N_* belongs to stage N; other flow scripts are shared by every stage
+# flow/N_* belongs to stage N; other flow scripts are shared by every stage.
+# The commands that run the tools count by their text, not by the file
+# that holds them.
 FLOW_SHARED  = $(filter-out $(wildcard flow/[0-9]_*),$(wildcard flow/*.tcl flow/*.py))
-stage_files  = $(wildcard flow/$(1)_*.tcl flow/$(1)_*.py) $(FLOW_SHARED) $(SDC_FILES) tools/tools.mk
-STAGE_SETTINGS = THREADS=$(THREADS) "$(TOOL_VERSIONS)"
+stage_files  = $(wildcard flow/$(1)_*.tcl flow/$(1)_*.py) $(FLOW_SHARED) $(SDC_FILES)
+recipe_sum   = $(shell printf '%s' '$(value $(1))' | sha256sum | cut -c1-16)
+STAGE_SETTINGS = THREADS=$(THREADS) "$(TOOL_VERSIONS)" pnr_run=$(call recipe_sum,pnr_run)
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -75,8 +78,9 @@ synth: $(FLOW_DIR)/1_synth.v $(SYNTH_DIR)/slvt.txt
 
 $(SYNTH_DIR)/1_synth.stamp: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no sources in $(RTL_LIST)"; exit 1; }
-	$(call stamp,$@,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES),\
-	    $(STAGE_SETTINGS) SYNTH_EFFORT=$(SYNTH_EFFORT) $(notdir $(SYNTH_LIBS)))
+	$(call stamp,$@,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FILES),\
+	    THREADS=$(THREADS) "$(TOOL_VERSIONS)" syn_run=$(call recipe_sum,syn_run) \
+	    SYNTH_EFFORT=$(SYNTH_EFFORT) $(notdir $(SYNTH_LIBS)))
 
 $(FLOW_DIR)/1_synth.v: $(SYNTH_DIR)/1_synth.stamp
 	@mkdir -p $(FLOW_DIR) $(SYNTH_DIR)
@@ -109,13 +113,15 @@ $(eval $(call layout_stage,2_floorplan,2,$(FLOW_DIR)/1_synth.v))
 $(eval $(call layout_stage,3_place,3,$(FLOW_DIR)/2_floorplan.odb))
 $(eval $(call layout_stage,4_cts,4,$(FLOW_DIR)/3_place.odb))
 $(eval $(call layout_stage,5_route,5,$(FLOW_DIR)/4_cts.odb))
-$(eval $(call layout_stage,6_finish,6,$(FLOW_DIR)/5_route.odb,6_final))
+$(eval $(call layout_stage,6_eco,6,$(FLOW_DIR)/5_route.odb))
+$(eval $(call layout_stage,6_finish,6,$(FLOW_DIR)/6_eco.odb,6_final))
 
-.PHONY: floorplan place cts route finish
+.PHONY: floorplan place cts route eco finish
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place:     $(FLOW_DIR)/3_place.odb
 cts:       $(FLOW_DIR)/4_cts.odb
 route:     $(FLOW_DIR)/5_route.odb
+eco:       $(FLOW_DIR)/6_eco.odb
 finish:    $(FLOW_DIR)/6_final.odb
 
 # --------------------------------------------------------------------------

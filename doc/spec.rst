@@ -104,6 +104,26 @@ request low. A write reaches the ``clk`` domain within 16 ``ring_clk``
 cycles of the edge that samples its data word, including one transfer
 already under way.
 
+2.5 Port budgets that the limits do not fix
+-------------------------------------------
+
+The locked limits give the budgets of the handshake, pass-through and ring
+ports in the functional mode. The others are derived here and listed in the
+sign-off configuration after the locked limits.
+
+- ``rst_n`` enters on the north edge and is sampled by one boundary register,
+  as the north handshake inputs are, so it takes the north budget of 410 ps.
+- ``ring_rst_n`` enters on the west edge with the ring words and takes the
+  ring budget of 1.6 ns on ``ring_clk``.
+- ``scan_en``, ``scan_in`` and ``scan_out`` sit on the south edge. In func,
+  ``scan_en`` is held at 0 and the chains carry no data, so they take the
+  south budget of 365 ps. ``scan_in[0]`` is timed on ``ring_clk``, because
+  chain 0 starts on the ring flops, and the others on ``clk``.
+- In shift, both clocks run at 10 ns. The functional ports keep their
+  functional budgets in absolute time, since the logic outside the block is
+  the same. The scan ports are driven by the tester and take 40% of the
+  shift period, 4 ns, in and out.
+
 3 Memories
 ==========
 

@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/clocks.tcl
 
 read_libraries {SS FF}
 read_db $build_dir/3_place.odb
@@ -16,99 +17,43 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The platform prices clock wires at 51 ohm/um; the tree runs on M5 and up
 set_wire_rc -clock -layer M5
 
-set block [ord::get_db_block]
-
-# --------------------------------------------------------------------------
-# SRAM clock pins off the tree
-# --------------------------------------------------------------------------
-
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well before the registers that launch into them. Their clock pins are
-# taken off, and hung on the register tree once it is built.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set iterm [$inst findITerm clk]
-    lappend sram_clocks $inst [[$iterm getNet] getName]
-    $iterm disconnect
-}
-
 # --------------------------------------------------------------------------
 # Tree
 # --------------------------------------------------------------------------
 
+set sram_clocks [sram_clock_detach]
+
 clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffers \
-    -sink_clustering_enable
+    -sink_clustering_enable -sink_clustering_max_diameter $cts_cluster_diameter
 
-# Leaf nets below a clock net: nets of tree buffers that drive registers
-proc leaf_nets {root} {
-    set block [ord::get_db_block]
-    set leaves {}
-    set frontier [list [$block findNet $root]]
-    while {[llength $frontier] > 0} {
-        set next {}
-        foreach net $frontier {
-            set registers 0
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
-                    continue
-                }
-                set master [[$iterm getInst] getMaster]
-                if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
-                    set output [[$iterm getInst] getFirstOutput]
-                    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                        lappend next [$output getNet]
-                    }
-                } elseif {[string match SDFH* [$master getName]]} {
-                    incr registers
-                }
-            }
-            if {$registers > 0 && [$net getFirstOutput] ne "NULL"} {
-                lappend leaves $net
-            }
-        }
-        set frontier $next
-    }
-    return $leaves
-}
-
-foreach {inst root} $sram_clocks {
-    set pin [$inst findITerm clk]
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set best ""
-    set best_distance inf
-    foreach net [leaf_nets $root] {
-        set driver [[$net getFirstOutput] getInst]
-        lassign [$driver getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "cts: no leaf of $root near [$inst getName]"
-    }
-    $pin connect $best
-    puts [format "cts: [$inst getName] clk on [$best getName], driver %.1f um away" \
-        [ord::dbu_to_microns $best_distance]]
-}
-
-# --------------------------------------------------------------------------
-# Scan order behind the tree
-# --------------------------------------------------------------------------
-
-scan_reorder_chains $build_dir/reports/scan_chains_cts.txt
+sram_clock_attach $sram_clocks $cts_buffer
 
 # --------------------------------------------------------------------------
 # Constraints behind the tree
 # --------------------------------------------------------------------------
 
 # The port budgets count from the mean clock arrival, which the constraints
-# take from the tree once it is built.
+# take from the tree once it is built. The wires are estimated first, or the
+# mean comes from a tree without loads.
 set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(AME_SDC)
+set_propagated_clock [all_clocks]
+
+# --------------------------------------------------------------------------
+# Scan order behind the tree
+# --------------------------------------------------------------------------
+
+scan_reorder_chains $build_dir/reports/scan_chains_cts.txt \
+    [clock_registers_near_mean clk $timing_corners $port_skew_target]
+
+# --------------------------------------------------------------------------
+# Port registers to the mean arrival
+# --------------------------------------------------------------------------
+
+balance_port_registers clk $timing_corners $port_skew_target $port_balance_radius \
+    $build_dir/reports/4_cts_port_balance.rpt
+estimate_parasitics -placement
 read_sdc $::env(AME_SDC)
 set_propagated_clock [all_clocks]
 
@@ -116,7 +61,6 @@ set_propagated_clock [all_clocks]
 # Repair
 # --------------------------------------------------------------------------
 
-estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -127,6 +71,9 @@ check_placement -verbose
 # --------------------------------------------------------------------------
 
 estimate_parasitics -placement
+read_sdc $::env(AME_SDC)
+set_propagated_clock [all_clocks]
+report_port_skew clk $timing_corners $build_dir/reports/4_cts_port_skew.rpt
 set report $build_dir/reports/4_cts_timing.rpt
 report_clock_skew > $report
 report_wns -digits 1 >> $report

@@ -21,9 +21,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $build_dir/reports/5_route_congestion.rpt
 
+# The mean clock arrival of the port budgets is taken again on routed
+# estimates. Hold is repaired after the tree and again on extracted wires
+# in the ECO: the estimates of global routing put some port registers'
+# clocks late and drew hold buffers that setup could not afford.
 estimate_parasitics -global_routing
+read_sdc $::env(AME_SDC)
+set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -46,6 +51,8 @@ detailed_route -output_drc $build_dir/reports/5_route_drc.rpt \
 # --------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+read_sdc $::env(AME_SDC)
+set_propagated_clock [all_clocks]
 set report $build_dir/reports/5_route_timing.rpt
 report_wns -digits 1 > $report
 report_tns -digits 1 >> $report

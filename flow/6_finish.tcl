@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_libraries {SS FF}
-read_db $build_dir/5_route.odb
+read_db $build_dir/6_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(AME_SDC)
 set_propagated_clock [all_clocks]
@@ -34,12 +34,18 @@ write_verilog $build_dir/6_final.v
 # Extraction and timing
 # --------------------------------------------------------------------------
 
-# One extraction serves both corners; each reads it for its own delays
+# One extraction serves both corners; each reads it for its own delays.
+# The cut resistances come from the platform's RC table, as in the ECO.
+foreach {layer ohms} $via_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-foreach corner {ss ff} {
+foreach corner $timing_corners {
     read_spef -corner $corner $build_dir/6_final.spef
 }
+read_sdc $::env(AME_SDC)
+set_propagated_clock [all_clocks]
 
 set report $build_dir/reports/6_final_timing.rpt
 report_wns -digits 1 > $report

@@ -17,7 +17,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # --------------------------------------------------------------------------
 
 # M7 straps are the block's supply pins, where the top's M8 lands.
-# M8 and M9 stay empty.
+# M8 and M9 stay empty. Each net has a strap every 5.4 um, VSS from a
+# quarter pitch inside the core and VDD half a pitch after it (2.43 and
+# 5.13 um from the die's west edge), and the top's feed points are taken
+# from these positions.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $pdn_rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $pdn_rail_width -followpins
@@ -26,7 +29,7 @@ add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width \
 add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width \
     -pitch $pdn_m6_pitch -offset [expr {$pdn_m6_pitch / 2}]
 add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width \
-    -pitch $pdn_m7_pitch -offset [expr {$pdn_m7_pitch / 4}]
+    -pitch $pdn_m7_pitch -offset [expr {$pdn_m7_pitch / 4}] -starts_with GROUND
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

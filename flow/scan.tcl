@@ -161,6 +161,11 @@ proc scan_first_stages {domain} {
     return $first_stages
 }
 
+# Registers with a synchronous reset, by the names that synthesis gives them
+proc scan_has_reset {inst} {
+    return [regexp $::scan_reset_register [$inst getName]]
+}
+
 # --------------------------------------------------------------------------
 # Stitch
 # --------------------------------------------------------------------------
@@ -316,14 +321,59 @@ proc scan_stitch_chains {report} {
         set ordered [concat [lrange $ordered $start end] [lrange $ordered 0 [expr {$start - 1}]]]
     }
 
-    set chain_items {}
+    # Chain ends. Each chain ends on a register with a reset, so that
+    # scan_out is known once the reset has been applied, and never on a
+    # first synchronizer stage. The end is the reset register nearest the
+    # place in the serpentine where the chain would have ended.
+    set counts {}
+    set ends {}
     set position 0
     for {set chain 0} {$chain < $chains} {incr chain} {
         set count [lindex $lengths $chain]
         if {$chain == 0} {
             set count [expr {$count - [llength $lead]}]
         }
-        lappend chain_items [lrange $ordered $position [expr {$position + $count - 1}]]
+        lappend counts $count
+        incr position $count
+        lappend ends [expr {$position - 1}]
+    }
+    set tails {}
+    set taken [dict create]
+    foreach end $ends {
+        set best -1
+        set best_gap inf
+        set index 0
+        foreach item $ordered {
+            set inst [lindex $item 0]
+            if {![dict exists $taken $index] && [scan_has_reset $inst]
+                    && ![dict exists $first_stages $inst] && abs($index - $end) < $best_gap} {
+                set best $index
+                set best_gap [expr {abs($index - $end)}]
+            }
+            incr index
+        }
+        if {$best < 0} {
+            error "scan: too few registers with a reset to end $chains chains"
+        }
+        dict set taken $best 1
+        lappend tails [lindex $ordered $best]
+    }
+    set body {}
+    set index 0
+    foreach item $ordered {
+        if {![dict exists $taken $index]} {
+            lappend body $item
+        }
+        incr index
+    }
+
+    set chain_items {}
+    set position 0
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set count [expr {[lindex $counts $chain] - 1}]
+        set items [lrange $body $position [expr {$position + $count - 1}]]
+        lappend items [lindex $tails $chain]
+        lappend chain_items $items
         incr position $count
     }
 
@@ -336,15 +386,6 @@ proc scan_stitch_chains {report} {
             set items [concat $lead_order [list lockup] $items]
         }
 
-        # No chain may end on the first stage of a synchronizer
-        set last [expr {[llength $items] - 1}]
-        while {$last >= 0 && [dict exists $first_stages [lindex $items $last 0]]} {
-            incr last -1
-        }
-        if {$last < 0} {
-            error "scan: chain $chain holds only first synchronizer stages"
-        }
-        set items [concat [lreplace $items $last $last] [list [lindex $items $last]]]
 
         set previous [scan_port_net $::scan_in_port\[$chain\]]
         set previous_inst ""
@@ -495,7 +536,7 @@ proc scan_nearest {items x y} {
 # clock tree, so that neighbours in a chain share a clock driver and the
 # shift paths need no hold cells for skew. The lead clock's registers and
 # the lockup latch stay in front.
-proc scan_reorder_chains {report} {
+proc scan_reorder_chains {report {heads {}}} {
     set block [ord::get_db_block]
     set domain [dict create]
     set chains_items {}
@@ -523,18 +564,38 @@ proc scan_reorder_chains {report} {
             }
         }
         set prefix [lrange $items 0 [expr {$split - 1}]]
-        set rest [lrange $items $split end]
+        set rest [lrange $items $split end-1]
+        set tail [lindex $items end]
+        if {![scan_has_reset $tail] || [dict exists $first_stages $tail]} {
+            error "scan: chain $chain ends on [$tail getName], which has no reset or is a first synchronizer stage"
+        }
 
         set groups [dict create]
         foreach inst $rest {
             dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
         }
+        set order {}
         if {$split > 0} {
             lassign [scan_centre [lindex $prefix end]] x y
         } else {
-            lassign [scan_centre [lindex $rest 0]] x y
+            # The first register takes the scan input's port budget, so
+            # it is one whose clock arrives near the mean, if given.
+            set first [lindex $rest 0]
+            lassign [scan_centre $first] x y
+            if {[dict size $heads] > 0} {
+                set near [lmap inst $rest {expr {[dict exists $heads $inst] ? $inst : [continue]}}]
+                if {[llength $near] > 0} {
+                    set first [lindex $near [lindex [scan_nearest $near $x $y] 0]]
+                }
+            }
+            set name [[[$first findITerm CLK] getNet] getName]
+            dict set groups $name [lsearch -all -inline -not -exact [dict get $groups $name] $first]
+            if {[llength [dict get $groups $name]] == 0} {
+                dict unset groups $name
+            }
+            lappend order $first
+            lassign [scan_centre $first] x y
         }
-        set order {}
         while {[dict size $groups] > 0} {
             set best_group ""
             set best_distance inf
@@ -557,11 +618,7 @@ proc scan_reorder_chains {report} {
             incr transitions
         }
 
-        set last [expr {[llength $order] - 1}]
-        while {$last >= 0 && [dict exists $first_stages [lindex $order $last]]} {
-            incr last -1
-        }
-        set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+        lappend order $tail
 
         if {$split > 0} {
             set previous [[[lindex $prefix end] findITerm Q] getNet]

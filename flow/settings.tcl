@@ -38,6 +38,7 @@ set top_module        ame
 
 set tech_lef          $platform_dir/lef/asap7_tech_1x_201209.lef
 set vt_tags           {R L SL}
+set vt_suffix         {_(R|L|SL)$}
 set macro_cells       {fakeram_256x128 fakeram7_256x32}
 
 set cell_lefs         {}
@@ -161,12 +162,14 @@ set scan_out_port     scan_out
 set scan_enable_port  scan_en
 set scan_lead_clock   ring_clk
 set scan_sync_first   {[./]u_sync[^./]*[./]meta\y}
+set scan_reset_register {\$_SDFF(C?E)?_}
 
 # --------------------------------------------------------------------------
 # Placement
 # --------------------------------------------------------------------------
 
 set place_density     0.60
+set pt_repeater_cell  BUFx4_ASAP7_75t_R
 set setup_margin      0.0
 set worst_path_count  20
 
@@ -176,10 +179,33 @@ set worst_path_count  20
 
 set cts_buffer        BUFx12_ASAP7_75t_R
 set cts_buffers       {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set timing_corners    {ss ff}
+
+# Clusters of clock sinks, clock gates among them, span this much at most
+# (um), so that the slew at every clock pin stays under the kit's 60 ps at
+# the typical corner
+set cts_cluster_diameter 40
+
+# Port registers are held this close to the mean clock arrival (ps); the
+# specification's limit is 5% of the period. A register further off moves
+# to a leaf net within the radius (um).
+set port_skew_target  15
+set port_balance_radius 30
+set port_balance_leaf_extra 4
+
+# A clock gate whose registers are mostly port registers, and arrive off
+# the mean in common, moves to a net of the tree within this radius (um)
+set gate_balance_radius 150
 set hold_margin       10
 set route_adjustment  0.25
 set antenna_passes    5
 set route_iterations  64
+
+# ECO on extracted parasitics: slack to reach (ps), and the cut
+# resistances of the platform's RC table (ohm)
+set eco_setup_margin  5
+set eco_hold_margin   5
+set via_resistance    {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2}
 
 set gds_files         {}
 foreach vt $vt_tags {
