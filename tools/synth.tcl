@@ -70,6 +70,7 @@ if {[llength $units]} {
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+set_reset_inputs {rst_n ring_rst_n}
 
 # --------------------------------------------------------------------------
 # Synthesis
