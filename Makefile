@@ -208,16 +208,16 @@ cases:
 $(FLOW_DIR)/%.cells.v: $(FLOW_DIR)/%.odb flow/7_netlist.tcl
 	$(call pnr_run,flow/7_netlist.tcl,$(FLOW_DIR)/$*.cells.log,AME_DB=$< AME_VERILOG=$@)
 
-.PHONY: eqcheck
-eqcheck: $(FLOW_DIR)/3_place.cells.v
-	$(call eq_run,$<,$(RTL_LIST))
+.PHONY: equiv
+equiv: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/3_place.cells.v
+	$(call eq_run,$(FLOW_DIR)/1_synth.v,$(FLOW_DIR)/3_place.cells.v,$(RTL_LIST))
 
 .PHONY: early
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/ame.toml --early $(FLOW_DIR)/3_place.def
 
 .PHONY: ci-flow
-ci-flow: synth place early eqcheck
+ci-flow: synth place early equiv
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/3_place.def --stage placed
 
 # Continuous integration: checks of the sources, then the flow through
