@@ -405,19 +405,56 @@ CU in parallel, 13 cycles each, outside the loop.
 6 Floorplan
 ===========
 
-The outline is a rectangle at 1.4:1, long side west to east, at 53%
-utilization. The six 256x128 SRAMs form a row along the north edge in pairs
-that face a shared pin channel of at least 14 um (W0 and W1, S0 and S1, W2
-and W3), placed R0, MY, MX or R180 only. F0 and F1 sit at the ends of the
-row. The search array sits under the west half of the row and the warp under
-the east half. The register file, its eight lanes and the solver sit at the
-centre of the band below, with the result queue at the south edge. The
-pass-through's west stage sits at the west edge and its east stage at the
-east edge, and its 274 wires run on M6 over the SRAM row.
+6.1 Size and lane count
+-----------------------
 
-Pin order: north carries win, src, cmd, clk and rst_n; south carries res and
-scan; west carries pt_in, pt_credit_out, ring_in, ring_clk and ring_rst_n;
-east carries pt_out, pt_credit_in and ring_out.
+The first full synthesis, at 16 lanes, gave 80,486 cells and 11,955 um2 of
+standard cells, of which the fit unit took 48,651 cells. The planned block
+was about 50,000 placed cells. A search lane costs about 1,040 cells, so the
+smallest accepted lane count, 12, comes nearest the plan, and LANES is 12.
+The fit unit was then reduced to about 29,700 cells by taking pass 2 one
+pair a cycle (section 5.5). The netlist of the frozen RTL has 55,709 cells
+and 8,559 um2, with 12,670 registers.
+
+6.2 Outline
+-----------
+
+The outline is set by 53% utilization at 1.4:1. The macros take
+6 x 16.72 x 84 + 2 x 8.36 x 42 = 9,129.1 um2. After every flop becomes a
+scan flop the standard cells take 9,482.6 um2, and the clock tree, timing
+repair and hold cells are allowed 10% on top. The core is then
+(1.10 x 9,482.6 + 9,129.1) / 0.53 = 36,906 um2, which at 1.4:1 and on the
+row and site grid is 601 rows by 4,209 sites, 227.29 x 162.27 um. The die
+adds 1.08 um on each side, 229.45 x 164.43 um. This outline is fixed from
+RTL freeze.
+
+6.3 Placement of the units
+--------------------------
+
+The six 256x128 SRAMs form a row along the north edge in pairs that face a
+shared pin channel (W0 and W1, S0 and S1, W2 and W3). The channels are
+24.8 um wide, against a minimum of 14 um, and leave room for the delay cells
+that the macros' 50 ps hold requirement needs. The SRAMs are placed MY and
+R0 only, so their M4 supply stripes stay parallel to the grid. F0 and F1
+sit at the ends of the row. The search array is guided under the west half
+of the row and the warp under the east half. The fit unit, with the
+register file, its lanes and the solver, fills the centre of the band below,
+and the result queue sits at the south edge.
+
+The pass-through's west stage sits in a strip at the west edge and its east
+stage in a strip at the east edge. Its 274 wires run on M6 over the SRAM
+row, with repeaters in the channels, so that they avoid the register file's
+read fan-out at the centre.
+
+6.4 Pins
+--------
+
+North carries win, src, cmd, clk and rst_n on M5 (310 pins). South carries
+res and scan on M5 (144 pins). West carries pt_in and pt_credit_out on M6
+beside the SRAM row, then ring_in, ring_clk and ring_rst_n on M4 (293 pins).
+East carries pt_out and pt_credit_in on M6 at the same heights as the west
+pins, then ring_out on M4 (291 pins). The order within each edge is given in
+the integration notes.
 
 7 Power, clock and test
 =======================
