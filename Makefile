@@ -162,6 +162,24 @@ $(VIEWS_DIR)/ame_%.lib: $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/ame.spef $(VIEWS_DI
 	    AME_VIEWS=$(VIEWS_DIR) AME_VIEW=$* AME_LIBS="$(call corner_libs,$*)" AME_SDC=$(VIEWS_DIR)/ame_model.sdc)
 
 # --------------------------------------------------------------------------
+# Clock report
+# --------------------------------------------------------------------------
+
+CLOCK_REPORTS := $(foreach corner,$(CORNERS),$(FLOW_DIR)/reports/clock_$(corner).rpt)
+
+.PHONY: clock-report
+clock-report: $(FLOW_DIR)/reports/clock_groups.txt
+
+# One session a corner, on the final database and its parasitics
+$(FLOW_DIR)/reports/clock_%.rpt: $(FLOW_DIR)/6_final.odb flow/7_clock_report.tcl flow/settings.tcl $(SDC_FILES)
+	@mkdir -p $(dir $@)
+	$(call pnr_run,flow/7_clock_report.tcl,$(FLOW_DIR)/clock_report_$*.log,\
+	    AME_DB=$< AME_SPEF=$(FLOW_DIR)/6_final.spef AME_CORNER=$* AME_CLOCK_REPORT=$@)
+
+$(FLOW_DIR)/reports/clock_groups.txt: $(CLOCK_REPORTS) scripts/clock_report.py
+	$(PYTHON) scripts/clock_report.py $(CLOCK_REPORTS) -o $@
+
+# --------------------------------------------------------------------------
 # Simulation
 # --------------------------------------------------------------------------
 
@@ -238,7 +256,7 @@ FINAL_NETLIST := $(FLOW_DIR)/6_final.cells.v
 # The project's own checks of the targets that the sign-off command does
 # not measure, on the final layout and netlist
 .PHONY: own-checks
-own-checks: $(FINAL_NETLIST)
+own-checks: $(FINAL_NETLIST) clock-report
 	$(PYTHON) scripts/check_slvt.py $(FINAL_NETLIST)
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/6_final.def --stage placed
 	$(PYTHON) scripts/check_rf_read.py $(FINAL_NETLIST)
@@ -252,8 +270,11 @@ signoff/ame_power.toml: $(FLOW_DIR)/6_final.odb scripts/power_sources.py
 
 # Both the command and the own checks run, and either failing fails
 .PHONY: signoff
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff: synth finish views signoff/ame_power.toml
-	signoff run signoff/ame.toml; echo $$? > $(FLOW_DIR)/signoff.status
+	signoff run signoff/ame.toml $(SIGNOFF_ARGS); echo $$? > $(FLOW_DIR)/signoff.status
 	$(MAKE) -k own-checks
 	@exit $$(cat $(FLOW_DIR)/signoff.status)
 

@@ -133,6 +133,22 @@ foreach repeater $repeaters {
 unset_case_analysis [get_ports $scan_enable_port]
 buffer_ports
 
+# The repairs would otherwise take some port buffers out again
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend port_buffers [[$iterm getInst] getName]
+        }
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "place: [llength $port_buffers] port buffers kept"
+
 estimate_parasitics -placement
 repair_design
 read_sdc $::env(AME_SDC)

@@ -24,7 +24,7 @@ set_wire_rc -clock -layer M5
 set sram_clocks [sram_clock_detach]
 
 clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffers \
-    -sink_clustering_enable -sink_clustering_max_diameter $cts_cluster_diameter
+    -sink_clustering_enable
 
 sram_clock_attach $sram_clocks $cts_buffer
 
@@ -63,6 +63,12 @@ set_propagated_clock [all_clocks]
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# The scan enable's tree, which the case analysis keeps out of the repairs
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+read_sdc $::env(AME_SDC)
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
 

@@ -29,6 +29,10 @@ estimate_parasitics -global_routing
 read_sdc $::env(AME_SDC)
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+read_sdc $::env(AME_SDC)
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

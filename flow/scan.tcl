@@ -620,10 +620,12 @@ proc scan_reorder_chains {report {heads {}}} {
 
         lappend order $tail
 
+        # The chain starts from the net that fed its first register, behind
+        # the scan input's port buffer
         if {$split > 0} {
             set previous [[[lindex $prefix end] findITerm Q] getNet]
         } else {
-            set previous [scan_port_net $::scan_in_port\[$chain\]]
+            set previous [[[lindex $rest 0] findITerm SI] getNet]
         }
         set index 0
         foreach inst $prefix {
@@ -644,13 +646,8 @@ proc scan_reorder_chains {report {heads {}}} {
             puts $out "$chain [incr index] [$inst getName] [[[$inst findITerm CLK] getNet] getName]\
                 [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
         }
-        set port [$block findBTerm $::scan_out_port\[$chain\]]
-        set old [$port getNet]
-        if {$old ne $previous} {
-            $port disconnect
-            $port connect $previous
-            lappend moved $old
-        }
+        # The tail stays where it is, so the scan output and its port
+        # buffer keep their connection
     }
     close $out
     scan_remove_dangling $moved

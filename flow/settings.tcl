@@ -99,8 +99,8 @@ set dont_use_cells    {
 set core_utilization  0.53
 set core_aspect       1.4
 set area_growth       1.10
-set core_rows         {}
-set core_sites        {}
+set core_rows         601
+set core_sites        4209
 set site_name         asap7sc7p5t
 set core_margin       1.08
 
@@ -181,21 +181,20 @@ set cts_buffer        BUFx12_ASAP7_75t_R
 set cts_buffers       {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set timing_corners    {ss ff}
 
-# Clusters of clock sinks, clock gates among them, span this much at most
-# (um), so that the slew at every clock pin stays under the kit's 60 ps at
-# the typical corner
-set cts_cluster_diameter 40
-
-# Port registers are held this close to the mean clock arrival (ps); the
+# Port registers are held this close to the mean clock arrival (ps) after
+# the tree, and within the ECO's bound on extracted wires; the
 # specification's limit is 5% of the period. A register further off moves
-# to a leaf net within the radius (um).
-set port_skew_target  15
-set port_balance_radius 30
+# to a net of the tree within the radius (um).
+set port_skew_target  10
+set port_balance_radius 60
 set port_balance_leaf_extra 4
 
-# A clock gate whose registers are mostly port registers, and arrive off
-# the mean in common, moves to a net of the tree within this radius (um)
+# A clock gate whose registers are all port registers, and arrive off the
+# mean in common, tries the likeliest nets of the tree within this radius
+# (um) and keeps the best
 set gate_balance_radius 150
+set gate_balance_tries 6
+
 set hold_margin       10
 set route_adjustment  0.25
 set antenna_passes    5
@@ -205,6 +204,9 @@ set route_iterations  64
 # resistances of the platform's RC table (ohm)
 set eco_setup_margin  5
 set eco_hold_margin   5
+set eco_port_skew     35
+set eco_rounds        3
+set eco_hold_cell     BUFx2_ASAP7_75t_R
 set via_resistance    {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2}
 
 set gds_files         {}

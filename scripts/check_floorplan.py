@@ -299,6 +299,7 @@ def check_chains(report, design, masters, settings, scan, stage):
     chains = int(settings["scan_chains"])
     lead_clock = settings["scan_lead_clock"]
     first_stage = re.compile(settings["scan_sync_first"].replace("\\y", r"\b"))
+    with_reset = re.compile(settings["scan_reset_register"])
 
     def clock_root(net):
         for _ in range(64):
@@ -383,6 +384,8 @@ def check_chains(report, design, masters, settings, scan, stage):
             faults.append(f"chain {chain} runs {compact}")
         if last and first_stage.search(clean(last)):
             faults.append(f"chain {chain} ends on synchronizer stage {clean(last)}")
+        if last and not with_reset.search(clean(last)):
+            faults.append(f"chain {chain} ends on {clean(last)}, which has no reset")
     missing = len(set(scan) - seen)
     balanced = lengths and max(lengths) - min(lengths) <= 1
     report.line(not faults and not missing and balanced and len(lengths) == chains, "chains",
