@@ -10,10 +10,12 @@ Ortler-AME: run table
 Each run that decided something has a record beside this table. Slacks are
 sign-off's where the stage reached sign-off, and the flow's own otherwise
 (placement parasitics at placement, the flow's extraction after routing).
+Cells are placed standard cells without tap and fill cells.
 Table 1 lists the runs.
 
 =====  ===========================  =========  =======  ==========  ========  ========  =====  ==============
 Run    Stage reached                WNS (ps)   TNS      Hold (ps)   Overflow  DRC       Cells  Die (um)
 =====  ===========================  =========  =======  ==========  ========  ========  =====  ==============
-r01    GDS, whole sign-off          -15.6      -381     +6.7        0         0         101k   251.6 x 180.4
+r01    GDS, whole sign-off          -15.6      -381     +6.7        0         0         97k    251.6 x 180.4
+r02    GDS, partial sign-off        +11.6      0        +2.6        0         0         68k    229.4 x 164.4
 =====  ===========================  =========  =======  ==========  ========  ========  =====  ==============
