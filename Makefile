@@ -162,6 +162,18 @@ $(VIEWS_DIR)/ame_%.lib: $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/ame.spef $(VIEWS_DI
 	    AME_VIEWS=$(VIEWS_DIR) AME_VIEW=$* AME_LIBS="$(call corner_libs,$*)" AME_SDC=$(VIEWS_DIR)/ame_model.sdc)
 
 # --------------------------------------------------------------------------
+# Layout picture
+# --------------------------------------------------------------------------
+
+.PHONY: picture
+picture: $(FLOW_DIR)/6_final.png
+
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.def flow/picture.tcl flow/settings.tcl
+	AME_PICTURE_DEF=$< AME_PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -no_init -gui -exit flow/picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/picture_final.log; exit 1; }
+
+# --------------------------------------------------------------------------
 # Clock report
 # --------------------------------------------------------------------------
 

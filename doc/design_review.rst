@@ -60,7 +60,8 @@ function fails, and minor otherwise.
        macros against 27 mW planned, so a grid sized by the plan fails IR.
      - serious
      - The grid is sized for the sum, about 7.1 and 4.6 mW a macro.
-     - full sign-off ir check
+     - whole sign-off ir check, run r03: 0.50% with the SRAMs at their
+       Liberty power plus 4.0 and 1.5 mW each (52.3 mW of macros)
    * - R6
      - The locked ceiling of 100,000 cells lets a netlist three times the plan
        pass the size check.
