@@ -9,36 +9,51 @@ a configured multiple of the search's. The top's reference-pixel bus crosses
 the block through two register stages, and configuration arrives on a
 register ring.
 
-![Layout of run r01](runs/r01_first_pass.png)
+![Layout of run r03](runs/r03_signoff.png)
 
 ## Status
 
-The RTL, its reference model and the self-checking testbench are complete
-and pass every bench run. The flow reaches a routed, merged GDS in a few
-minutes. The block is **not signed off**: the last whole sign-off run (r01,
-on a layout older than the current RTL) missed setup by 15.6 ps on the
-pass-through's input paths, port skew, clock slew and wire slew. The open
-items are listed in `signoff/pending`.
+The RTL is frozen at commit `8989ad4`, and its outline is fixed at
+229.45 x 164.43 um. The RTL, its reference model and the self-checking
+testbench pass every run, and the flow rebuilds the routed, merged GDS from
+a clean checkout in about four minutes. The last whole sign-off run (r03,
+commit `dd3219c`) ended **SIGNOFF OPEN**, so the block is **not signed off**:
+27 checks passed, and three of 12,671 clock pins exceed the kit's 60 ps slew
+limit at TT (up to 103 ps). That item stands in `signoff/pending`. Every own
+check passed on the same layout.
 
-Table 1 gives each target against its measured figure.
+Table 1 gives each target against its measured figure. Figures that rest on
+the SRAMs' typical-only views (IR drop, power, paths through the SRAMs) are
+estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 5% OCV | 0 ps or better | -15.6 ps (open) | r01, working tree before `a321578` |
-| Hold at SS and FF | 0 ps or better | +6.7 ps | r01 |
-| SLVT share of cells | at most 28% | 9.2% | r01 flow report |
-| Static IR drop | 3% a rail | not measured in r01 | r01 |
-| Register-file read | one cycle | one cycle (RTL assertion, netlist check) | unit bench; `scripts/check_rf_read.py` |
-| Refit loop | at most 20 cycles | 11 cycles | fit unit bench |
+| Setup at SS, 5% OCV | 0 ps or better | +11.6 ps | r03, `dd3219c` |
+| Hold at SS and FF | 0 ps or better | +13.5 ps (SS), +2.6 ps (FF) | r03 |
+| SLVT share of cells | at most 28% | 12.28% | r03, `scripts/check_slvt.py` |
+| Static IR drop | 3% a rail | 0.50% | r03 |
+| Register-file read | one cycle | one cycle | r03, `scripts/check_rf_read.py`; RTL assertion |
+| Refit loop | at most 20 cycles | 11 cycles | fit unit bench, RTL assertion |
 | Pass-through latency | exactly two cycles | two cycles, every beat and credit | every bench run |
-| Throughput | 8,800 cycles per CTU | 5,774 cycles per CTU | bench `test=workload` |
-| Utilization | 53% | 54.5% | r01 |
+| Throughput | 8,800 cycles per CTU | 5,776 cycles per CTU | r03, bench `test=workload` |
+| Utilization | 53% | 54.2% of the core | r03, `scripts/check_floorplan.py` |
+| Clock-pin slew (kit limit) | 60 ps at TT | 102.8 ps on 3 pins (open) | r03 |
+
+What is closed: function (bench, gate-level simulation, coverage 99.9% of
+lines, 96.7% of mutants), equivalence, crossings, timing in both modes at
+every corner, electrical limits, port skew, IR drop, DRC, LVS, the die-area
+goal and the own checks. What is open: the clock-pin slew above, and the
+weaknesses listed in the run records (hold at FF has 2.6 ps to spare on the
+pass-through inputs; 20 and 24 search lanes are not built; the warp's rate
+depends on content, see the specification, section 5.4).
+
+The block is flat, so no flat timing across a hierarchy is needed.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog, one module a file; `rtl/files.f` lists them |
 | `model/` | bit-exact reference model in Python |
 | `tests/` | case generator, generated cases, model tests, unit benches, own checks |
@@ -58,7 +73,6 @@ The tools that the flow needs are described in `tools/README.rst`; the
 |---|---|
 | `make ci` | model tests, case check, unit benches, sign-off of lock, design, bench and mutants, the flow through global placement with its checks, equivalence |
 | `make finish` | routed, merged GDS in `build/flow` |
+| `make picture`, `make clock-report` | layout picture; clock insertion and skew by group |
 | `make views` | GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC per mode |
 | `make signoff` | the whole sign-off from a clean checkout, with the project's own checks |
-
-The block is flat, so no flat timing across levels is needed.
