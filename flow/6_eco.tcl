@@ -38,7 +38,8 @@ proc eco_read_spef {spef} {
 }
 
 # Worst setup and hold slack (ps), count of slew and capacitance
-# violations, and the port registers' worst distance from the mean (ps).
+# violations, the port registers' worst distance from the mean (ps), and
+# the count of registers clocked straight from a trunk net.
 # Slew limits count on the scan enable's tree too, which the functional
 # case analysis would hide.
 proc eco_report {label} {
@@ -50,9 +51,10 @@ proc eco_report {label} {
     read_sdc $::env(AME_SDC)
     set_propagated_clock [all_clocks]
     set port_skew [report_port_skew clk $::timing_corners $::build_dir/reports/6_eco_port_skew_$label.rpt]
-    puts [format "eco %s: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations, port skew %.1f ps" \
-        $label $setup $hold $limits $port_skew]
-    return [list $setup $hold $limits $port_skew]
+    set on_trunks [llength [clock_trunk_registers clk]]
+    puts [format "eco %s: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations, port skew %.1f ps, %d registers on trunks" \
+        $label $setup $hold $limits $port_skew $on_trunks]
+    return [list $setup $hold $limits $port_skew $on_trunks]
 }
 
 proc net_pins {net} {
@@ -75,8 +77,8 @@ while {1} {
     write_db  $build_dir/6_eco.odb
     write_def $build_dir/6_eco.def
     eco_extract $build_dir/6_eco_$round.spef
-    lassign [eco_report $round] setup hold limits port_skew
-    if {$setup >= 0 && $hold >= 0 && $limits == 0 && $port_skew <= $eco_port_skew} {
+    lassign [eco_report $round] setup hold limits port_skew on_trunks
+    if {$setup >= 0 && $hold >= 0 && $limits == 0 && $port_skew <= $eco_port_skew && $on_trunks == 0} {
         puts "eco: met after $round rounds"
         break
     }
@@ -104,10 +106,15 @@ while {1} {
 
     global_route -start_incremental
 
+    # Registers that the balance after the tree hung on trunk nets get a
+    # buffer each, timed on the extracted trunk
+    buffer_trunk_registers clk $timing_corners $trunk_register_buffers $trunk_driver_cells \
+        $build_dir/reports/6_eco_trunk_registers_$round.rpt
+
     # Port registers that the routed clock wires put too far off the mean
-    # move to other nets of the tree, and those are routed again too
+    # move to other leaf nets of the tree, and those are routed again too
     balance_port_registers clk $timing_corners $eco_port_skew $port_balance_radius \
-        $build_dir/reports/6_eco_port_balance.rpt 0
+        $build_dir/reports/6_eco_port_balance.rpt 0 0
     unset_case_analysis [get_ports $scan_enable_port]
     repair_design
     eco_read_spef $build_dir/6_eco_$previous.spef

@@ -290,8 +290,8 @@ proc clock_off {times mean corners} {
 # common, the gate moves to the net of the tree that puts them nearest the
 # mean. A register still off then moves to the net of the tree near it,
 # under the same gate, that arrives nearest the mean, and a net takes a
-# few such registers at most.
-proc balance_port_registers {clock corners tolerance radius report {move_gates 1}} {
+# few such registers at most. Without trunks, only leaf nets take them.
+proc balance_port_registers {clock corners tolerance radius report {move_gates 1} {trunks 1}} {
     set block [ord::get_db_block]
     set port_names [port_register_names [clock_port_names $clock]]
     set out [open $report w]
@@ -429,10 +429,11 @@ proc balance_port_registers {clock corners tolerance radius report {move_gates 1
 
     # and the nets above the leaves, under every gate that has a port
     # register off the mean: a register may also hang on a trunk that
-    # arrives near the mean
+    # arrives near the mean. On routed wires it may not, since the new
+    # tap's wire is not timed and the trunk's slow edge needs a buffer.
     set roots [dict create]
     dict for {inst times} $arrival {
-        if {[dict exists $port_names [string map {\\ ""} [$inst getName]]]
+        if {$trunks && [dict exists $port_names [string map {\\ ""} [$inst getName]]]
                 && [clock_off $times $mean $corners] > $tolerance} {
             dict set roots [clock_gating_root [[$inst findITerm CLK] getNet]] 1
         }
@@ -556,4 +557,153 @@ proc report_port_skew {clock corners report} {
     }
     close $out
     return $worst_all
+}
+
+# --------------------------------------------------------------------------
+# Registers on trunk nets
+# --------------------------------------------------------------------------
+
+# A net of the tree that also drives tree buffers is a trunk. A register
+# that the balance hangs there sees the trunk's slow edge at the end of its
+# long wire, over the clock pin slew limit at typical.
+proc clock_net_is_trunk {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [clock_is_buffer [[$iterm getInst] getMaster]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc clock_trunk_registers {clock} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![clock_is_register [$inst getMaster]]} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL" && [clock_net_is_trunk $net] && [scan_clock_root $net] eq $clock} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Registers clocked through tree buffers from a net
+proc clock_subtree_registers {net} {
+    set registers {}
+    set frontier [list $net]
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[clock_is_register [$inst getMaster]]} {
+                    lappend registers $inst
+                } elseif {[clock_is_buffer [$inst getMaster]]} {
+                    set output [$inst getFirstOutput]
+                    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $registers
+}
+
+# Offset from the mean of a register, and the worst of it and of the port
+# registers among others: {worst own}
+proc clock_worst_off {inst others port_names mean corners clock} {
+    set own [clock_off [clock_pin_arrival [get_pins [$inst getName]/CLK] $corners $clock] $mean $corners]
+    set off $own
+    foreach other $others {
+        if {$other ne $inst && [dict exists $port_names [string map {\\ ""} [$other getName]]]} {
+            set times [clock_pin_arrival [get_pins [$other getName]/CLK] $corners $clock]
+            set off [expr {max($off, [clock_off $times $mean $corners])}]
+        }
+    }
+    return [list $off $own]
+}
+
+# Each register on a trunk gets a buffer of its own beside its clock pin.
+# The buffer's input takes the trunk at the register's routed tap, so its
+# arrival there is the extracted one, and the buffer's delay comes on top.
+# Behind the trunk's slow edge that delay is 60 ps or more at the slow
+# corner for a standard-threshold buffer. Each flavour of the buffer is
+# tried, with the trunk's driver at its own size and at the larger tree
+# buffers, which make the trunk earlier and its edge faster. The choice
+# that puts the register and the port registers below the trunk nearest
+# the mean is kept. Run on extracted parasitics, ahead of any other change
+# to the tree, since a new tap has no extracted wire.
+proc buffer_trunk_registers {clock corners buffer_cells driver_cells report} {
+    set registers [clock_trunk_registers $clock]
+    set out [open $report w]
+    puts $out "# registers of $clock on trunk nets, ps off the mean"
+    if {[llength $registers] == 0} {
+        puts $out "# none"
+        close $out
+        return 0
+    }
+    set port_names [port_register_names [clock_port_names $clock]]
+    set arrival [clock_register_arrivals $clock $corners]
+    foreach corner $corners {
+        dict set mean $corner [clock_mean_arrival $arrival $corner]
+    }
+    puts $out "# mean: $mean"
+    puts $out "# register trunk driver buffer worst, then the register's offset at each corner on the trunk and behind the buffer"
+    set db [ord::get_db]
+    foreach inst $registers {
+        set trunk [[$inst findITerm CLK] getNet]
+        set before [dict get $arrival $inst]
+        set driver [[$trunk getFirstOutput] getInst]
+        set driver_was [[$driver getMaster] getName]
+        set others [clock_subtree_registers $trunk]
+        set name [string map {. _ \\ "" [ _ ] _ $ _} [$inst getName]]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell [lindex $buffer_cells 0] -load_pins [get_pins [$inst getName]/CLK] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${name}_clkbuf -net_name ${name}_clk
+        set buffer [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+
+        # The trunk's driver keeps its size unless a larger one gains, and
+        # between equal worst offsets the register's own decides
+        set best {}
+        set best_off inf
+        set best_own inf
+        foreach driver_cell [lsort -unique [concat [list $driver_was] $driver_cells]] {
+            $driver swapMaster [$db findMaster $driver_cell]
+            set gain [expr {$driver_cell eq $driver_was ? 0.0 : 2.0}]
+            foreach cell $buffer_cells {
+                $buffer swapMaster [$db findMaster $cell]
+                lassign [clock_worst_off $inst $others $port_names $mean $corners $clock] off own
+                puts $out [format "  %s tried %s %s: worst %.1f, own %.1f" [$inst getName] $driver_cell $cell $off $own]
+                if {$off < $best_off - $gain - 0.5 || ($off < $best_off + 0.5 - $gain && $own < $best_own - $gain)} {
+                    set best [list $driver_cell $cell]
+                    set best_off $off
+                    set best_own $own
+                }
+            }
+        }
+        lassign $best driver_cell cell
+        $driver swapMaster [$db findMaster $driver_cell]
+        $buffer swapMaster [$db findMaster $cell]
+        set after [clock_pin_arrival [get_pins [$inst getName]/CLK] $corners $clock]
+
+        set line [format "%s %s %s %s %.1f" [$inst getName] [$trunk getName] $driver_cell $cell $best_off]
+        foreach corner $corners {
+            append line [format " %s %+.1f %+.1f" $corner \
+                [expr {[dict get $before $corner] - [dict get $mean $corner]}] \
+                [expr {[dict get $after $corner] - [dict get $mean $corner]}]]
+        }
+        puts $out $line
+        puts [format "clocks: %s behind its own %s on the trunk %s (driver %s, was %s), %.1f ps off the mean" \
+            [$inst getName] $cell [$trunk getName] $driver_cell $driver_was $best_off]
+    }
+    close $out
+    return [llength $registers]
 }

@@ -201,12 +201,20 @@ set antenna_passes    5
 set route_iterations  64
 
 # ECO on extracted parasitics: slack to reach (ps), and the cut
-# resistances of the platform's RC table (ohm)
+# resistances of the platform's RC table (ohm). The port registers' bound
+# leaves 5 ps of the specification's 45 ps, since the flow's extraction
+# reads port skew within 1 ps of sign-off's.
 set eco_setup_margin  5
 set eco_hold_margin   5
-set eco_port_skew     35
+set eco_port_skew     40
 set eco_rounds        3
 set eco_hold_cell     BUFx2_ASAP7_75t_R
+
+# A register on a trunk net gets a buffer of one of these flavours, and
+# the trunk's driver may grow to one of these sizes
+set trunk_register_buffers {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL}
+set trunk_driver_cells     {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+
 set via_resistance    {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2}
 
 set gds_files         {}
