@@ -19,4 +19,5 @@ Run    Stage reached                WNS (ps)   TNS      Hold (ps)   Overflow  DR
 r01    GDS, whole sign-off          -15.6      -381     +6.7        0         0         97k    251.6 x 180.4
 r02    GDS, partial sign-off        +11.6      0        +2.6        0         0         68k    229.4 x 164.4
 r03    GDS, whole sign-off, OPEN    +11.6      0        +2.6        0         0         68k    229.4 x 164.4
+r04    GDS, whole sign-off, PASS    +11.6      0        +3.6        0         0         68k    229.4 x 164.4
 =====  ===========================  =========  =======  ==========  ========  ========  =====  ==============

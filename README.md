@@ -9,43 +9,44 @@ a configured multiple of the search's. The top's reference-pixel bus crosses
 the block through two register stages, and configuration arrives on a
 register ring.
 
-![Layout of run r03](runs/r03_signoff.png)
+![Layout of run r04](runs/r04_signoff_pass.png)
 
 ## Status
 
 The RTL is frozen at commit `8989ad4`, and its outline is fixed at
 229.45 x 164.43 um. The RTL, its reference model and the self-checking
 testbench pass every run, and the flow rebuilds the routed, merged GDS from
-a clean checkout in about four minutes. The last whole sign-off run (r03,
-commit `dd3219c`) ended **SIGNOFF OPEN**, so the block is **not signed off**:
-27 checks passed, and three of 12,671 clock pins exceed the kit's 60 ps slew
-limit at TT (up to 103 ps). That item stands in `signoff/pending`. Every own
-check passed on the same layout.
+a clean checkout in about four minutes. The last whole sign-off run (r04,
+commit `e94bb9a`) ended **SIGNOFF PASS** with 28 checks passed, and every
+own check passed on the same layout, so the block is signed off at the
+specification's targets. `runs/signoff.csv` holds that run's figures.
 
-Table 1 gives each target against its measured figure. Figures that rest on
-the SRAMs' typical-only views (IR drop, power, paths through the SRAMs) are
-estimates.
+Table 1 gives each target against its measured figure, all from run r04.
+Figures that rest on the SRAMs' typical-only views (IR drop, power, paths
+through the SRAMs) are estimates.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Measured by |
 |---|---|---|---|
-| Setup at SS, 5% OCV | 0 ps or better | +11.6 ps | r03, `dd3219c` |
-| Hold at SS and FF | 0 ps or better | +13.5 ps (SS), +2.6 ps (FF) | r03 |
-| SLVT share of cells | at most 28% | 12.28% | r03, `scripts/check_slvt.py` |
-| Static IR drop | 3% a rail | 0.50% | r03 |
-| Register-file read | one cycle | one cycle | r03, `scripts/check_rf_read.py`; RTL assertion |
-| Refit loop | at most 20 cycles | 11 cycles | fit unit bench, RTL assertion |
+| Setup at SS, 5% OCV | 0 ps or better | +11.6 ps | sign-off, both modes |
+| Hold at SS and FF | 0 ps or better | +13.4 ps (SS), +3.6 ps (FF) | sign-off, both modes |
+| SLVT share of cells | at most 28% | 12.28% | `scripts/check_slvt.py` |
+| Static IR drop | 3% a rail | 0.50% | sign-off |
+| Register-file read | one cycle | one cycle | `scripts/check_rf_read.py`; RTL assertion |
+| Refit loop | at most 20 cycles | 11 cycles | fit unit bench; RTL assertion |
 | Pass-through latency | exactly two cycles | two cycles, every beat and credit | every bench run |
-| Throughput | 8,800 cycles per CTU | 5,776 cycles per CTU | r03, bench `test=workload` |
-| Utilization | 53% | 54.2% of the core | r03, `scripts/check_floorplan.py` |
-| Clock-pin slew (kit limit) | 60 ps at TT | 102.8 ps on 3 pins (open) | r03 |
+| Throughput | 8,800 cycles per CTU | 5,776 cycles per CTU | bench `test=workload` |
+| Utilization | 53% | 54.2% of the core | `scripts/check_floorplan.py` |
+| Die area (outline at freeze) | 37,728 um2 | 37,728 um2 | sign-off goal |
 
-What is closed: function (bench, gate-level simulation, coverage 99.9% of
-lines, 96.7% of mutants), equivalence, crossings, timing in both modes at
-every corner, electrical limits, port skew, IR drop, DRC, LVS, the die-area
-goal and the own checks. What is open: the clock-pin slew above, and the
-weaknesses listed in the run records (hold at FF has 2.6 ps to spare on the
-pass-through inputs; 20 and 24 search lanes are not built; the warp's rate
-depends on content, see the specification, section 5.4).
+What is closed: function (bench, gate-level simulation, coverage of 99.9%
+of lines and 99.8% of branches, 96.7% of mutants), equivalence, crossings,
+timing in both modes at every corner, clock slew and port skew, electrical
+limits, IR drop, DRC, LVS and the die-area goal. What stays open or thin:
+port skew keeps 7.3 ps and hold at FF 3.6 ps of margin; 20 and 24 search
+lanes are not built; the warp's rate depends on content (specification,
+section 5.4); two mutants survive, argued but not proved equivalent; the
+kit gives no antenna rules and no device-level LVS, so those checks judged
+little. The run records in `runs/` list the rest.
 
 The block is flat, so no flat timing across a hierarchy is needed.
 
