@@ -31,8 +31,9 @@ function fails, and minor otherwise.
      - serious
      - Up to four CUs of one shape class in flight with their own contexts,
        a queue of eight CUs to the warp, and no divide in the refit loop.
-     - bench runs ``test=workload`` (cycles_per_ctu) and ``test=outliers``
-       (cycles per CTU printed)
+     - bench runs ``test=workload`` (5,776 cycles per CTU in run r04) and
+       ``test=outliers`` (cycles per CTU printed); the fit alone takes at
+       most 3,205 cycles per CTU in its unit bench
    * - R2
      - One clk copy of the configuration swapped at a CTU boundary gives a
        CTU the old threshold and the new multiple, because fit and warp spans

@@ -71,7 +71,9 @@ remainder.
 ``clk`` (909 ps) and ``ring_clk`` (4 ns) are asynchronous. The top must
 not time paths between them. Port budgets count from the mean clock arrival
 at the block's registers, so the top balances its side to that arrival, as
-given by the timing models.
+given by the timing models. In run r04 the mean arrival of ``clk`` at SS is
+417 ps from the port, and the port registers lie within 38.2 ps of it.
+``make clock-report`` gives the arrivals by group at each corner.
 
 Both resets are synchronous and active low. At power-up both are held
 together, ``rst_n`` for at least 16 ``clk`` cycles and ``ring_rst_n`` for at
