@@ -434,7 +434,7 @@ RTL freeze.
 The RTL is frozen at commit ``8989ad4``, the last that changed ``rtl/``.
 From that commit the flow gives 55,709 synthesized cells and
 8,559 um2, 9,482.6 um2 after the scan swap, and 9,129.1 um2 of macros, from
-which the outline above follows. The sign-off configuration holds the die
+which the outline above follows. The locked sign-off limits hold the die
 area, 37,728 um2, as a goal. A later change of the RTL needs a reason from a
 report, a review or a failing test, named in its commit.
 

@@ -72,3 +72,9 @@ output_ns = [0.0, 1.600]
 [[goal]]
 figure = "bench_cycles_per_ctu"
 max = 8800
+
+# Outline fixed at RTL freeze: 53% utilization at 1.4:1, die 229.45 x 164.43 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 37728

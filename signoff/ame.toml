@@ -126,13 +126,3 @@ reason = "scan flops and their chains are inserted and stitched after the first 
 # the same net; signoff/ame_power.toml lists the points for the final layout.
 [power]
 workload = "test=workload"
-
-# --------------------------------------------------------------------------
-# Outline fixed at RTL freeze
-# --------------------------------------------------------------------------
-
-# 601 rows by 4,209 sites of core plus 1.08 um a side, derived in the
-# specification (section 6.2)
-[[goal]]
-figure = "die_area_um2"
-max    = 37728
