@@ -31,9 +31,9 @@ function fails, and minor otherwise.
      - serious
      - Up to four CUs of one shape class in flight with their own contexts,
        a queue of eight CUs to the warp, and no divide in the refit loop.
-     - bench runs ``test=workload`` (5,776 cycles per CTU in run r04) and
+     - bench runs ``test=workload`` (5,776 cycles per CTU in run r05) and
        ``test=outliers`` (cycles per CTU printed); the fit alone takes at
-       most 3,205 cycles per CTU in its unit bench
+       most 3,391 cycles per CTU in its unit bench
    * - R2
      - One clk copy of the configuration swapped at a CTU boundary gives a
        CTU the old threshold and the new multiple, because fit and warp spans
@@ -82,11 +82,16 @@ function fails, and minor otherwise.
        and a subblock lies in nine CUs, so one stored bit keeps only the last
        CU's mark.
      - minor
-     - Each CU context keeps its own 64 inlier marks, so no stored bit is
-       shared between CUs in flight, whatever their class. The register file
-       holds only dx, dy and the valid bit.
-     - bench run ``test=directed`` (overlapping CUs with outliers); fit unit
-       bench
+     - Pass 2 writes both marks of each pair through ports A and B, and pass
+       3 reads them. The first CU of a shape class is allocated only when no
+       CU has a read left, so the CUs with reads in flight come from one
+       class, which tiles the quadrant. (Until run r04 the marks were kept in
+       the CU contexts and the file held 9 bits, which the requirements do
+       not allow, see C1 to C8.)
+     - RTL assertion that every pass-3 read finds the mark of its own CU, in
+       every run; fit unit bench (4,204 assertion failures and a failing
+       bench with the class rule removed); bench run ``test=directed``
+       (overlapping CUs with outliers)
    * - R9
      - At 20 and 24 lanes two subblocks finish in one cycle, and the next row
        restarts a minimum before it is written.
@@ -147,3 +152,83 @@ function fails, and minor otherwise.
        final vectors are rounded by an exact comparison of the remainder
        with N D.
      - model test; bench run ``test=directed``
+
+2 Register-file review
+======================
+
+The paired register file of runs r01 to r04 (64 x 9 bits, four read ports of
+two entries, one write port, inlier marks in the CU contexts) did not meet
+the requirements, which give 64 x 10 bits with eight read and two write
+ports. The changed sections of the specification (sections 3 and 5.5) were
+read against the requirements by a reader who had no part in them, working
+concrete cases, before the RTL was changed. Table 2 lists what was shown and
+what covers it. The reader's cycle estimate for the fit under the class rule
+was about 3,400 cycles per CTU, and the fit unit bench measures at most
+3,391.
+
+.. list-table:: Table 2. Register-file review findings
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The 8x8 CU at subblocks (0..1, 0..1) marks (0, 0) an inlier, and the
+       16x8 CU over (0..3, 0..1) finds it an outlier. If pass 2 wrote only
+       inliers, the 16x8 CU would refit with the stale mark.
+     - serious
+     - Every pass-2 pair writes both marks, 1 or 0 (specification section
+       5.5).
+     - RTL assertion that every pass-3 read finds its own CU's mark; fit
+       unit bench; bench runs ``test=outliers`` and ``test=directed``
+   * - C2
+     - Each read port belongs to a sum lane, so a pass-1 chunk and a pass-2
+       pair in one cycle would need ten ports. The text did not say which
+       reads a cycle serves.
+     - minor
+     - One CU a cycle, pass 2 on ports 0 and 1, and the order of choice
+       stated.
+     - one-cycle read assertion on all eight ports; fit unit bench
+   * - C3
+     - A quadrant's first CU could start before the load ends and read an
+       entry in the cycle it is written, getting the last quadrant's vector.
+     - minor
+     - A quadrant's first CU is allocated after the loader's last write has
+       landed.
+     - fit unit bench (four quadrants of different fields a CTU)
+   * - C4
+     - With one more register stage on the mark write, an 8x8 CU's only
+       pass-3 chunk could read its last pair in the cycle of the write.
+     - minor
+     - The first pass-3 read comes at least one cycle after the last mark
+       write has landed.
+     - RTL mark assertion (it checks the read cycle, not the choice)
+   * - C5
+     - A failing CU flagged before its last mark write lands could let the
+       loader meet that write on port A.
+     - minor
+     - The loader starts only with no read left and no mark write pending.
+     - RTL assertion that the loader and a mark write never meet on port A;
+       RTL assertion that ports A and B never write one entry
+   * - C6
+     - The waits inside the refit loop were not stated.
+     - minor
+     - Fresh CUs are taken oldest first, the worst case is 14 cycles, and a
+       failing CU's loop ends at its failing model.
+     - refit-loop assertion; fit unit bench (``FIGURE refit_loop_cycles``
+       11 over 4,204 loops)
+   * - C7
+     - The fit row of the unit table had no figure.
+     - minor
+     - Filled from the fit unit bench.
+     - fit unit bench (``FIGURE cycles_per_ctu_max``)
+   * - C8
+     - Sizes and the outline derivation still described the paired file.
+     - minor
+     - The sizes are derived again from the new netlist. The outline stays,
+       at 54.0% utilization with growth.
+     - own utilization check; run r05
+

@@ -137,7 +137,7 @@ W0, W1       fakeram_256x128  set 0 window, even and odd rows             5 (row
 W2, W3       fakeram_256x128  set 1 window, even and odd rows             as W0, W1
 S0, S1       fakeram_256x128  set 0 and set 1 source, a subblock a word   16 by + bx
 F0, F1       fakeram7_256x32  set 0 and set 1 motion field                16 by + bx
-regfile      standard cells   one quadrant's field, 4 paired read, 1 wr   8 row + column
+regfile      standard cells   one quadrant's field, 8 read and 2 write    8 row + column
 ===========  ===============  ==========================================  ==============
 
 Every SRAM is single-ported, so each is read or written in a cycle, never
@@ -150,9 +150,9 @@ read, so it holds its data until the next read.
 
 A field word holds dx in bits 3:0 and dy in bits 7:4 (two's complement,
 -8 to 7), the best SAD in bits 19:8, and zeros in bits 31:20. A register-file
-entry holds dx, dy and a valid bit (the subblock is inside the CTU's valid
-area), 9 bits. The inlier marks are kept in the CU contexts, not in the
-register file (section 5.5).
+entry holds dx in bits 3:0, dy in bits 7:4, the valid bit (the subblock is
+inside the CTU's valid area) in bit 8 and the inlier mark in bit 9, 10 bits
+(section 5.5).
 
 4 Function
 ==========
@@ -283,7 +283,7 @@ input        2-entry command queue with the configuration at         400 window 
              set, set states and context per set
 search       row buffer, LANES SAD lanes, per-subblock minimum,      5,651 (LANES = 12)
              field write                                             4,113 (LANES = 16)
-fit          register-file loader, register file, 8 sum lanes,       at most 3,205
+fit          register-file loader, register file, 8 sum lanes,       at most 3,391
              2 residual lanes, solver, control-point dividers,
              queue of 8 CUs
 warp         VVC subblock vectors, window and source reads, SAD,     about 5,550
@@ -359,26 +359,63 @@ therefore stated for the sustained workload of the testbench.
 5.5 Fit pipeline
 ----------------
 
-The register file holds one quadrant: 64 entries of 9 bits, written by the
-loader one entry a cycle. A CU always starts on an even column and has an
-even width in subblocks, so the eight lanes read four even-odd pairs, and
-the file has four read ports of two entries each. Each port is a pure
-multiplexer from the read-address register to the lane register, so a read
-takes one cycle.
+The register file holds one quadrant, 64 entries of 10 bits at address
+8 row + column. Each of the eight sum lanes has its own read port, a 64:1
+multiplexer from the lane's 6-bit address register to its lane register, so
+any lane reads any entry and a read takes one cycle. Table 4 lists the two
+write ports.
+
+=====  ==========================================  ==================  ===========
+Port   Writer                                      Bits written        When
+=====  ==========================================  ==================  ===========
+A      loader, one entry a cycle                   9:0, mark 0         load
+A      residual lane 0, the pair's even subblock   9 (the mark)        pass 2
+B      residual lane 1, the pair's odd subblock    9 (the mark)        pass 2
+=====  ==========================================  ==================  ===========
+
+Every pass-2 pair writes both of its marks, 1 for an inlier and 0 for an
+outlier, so a mark never survives from another CU. Passes 1 and 2 ignore
+bit 9. The loader starts a quadrant only when no CU has a read left to make
+and no mark write is pending, so it never meets a mark write on port A, and
+a quadrant's first CU is allocated only after the loader's last write has
+landed. The two residual lanes take an even-odd pair, so ports A and B never
+write one entry in the same cycle. A write lands at the clock edge that ends
+its cycle, and a read in the same cycle returns the entry's previous value.
 
 Up to four CUs are in flight, each with its own context: position, sums,
-model terms, the summed best SAD and 64 inlier marks. The contexts are
-allocated and retired in record order. Because the marks live in the
-contexts, CUs of overlapping shape classes can be in flight together
-without sharing a mark. Passes 1 and 3 read up to eight subblocks a cycle.
-Pass 2 takes one pair a cycle through two residual lanes, which keeps the
-unit small while its rate stays well inside the warp's. A CU that has not
-yet started pass 2 goes ahead of one already in it, so the refit loop stays
-short.
+model terms and the summed best SAD. The contexts are allocated and retired
+in record order. Every CU in flight with reads to make belongs to one shape
+class. The first CU of the next class is allocated only when no context
+has a read left to make, that is when every CU in flight has issued its
+last pass-3 read or has failed. The CUs of one class tile the quadrant, so
+no two of them share an entry, and each CU reads in pass 3 exactly the marks
+that its own pass 2 wrote. A CU's first pass-3 read comes at least one cycle
+after its last mark write has landed.
 
-Table 4 gives the cycle budget of the refit loop, from a CU's last pass-1
+The read ports serve one CU a cycle. Passes 1 and 3 read up to eight
+subblocks a cycle on all eight ports. Pass 3 reads every subblock of the CU,
+and a lane whose entry has no mark adds nothing to the sums. Pass 2 takes
+one pair a cycle on ports 0 and 1 into the two residual lanes, which keeps
+the unit small while its rate stays well inside the warp's. The reads of a
+cycle go to the first of these that has one to make:
+
+1. a CU that has not yet started pass 2, oldest first, so that the refit
+   loop stays short
+2. a CU in pass 2, oldest first
+3. the pass-1 or pass-3 stream that holds the sum lanes until its last chunk
+4. the oldest CU with a pass-1 or pass-3 read to make
+
+The solver takes the sums of a CU at most every other cycle, so the last
+chunk of a stream waits a cycle when another stream ended in the cycle
+before.
+
+Table 5 gives the cycle budget of the refit loop, from a CU's last pass-1
 address register to its model terms at the residual lanes' input register.
-The limit is 20. An assertion checks every CU.
+For a CU that fails after pass 1 the loop ends at its failing model. The
+limit is 20, and an assertion checks every CU. The class rule acts at
+allocation, before the loop starts, so no step waits on it. A CU whose model
+is ready while older CUs are fresh for pass 2 waits one cycle for each, at
+most three with four contexts, so the worst case is 14 cycles.
 
 ==========================================  ======
 Step                                        Cycles
@@ -488,7 +525,7 @@ synchronizer's first stage.
 8 Targets
 =========
 
-Table 5 lists each target and where it is measured.
+Table 6 lists each target and where it is measured.
 
 ===========================  =======================  ================================
 Target                       Limit                    Measured by
