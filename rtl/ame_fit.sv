@@ -93,7 +93,7 @@ module ame_fit (
   logic [1:0]              iss_lw;
   logic [3:0][2:0]         iss_j;
   logic [1:0]              iss_pair_column;
-  logic [3:0][4:0]         rd_addr;
+  logic [7:0][5:0]         rd_addr;
   logic [1:0][3:0]         iss_block;
   logic [1:0]              iss_block_en;
   logic signed [22:0]      sel_nd;
@@ -124,7 +124,7 @@ module ame_fit (
   logic signed [27:0]      mdl_ky;
   logic                    inl_valid;
   logic [1:0]              inl_ctx;
-  logic [4:0]              inl_step;
+  logic [4:0]              inl_pair;
   logic                    inl_last;
   logic [1:0]              inl_bits;
   logic                    ret_valid;
@@ -182,9 +182,8 @@ module ame_fit (
     .mdl_ky        (mdl_ky),
     .inl_valid     (inl_valid),
     .inl_ctx       (inl_ctx),
-    .inl_step      (inl_step),
+    .inl_pair      (inl_pair),
     .inl_last      (inl_last),
-    .inl_bits      (inl_bits),
     .ret_valid     (ret_valid),
     .ret_ready     (ret_ready),
     .ret_nd        (ret_nd),
@@ -208,7 +207,7 @@ module ame_fit (
   logic [5:0]       file_wr_addr;
   logic [8:0]       file_wr_data;
   logic [1:0][13:0] sad_rd_data;
-  logic [7:0][8:0]  lane_data;
+  logic [7:0][9:0]  lane_data;
 
   ame_fit_loader u_loader (
     .clk          (clk),
@@ -229,17 +228,30 @@ module ame_fit (
     .sad_rd_data  (sad_rd_data)
   );
 
+  // Port A takes the loader's entries and the even marks of pass 2, which
+  // never meet, port B the odd marks.
   ame_fit_regfile u_regfile (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .wr_en     (file_wr_en),
-    .wr_addr   (file_wr_addr),
-    .wr_data   (file_wr_data),
-    .rd_load   (iss_valid),
-    .rd_addr   (rd_addr),
-    .lane_data (lane_data)
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .wr_a_en    (file_wr_en || inl_valid),
+    .wr_a_entry (file_wr_en),
+    .wr_a_addr  (file_wr_en ? file_wr_addr : {inl_pair, 1'b0}),
+    .wr_a_data  (file_wr_en ? {1'b0, file_wr_data} : {inl_bits[0], 9'd0}),
+    .wr_b_en    (inl_valid),
+    .wr_b_addr  ({inl_pair, 1'b1}),
+    .wr_b_mark  (inl_bits[1]),
+    .rd_load    (iss_valid),
+    .rd_addr    (rd_addr),
+    .lane_data  (lane_data)
   );
+
+  always @(posedge clk) begin : write_port_check
+    if (!rst) begin
+      assert (!(file_wr_en && inl_valid))
+        else $error("loader and pass-2 mark write meet on register-file port A");
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Lanes and solver
@@ -308,9 +320,9 @@ module ame_fit (
     .iss_valid   (iss_valid),
     .iss_pass    (iss_pass),
     .iss_ctx     (iss_ctx),
-    .iss_step    (iss_step),
     .iss_last    (iss_last),
     .iss_pair_column (iss_pair_column),
+    .iss_pair    (rd_addr[0][5:1]),
     .iss_j       (iss_j[0]),
     .sel_nd      (sel_nd),
     .sel_nna     (sel_nna),
@@ -321,7 +333,7 @@ module ame_fit (
     .lane_data   ({lane_data[1][7:0], lane_data[0][7:0]}),
     .inl_valid   (inl_valid),
     .inl_ctx     (inl_ctx),
-    .inl_step    (inl_step),
+    .inl_pair    (inl_pair),
     .inl_last    (inl_last),
     .inl_bits    (inl_bits)
   );

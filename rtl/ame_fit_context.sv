@@ -1,6 +1,6 @@
 // ==========================================================================
 // ame_fit_context.sv
-// One CU context: geometry, model terms, marks, SAD
+// One CU context: geometry, model terms, SAD
 // ==========================================================================
 
 module ame_fit_context (
@@ -19,9 +19,6 @@ module ame_fit_context (
   input  logic signed [24:0] model_nnb,
   input  logic signed [27:0] model_kx,
   input  logic signed [27:0] model_ky,
-  input  logic               mark_en,
-  input  logic [4:0]         mark_pair,
-  input  logic [1:0]         mark_bits,
   input  logic               sad_en,
   input  logic [17:0]        sad_value,
   output logic [1:0]         lw,
@@ -34,13 +31,11 @@ module ame_fit_context (
   output logic signed [24:0] nnb,
   output logic signed [27:0] kx,
   output logic signed [27:0] ky,
-  output logic [63:0]        marks,
   output logic [17:0]        sad
 );
 
   logic gclk_geometry;
   logic gclk_model;
-  logic gclk_marks;
   logic gclk_sad;
 
   // geometry
@@ -76,22 +71,6 @@ module ame_fit_context (
       nnb   <= model_nnb;
       kx    <= model_kx;
       ky    <= model_ky;
-    end
-  end
-
-  // inlier marks
-  ame_clock_gate u_cg_marks (
-    .clk         (clk),
-    .enable      (mark_en | rst),
-    .test_enable (scan_en),
-    .gclk        (gclk_marks)
-  );
-
-  always_ff @(posedge gclk_marks) begin
-    for (int k = 0; k < 32; k++) begin
-      if (mark_en && (mark_pair == 5'(k))) begin
-        marks[2 * k +: 2] <= mark_bits;
-      end
     end
   end
 

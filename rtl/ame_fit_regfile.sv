@@ -1,56 +1,71 @@
 // ==========================================================================
 // ame_fit_regfile.sv
-// Quadrant register file with eight lane read ports
+// Quadrant register file, eight read and two write ports
 // ==========================================================================
 
 module ame_fit_regfile (
   input  logic            clk,
   input  logic            rst,
   input  logic            scan_en,
-  input  logic            wr_en,
-  input  logic [5:0]      wr_addr,
-  input  logic [8:0]      wr_data,
+  input  logic            wr_a_en,
+  input  logic            wr_a_entry,
+  input  logic [5:0]      wr_a_addr,
+  input  logic [9:0]      wr_a_data,
+  input  logic            wr_b_en,
+  input  logic [5:0]      wr_b_addr,
+  input  logic            wr_b_mark,
   input  logic            rd_load,
-  input  logic [3:0][4:0] rd_addr,
-  output logic [7:0][8:0] lane_data
+  input  logic [7:0][5:0] rd_addr,
+  output logic [7:0][9:0] lane_data
 );
 
-  logic [8:0]      entry [64];
+  logic [9:0]      entry [64];
   logic [7:0]      gclk_row;
-  logic [7:0][8:0] rd_data;
+  logic [7:0][9:0] rd_data;
   logic            gclk_lane;
 
   // rows
+  // Port A writes a whole entry for the loader and only the mark for a
+  // residual lane. Port B writes only marks.
   for (genvar r = 0; r < 8; r++) begin : g_row
     logic [7:0][8:0] row_data;
+    logic [7:0]      row_mark;
+    logic            row_a;
+    logic            row_b;
+
+    assign row_a = wr_a_en && (wr_a_addr[5:3] == 3'(r));
+    assign row_b = wr_b_en && (wr_b_addr[5:3] == 3'(r));
 
     ame_clock_gate u_cg_row (
       .clk         (clk),
-      .enable      ((wr_en && (wr_addr[5:3] == 3'(r))) | rst),
+      .enable      (row_a | row_b | rst),
       .test_enable (scan_en),
       .gclk        (gclk_row[r])
     );
 
     always_ff @(posedge gclk_row[r]) begin
       for (int c = 0; c < 8; c++) begin
-        if (wr_en && (wr_addr[2:0] == 3'(c))) begin
-          row_data[c] <= wr_data;
+        if (row_a && wr_a_entry && (wr_a_addr[2:0] == 3'(c))) begin
+          row_data[c] <= wr_a_data[8:0];
+        end
+        if (row_a && (wr_a_addr[2:0] == 3'(c))) begin
+          row_mark[c] <= wr_a_data[9];
+        end else if (row_b && (wr_b_addr[2:0] == 3'(c))) begin
+          row_mark[c] <= wr_b_mark;
         end
       end
     end
 
     for (genvar c = 0; c < 8; c++) begin : g_column
-      assign entry[8 * r + c] = row_data[c];
+      assign entry[8 * r + c] = {row_mark[c], row_data[c]};
     end
   end
 
   // read ports
-  // The read mux is the whole path from the scheduler's address registers to
-  // the lane registers below, so a read takes exactly one cycle. Port p
-  // reads the even-odd entry pair of its address into lanes 2p and 2p + 1.
-  for (genvar p = 0; p < 4; p++) begin : g_port
-    assign rd_data[2 * p]     = entry[{rd_addr[p], 1'b0}];
-    assign rd_data[2 * p + 1] = entry[{rd_addr[p], 1'b1}];
+  // Each port is the whole path from its lane's address register in the
+  // scheduler to the lane register below, so a read takes exactly one cycle.
+  for (genvar l = 0; l < 8; l++) begin : g_port
+    assign rd_data[l] = entry[rd_addr[l]];
   end
 
   // lane registers
@@ -69,9 +84,9 @@ module ame_fit_regfile (
 
   // one-cycle read
   // Each lane register must hold, one cycle after a read, the entry that the
-  // address present at the port selected in the read cycle.
+  // address present at its port selected in the read cycle.
   always @(posedge clk) begin : read_check
-    logic [7:0][8:0] expected;
+    logic [7:0][9:0] expected;
     logic            armed;
     if (rst) begin
       armed = 1'b0;
@@ -84,8 +99,16 @@ module ame_fit_regfile (
       end
       armed = rd_load;
       for (int l = 0; l < 8; l++) begin
-        expected[l] = entry[{rd_addr[l / 2], 1'(l)}];
+        expected[l] = entry[rd_addr[l]];
       end
+    end
+  end
+
+  // write ports
+  always @(posedge clk) begin : write_check
+    if (!rst && wr_a_en && wr_b_en) begin
+      assert (wr_a_addr != wr_b_addr)
+        else $error("register-file ports A and B write entry %0d in one cycle", wr_a_addr);
     end
   end
 

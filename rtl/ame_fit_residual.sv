@@ -10,9 +10,9 @@ module ame_fit_residual (
   input  logic                    iss_valid,
   input  logic [1:0]              iss_pass,
   input  logic [1:0]              iss_ctx,
-  input  logic [4:0]              iss_step,
   input  logic                    iss_last,
   input  logic [1:0]              iss_pair_column,
+  input  logic [4:0]              iss_pair,
   input  logic [2:0]              iss_j,
   input  logic signed [22:0]      sel_nd,
   input  logic signed [24:0]      sel_nna,
@@ -23,7 +23,7 @@ module ame_fit_residual (
   input  logic [1:0][7:0]         lane_data,
   output logic                    inl_valid,
   output logic [1:0]              inl_ctx,
-  output logic [4:0]              inl_step,
+  output logic [4:0]              inl_pair,
   output logic                    inl_last,
   output logic [1:0]              inl_bits
 );
@@ -35,7 +35,7 @@ module ame_fit_residual (
   logic       load;
   logic [3:0] valid;
   logic [1:0] ctx [4];
-  logic [4:0] step [4];
+  logic [4:0] pair [4];
   logic [3:0] last;
 
   assign load = iss_valid && (iss_pass == 2'd2);
@@ -50,11 +50,11 @@ module ame_fit_residual (
 
   always_ff @(posedge clk) begin
     ctx[0]  <= iss_ctx;
-    step[0] <= iss_step;
+    pair[0] <= iss_pair;
     last[0] <= iss_last;
     for (int s = 1; s < 4; s++) begin
       ctx[s]  <= ctx[s - 1];
-      step[s] <= step[s - 1];
+      pair[s] <= pair[s - 1];
       last[s] <= last[s - 1];
     end
   end
@@ -197,7 +197,7 @@ module ame_fit_residual (
 
   assign inl_valid = valid[3];
   assign inl_ctx   = ctx[3];
-  assign inl_step  = step[3];
+  assign inl_pair  = pair[3];
   assign inl_last  = last[3];
 
   always_comb begin

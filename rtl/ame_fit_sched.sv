@@ -25,7 +25,7 @@ module ame_fit_sched (
   output logic [1:0]              iss_lw,
   output logic [3:0][2:0]         iss_j,
   output logic [1:0]              iss_pair_column,
-  output logic [3:0][4:0]         rd_addr,
+  output logic [7:0][5:0]         rd_addr,
   output logic [1:0][3:0]         iss_block,
   output logic [1:0]              iss_block_en,
 
@@ -50,9 +50,8 @@ module ame_fit_sched (
   input  logic signed [27:0]      mdl_ky,
   input  logic                    inl_valid,
   input  logic [1:0]              inl_ctx,
-  input  logic [4:0]              inl_step,
+  input  logic [4:0]              inl_pair,
   input  logic                    inl_last,
-  input  logic [1:0]              inl_bits,
 
   // finished CUs, oldest first
   output logic                    ret_valid,
@@ -122,7 +121,6 @@ module ame_fit_sched (
   logic signed [24:0]      ctx_nnb [4];
   logic signed [27:0]      ctx_kx [4];
   logic signed [27:0]      ctx_ky [4];
-  logic [63:0]             ctx_marks [4];
   logic [17:0]             ctx_sad [4];
 
   // --------------------------------------------------------------------------
@@ -158,8 +156,15 @@ module ame_fit_sched (
   logic       class_end;
   logic       reads_pending;
 
-  assign alloc_fire = (unit_state == UNIT_RUN) && !exhausted &&
-                      (ctx_state[alloc_ptr] == CTX_FREE);
+  // CUs with reads to make all belong to one shape class, which tiles the
+  // quadrant, so no two of them share a register-file entry or its mark.
+  // The first CU of a class waits until the last class has no read left.
+  logic       class_start;
+
+  assign class_start = (next_x == 2'd0) && (next_y == 2'd0);
+  assign alloc_fire  = (unit_state == UNIT_RUN) && !exhausted &&
+                       (ctx_state[alloc_ptr] == CTX_FREE) &&
+                       !(class_start && reads_pending);
 
   assign step_x    = {1'b0, next_x} + (3'd1 << (class_lw - 2'd1));
   assign step_y    = {1'b0, next_y} + (3'd1 << (class_lh - 2'd1));
@@ -320,9 +325,8 @@ module ame_fit_sched (
 
   // chunk geometry
   // Passes 1 and 3 read a chunk of eight subblocks a cycle, pass 2 one
-  // even-odd pair. A CU starts on an even column and every width is even,
-  // so lanes 2p and 2p + 1 always read the two entries of one pair, and
-  // share an address.
+  // even-odd pair on lanes 0 and 1. A CU starts on an even column and every
+  // width is even, so a pair is always two entries of one row.
   logic [1:0]      pick_lw;
   logic [1:0]      pick_lh;
   logic [2:0]      pick_x0;
@@ -332,7 +336,6 @@ module ame_fit_sched (
   logic [4:0]      pick_last_step;
   logic            pick_last;
   logic [1:0]      pick_pass;
-  logic [7:0]      pick_marks;
   logic [7:0][2:0] lane_i;
   logic [7:0][2:0] lane_j;
   logic [7:0]      lane_en;
@@ -346,7 +349,6 @@ module ame_fit_sched (
   assign pick_y0    = {ctx_y[pick], 1'b0};
   assign pick_step  = ctx_step[pick];
   assign pick_size  = {1'b0, pick_lw} + {1'b0, pick_lh};
-  assign pick_marks = ctx_marks[pick][8 * pick_step[2:0] +: 8];
 
   always_comb begin
     case (ctx_state[pick])
@@ -392,8 +394,7 @@ module ame_fit_sched (
         default: begin lane_i[l] = index[2:0]; lane_j[l] = index[5:3]; end
       endcase
       lane_addr[l] = {pick_y0 + lane_j[l], pick_x0 + lane_i[l]};
-      lane_en[l]   = ((pick_size != 3'd2) || (l < 4)) &&
-                     ((pick_pass != 2'd3) || pick_marks[l]);
+      lane_en[l]   = (pick_size != 3'd2) || (l < 4);
     end
   end
 
@@ -443,9 +444,7 @@ module ame_fit_sched (
       iss_j[p] <= lane_j[2 * p];
     end
     iss_pair_column <= lane_i[0][2:1];
-    for (int p = 0; p < 4; p++) begin
-      rd_addr[p] <= lane_addr[2 * p][5:1];
-    end
+    rd_addr      <= lane_addr;
     iss_block    <= block;
     iss_block_en <= block_en;
   end
@@ -531,9 +530,6 @@ module ame_fit_sched (
       .model_nnb      (mdl_nnb),
       .model_kx       (mdl_kx),
       .model_ky       (mdl_ky),
-      .mark_en        (inl_valid && (inl_ctx == 2'(c))),
-      .mark_pair      (inl_step),
-      .mark_bits      (inl_bits),
       .sad_en         (sad_valid && (sad_ctx == 2'(c))),
       .sad_value      (sad_value),
       .lw             (ctx_lw[c]),
@@ -546,7 +542,6 @@ module ame_fit_sched (
       .nnb            (ctx_nnb[c]),
       .kx             (ctx_kx[c]),
       .ky             (ctx_ky[c]),
-      .marks          (ctx_marks[c]),
       .sad            (ctx_sad[c])
     );
   end
@@ -596,6 +591,45 @@ module ame_fit_sched (
           armed[c] = 1'b1;
           age[c]   = 0;
         end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Mark ownership
+  // --------------------------------------------------------------------------
+
+  // Every pass-3 read of a CU must find the mark that its own pass 2 wrote.
+  // Each CU gets a serial number at allocation, and a shadow table holds
+  // the serial number of the CU that wrote each entry's mark last.
+  always @(posedge clk) begin : mark_owner_check
+    int serial;
+    int ctx_serial [4];
+    int owner [64];
+    if (rst || load_start) begin
+      for (int e = 0; e < 64; e++) begin
+        owner[e] = -1;
+      end
+      if (rst) begin
+        serial = 0;
+      end
+    end else begin
+      if (iss_valid && (iss_pass == 2'd3)) begin
+        for (int l = 0; l < 8; l++) begin
+          if (iss_lane_en[l]) begin
+            assert (owner[rd_addr[l]] == ctx_serial[iss_ctx])
+              else $error("pass-3 read of context %0d finds entry %0d marked by another CU",
+                          iss_ctx, rd_addr[l]);
+          end
+        end
+      end
+      if (inl_valid) begin
+        owner[{inl_pair, 1'b0}] = ctx_serial[inl_ctx];
+        owner[{inl_pair, 1'b1}] = ctx_serial[inl_ctx];
+      end
+      if (alloc_fire) begin
+        ctx_serial[alloc_ptr] = serial;
+        serial = serial + 1;
       end
     end
   end

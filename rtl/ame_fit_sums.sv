@@ -17,7 +17,7 @@ module ame_fit_sums (
   input  logic [3:0][2:0]         iss_j,
   input  logic [1:0]              iss_block_en,
   input  logic [1:0][13:0]        sad_rd_data,
-  input  logic [7:0][8:0]         lane_data,
+  input  logic [7:0][9:0]         lane_data,
   output logic                    sums_valid,
   output logic [1:0]              sums_ctx,
   output logic                    sums_pass3,
@@ -93,6 +93,15 @@ module ame_fit_sums (
   logic signed [7:0]  lane_r [8];
   logic [7:0]         lane_bad;
 
+  // In pass 3 a lane whose entry carries no inlier mark adds nothing.
+  logic [7:0]         lane_on;
+
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      lane_on[l] = r1_en[l] && (!r1_pass3 || lane_data[l][9]);
+    end
+  end
+
   always_comb begin
     for (int l = 0; l < 8; l++) begin
       logic signed [3:0] i;
@@ -103,15 +112,15 @@ module ame_fit_sums (
       logic signed [7:0] jv;
       logic signed [7:0] iv;
       logic signed [7:0] ju;
-      i  = r1_en[l] ? $signed({1'b0, 3'(l) & ~(3'b111 << r1_lw)}) : 4'sd0;
-      j  = r1_en[l] ? $signed({1'b0, r1_j[l / 2]}) : 4'sd0;
-      u  = r1_en[l] ? $signed(lane_data[l][3:0]) : 4'sd0;
-      v  = r1_en[l] ? $signed(lane_data[l][7:4]) : 4'sd0;
+      i  = lane_on[l] ? $signed({1'b0, 3'(l) & ~(3'b111 << r1_lw)}) : 4'sd0;
+      j  = lane_on[l] ? $signed({1'b0, r1_j[l / 2]}) : 4'sd0;
+      u  = lane_on[l] ? $signed(lane_data[l][3:0]) : 4'sd0;
+      v  = lane_on[l] ? $signed(lane_data[l][7:4]) : 4'sd0;
       iu = i * u;
       jv = j * v;
       iv = i * v;
       ju = j * u;
-      lane_n[l]   = r1_en[l] ? 2'sd1 : 2'sd0;
+      lane_n[l]   = lane_on[l] ? 2'sd1 : 2'sd0;
       lane_x[l]   = i;
       lane_y[l]   = j;
       lane_q[l]   = i * i + j * j;
@@ -119,7 +128,7 @@ module ame_fit_sums (
       lane_v[l]   = v;
       lane_p[l]   = iu + jv;
       lane_r[l]   = iv - ju;
-      lane_bad[l] = r1_en[l] && !lane_data[l][8];
+      lane_bad[l] = lane_on[l] && !lane_data[l][8];
     end
   end
 

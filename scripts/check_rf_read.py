@@ -3,10 +3,11 @@
 # check_rf_read.py
 # One-stage register-file read in a netlist
 # ==========================================================================
-"""Check that the fit unit's register file is read in one stage. The data
-input of every lane register must be a combinational cone that holds each
-read-address register of its port and the storage registers, and no other
-register may lie between those registers and a lane register."""
+"""Check that the fit unit's register file is read in one stage through
+independent 64:1 ports. The data input of every lane register must be a
+combinational cone that holds each read-address register of its own port and
+every entry's storage register of its bit, and no other register may lie
+between those registers and a lane register."""
 
 import argparse
 import pathlib
@@ -79,9 +80,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("netlist")
     parser.add_argument("--address", default="u_fit.u_sched.rd_addr")
-    parser.add_argument("--address-width", type=int, default=5)
+    parser.add_argument("--address-width", type=int, default=6)
     parser.add_argument("--lane", default="u_fit.u_regfile.lane_data")
-    parser.add_argument("--lane-width", type=int, default=18)
+    parser.add_argument("--lane-width", type=int, default=10)
+    parser.add_argument("--entries", type=int, default=64)
     parser.add_argument("--storage", default="u_fit.u_regfile.")
     parser.add_argument("--liberty", nargs="*", help="Liberty files (default: the platform's SS corner)")
     args = parser.parse_args()
@@ -132,6 +134,7 @@ def main():
     # each lane register: one combinational cone from its port's addresses
     deepest = 0
     gates = 0
+    bit_storage = {}
     for index, lane in sorted(lanes.items()):
         port = index // args.lane_width
         wanted = {addresses[port * args.address_width + bit] for bit in range(args.address_width)}
@@ -142,8 +145,19 @@ def main():
             names = ", ".join(sorted(design.register_name(name) for name in missing))
             errors.append(f"{args.lane}[{index}] (port {port}): address registers not in its "
                           f"combinational cone: {names}")
-        if not sources & storage:
-            errors.append(f"{args.lane}[{index}] (port {port}): no storage register in its combinational cone")
+        entries = sources & storage
+        if len(entries) != args.entries:
+            errors.append(f"{args.lane}[{index}] (port {port}): {len(entries)} storage registers in its "
+                          f"combinational cone, expected {args.entries}")
+        bit = index % args.lane_width
+        if bit_storage.setdefault(bit, entries) != entries:
+            errors.append(f"{args.lane}[{index}] (port {port}): reads other storage registers than "
+                          f"port 0 for bit {bit}")
+        others = {addresses[other] for other in addresses
+                  if other // args.address_width != port} & sources
+        if others:
+            errors.append(f"{args.lane}[{index}] (port {port}): reads the address register "
+                          f"{design.register_name(sorted(others)[0])} of another port")
         for other in sorted(sources - address_set - storage - {lane}):
             other_sources, _, _ = cone(other)
             between = other_sources & (address_set | storage)
@@ -173,7 +187,7 @@ def main():
 
     seconds = time.monotonic() - start
     print(f"netlist            {args.netlist}")
-    print(f"read ports         {ports}")
+    print(f"read ports         {ports} of {args.entries}:1, {args.lane_width} bits")
     print(f"address registers  {len(addresses)}")
     print(f"lane registers     {len(lanes)}")
     print(f"storage registers  {len(storage)}")
