@@ -125,6 +125,7 @@ module ame_search_tb #(
   int      dones = 0;
   longint  cycle = 0;
   bit      written [256];
+  int      source_reads [256];
   bit      in_run = 0;
 
   task automatic fail(input string message);
@@ -148,6 +149,13 @@ module ame_search_tb #(
       end
       if (src_rd_en && $isunknown(src_rd_addr)) begin
         fail("source address unknown");
+      end
+      if (src_rd_en === 1'b1) begin
+        if (!in_run) begin
+          fail($sformatf("source read at %0h outside a search", src_rd_addr));
+        end else if (!$isunknown(src_rd_addr)) begin
+          source_reads[src_rd_addr]++;
+        end
       end
       if (fld_wr_en === 1'b1) begin
         writes++;
@@ -176,7 +184,8 @@ module ame_search_tb #(
 
   task automatic begin_run();
     for (int a = 0; a < 256; a++) begin
-      written[a] = 1'b0;
+      written[a]      = 1'b0;
+      source_reads[a] = 0;
     end
     writes = 0;
     dones  = 0;
@@ -215,13 +224,33 @@ module ame_search_tb #(
     end
   endtask
 
+  // Every source word is read once in each of the 16 passes of its
+  // subblock row, so a read that no lane takes shows here.
   task automatic check_case(input int index);
+    int misread;
+    int first_misread;
+
     repeat (4) @(negedge clk);
     in_run = 1'b0;
     if (writes == 256 && dones == 1) begin
       passed++;
     end else begin
       fail($sformatf("case %0d: %0d writes and %0d done pulses", index, writes, dones));
+    end
+
+    misread = 0;
+    first_misread = 0;
+    for (int a = 255; a >= 0; a--) begin
+      if (source_reads[a] != 16) begin
+        misread++;
+        first_misread = a;
+      end
+    end
+    if (misread == 0) begin
+      passed++;
+    end else begin
+      fail($sformatf("case %0d: %0d source words not read 16 times, the first %0h read %0d times",
+                     index, misread, first_misread, source_reads[first_misread]));
     end
   endtask
 

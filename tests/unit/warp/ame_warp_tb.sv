@@ -127,6 +127,7 @@ module ame_warp_tb;
   int ctu_count;
   int queue_count;
   int record_count;
+  int expected_reads;
   int gap;
   int stall;
 
@@ -269,9 +270,17 @@ module ame_warp_tb;
     end
   end
 
-  // reads stay inside the window and carry no unknowns
+  // reads stay inside the window and carry no unknowns, and source reads
+  // since reset are counted for the end of the case
+  int source_reads = 0;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      source_reads = 0;
+    end else begin
+      if (src_rd_en === 1'b1) begin
+        source_reads = source_reads + 1;
+      end
       if ($isunknown({win_rd_en_even, win_rd_en_odd, src_rd_en, cu_ready, rec_valid, ctu_done})) begin
         $display("ERROR cycle %0d: unknown on a control output", cycle);
         failed = failed + 1;
@@ -317,6 +326,16 @@ module ame_warp_tb;
     $readmemh({folder, "/src.hex"}, src_mem, 0, 256 * ctu_count - 1);
     $readmemh({folder, "/exp.hex"}, exp_mem, 0, record_count - 1);
     load_set(0);
+
+    // one source read for each subblock of every CU, sizes 8, 16 and 32
+    // being codes 0 to 2
+    expected_reads = 0;
+    for (int k = 0; k < queue_count; k++) begin
+      if (!cu_mem[k][100]) begin
+        expected_reads += (2 << cu_mem[k][93:92]) * (2 << cu_mem[k][91:90]);
+      end
+    end
+
     for (int k = 0; k < MAX_CTUS; k++) begin
       first_take[k] = -1;
       done_cycle[k] = -1;
@@ -337,6 +356,11 @@ module ame_warp_tb;
     if (received < record_count || done_count != ctu_count) begin
       $display("ERROR: %0d of %0d records, %0d of %0d end pulses after %0d cycles",
                received, record_count, done_count, ctu_count, cycle - start_cycle);
+      failed = failed + 1;
+    end
+    if (source_reads != expected_reads) begin
+      $display("ERROR: %0d source reads since reset, expected %0d for the subblocks of the CUs",
+               source_reads, expected_reads);
       failed = failed + 1;
     end
 
