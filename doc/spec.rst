@@ -450,30 +450,23 @@ standard cells, of which the fit unit took 48,651 cells. The planned block
 was about 50,000 placed cells. A search lane costs about 1,040 cells, so the
 smallest accepted lane count, 12, comes nearest the plan, and LANES is 12.
 The fit unit was then reduced to about 29,700 cells by taking pass 2 one
-pair a cycle (section 5.5). The netlist of the frozen RTL has 55,709 cells
-and 8,559 um2, with 12,670 registers.
+pair a cycle (section 5.5). The register file's eight 64:1 read ports
+(section 5.5) added about 3,200 cells. The netlist of the frozen RTL has
+58,881 cells and 8,886.5 um2, with 12,509 registers.
 
 6.2 Outline
 -----------
 
 The outline is set by 53% utilization at 1.4:1. The macros take
-6 x 16.72 x 84 + 2 x 8.36 x 42 = 9,129.1 um2. After every flop becomes a
-scan flop the standard cells take 9,482.6 um2, and the clock tree, timing
-repair and hold cells are allowed 10% on top. The core is then
-(1.10 x 9,482.6 + 9,129.1) / 0.53 = 36,906 um2, which at 1.4:1 and on the
-row and site grid is 601 rows by 4,209 sites, 227.29 x 162.27 um. The die
-adds 1.08 um on each side, 229.45 x 164.43 um. This outline is fixed from
-RTL freeze.
-
-6.5 RTL freeze
---------------
-
-The RTL is frozen at commit ``8989ad4``, the last that changed ``rtl/``.
-From that commit the flow gives 55,709 synthesized cells and
-8,559 um2, 9,482.6 um2 after the scan swap, and 9,129.1 um2 of macros, from
-which the outline above follows. The locked sign-off limits hold the die
-area, 37,728 um2, as a goal. A later change of the RTL needs a reason from a
-report, a review or a failing test, named in its commit.
+6 x 16.72 x 84 + 2 x 8.36 x 42 = 9,129.1 um2. At the first freeze, after
+every flop became a scan flop, the standard cells took 9,482.6 um2, and the
+clock tree, timing repair and hold cells were allowed 10% on top. The core
+was then (1.10 x 9,482.6 + 9,129.1) / 0.53 = 36,906 um2, which at 1.4:1 and
+on the row and site grid is 601 rows by 4,209 sites, 227.29 x 162.27 um. The
+die adds 1.08 um on each side, 229.45 x 164.43 um, 37,728 um2. The outline
+is fixed. The register file of section 5.5 brings the standard cells to
+9,798.4 um2 after the scan swap, which is 51.3% of the core, and 54.0% with
+the 10% allowance.
 
 6.3 Placement of the units
 --------------------------
@@ -484,9 +477,17 @@ shared pin channel (W0 and W1, S0 and S1, W2 and W3). The channels are
 that the macros' 50 ps hold requirement needs. The SRAMs are placed MY and
 R0 only, so their M4 supply stripes stay parallel to the grid. F0 and F1
 sit at the ends of the row. The search array is guided under the west half
-of the row and the warp under the east half. The fit unit, with the
-register file, its lanes and the solver, fills the centre of the band below,
-and the result queue sits at the south edge.
+of the row and the warp under the east half. The result queue sits at the
+south edge.
+
+The register file is guided to a square box at the centre of the band below
+the row, and its eight sum lanes to a box of the same width directly south
+of it, each sized for its cells at 55% density. The file's box holds its
+640 storage registers, the eight 64:1 read multiplexers (about 4,800 cells)
+and the lane registers. The two boxes together form a square of about
+51 um at the centre, inside which the read fan-out stays. The rest of the fit unit (scheduler, contexts, solver, residual
+lanes, dividers and queue) is not guided and fills the band around the two
+boxes.
 
 The pass-through's west stage sits in a strip at the west edge and its east
 stage in a strip at the east edge. Its 274 wires run on M6 over the SRAM
@@ -502,6 +503,17 @@ beside the SRAM row, then ring_in, ring_clk and ring_rst_n on M4 (293 pins).
 East carries pt_out and pt_credit_in on M6 at the same heights as the west
 pins, then ring_out on M4 (291 pins). The order within each edge is given in
 the integration notes.
+
+6.5 RTL freeze
+--------------
+
+The RTL is frozen at commit ``9656a44``, the last that changed ``rtl/``.
+It follows the first freeze at ``8989ad4``, from which the outline was
+derived, and changes the register file to the eight read and two write
+ports that the requirements give, after a review of the block as delivered
+in run r04. The locked sign-off limits hold the die area, 37,728 um2, as a
+goal. A later change of the RTL needs a reason from a report, a review or a
+failing test, named in its commit.
 
 7 Power, clock and test
 =======================

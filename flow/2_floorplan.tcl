@@ -117,8 +117,9 @@ puts $query "channels $pair_channel_min $field_channel $edge_strip"
 puts $query "density $guide_density $unit_density_max $area_growth"
 
 # Cells are in a unit when their name starts with its prefix. Synthesis
-# leaves some gates between units unnamed: such a gate joins the unit of the
-# first named register whose input cone reaches it.
+# leaves some gates unnamed, at the top or in the module that holds a
+# unit: such a gate joins the unit of the first named register whose input
+# cone reaches it.
 proc register_master {master} {
     return [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]
 }
@@ -160,8 +161,14 @@ proc label_units {} {
                 }
                 set source [$driver getInst]
                 set name [$source getName]
-                if {[info exists unit_of($name)] || [regexp {[./]} $name] \
-                        || [register_master [$source getMaster]] || [[$source getMaster] isBlock]} {
+                set parent [regsub {^(.*)[./][^./]*$} $name {\1}]
+                if {$parent eq $name} {
+                    set parent ""
+                }
+                set prefix [dict get $unit_prefixes $unit]
+                if {[info exists unit_of($name)] || [register_master [$source getMaster]] \
+                        || [[$source getMaster] isBlock] \
+                        || ($parent ne "" && ![regexp "^${parent}\[./\]" $prefix])} {
                     continue
                 }
                 set unit_of($name) $unit

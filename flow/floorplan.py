@@ -150,6 +150,20 @@ def unit_boxes(query, placements, strip, east_strip):
     boxes["search"] = [(x0, y0, x0 + search_width, band_top)]
     boxes["warp"] = [(x1 - warp_width, y0, x1, band_top)]
     boxes["result"] = [(centre - result_width / 2, y0, centre + result_width / 2, y0 + RESULT_HEIGHT)]
+    # The register file sits at the centre of the band, its eight lanes
+    # directly south of it, so that the read fan-out stays below the
+    # pass-through, which crosses on M6 over the macro row.
+    file_area = areas["regfile"][1] * query["growth"] / query["density"]
+    lane_area = areas["lanes"][1] * query["growth"] / query["density"]
+    side = snap_down(math.sqrt(file_area + lane_area), row)
+    middle = snap_down((y0 + RESULT_HEIGHT + band_top) / 2, row)
+    split = snap_down(middle + (file_area + lane_area) / (2 * side) - file_area / side, row)
+    top = split + file_area / side
+    bottom = split - lane_area / side
+    boxes["regfile"] = [(centre - side / 2, split, centre + side / 2, top)]
+    boxes["lanes"] = [(centre - side / 2, bottom, centre + side / 2, split)]
+    if bottom < y0 + RESULT_HEIGHT or top > band_top:
+        sys.exit("floorplan: register file and lanes do not fit the centre of the band")
     boxes["pt_west"] = [(x0, row_bottom, x0 + strip - halo, y1)]
     boxes["pt_east"] = [(x1 - east_strip + halo, row_bottom, x1, y1)]
     if search_width + warp_width > 0.8 * (x1 - x0):

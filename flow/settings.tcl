@@ -111,14 +111,17 @@ set pair_channel_min  14.0
 set field_channel     7.02
 set edge_strip        10.8
 
-# Placement guides by instance prefix. The fit unit, the largest, has no
-# guide and takes the centre between them.
+# Placement guides by instance prefix. The register file and its lanes
+# are guided to the centre, and the rest of the fit unit, unguided, fills
+# the band around them.
 set unit_prefixes     {
     pt_west  u_pt_west
     pt_east  u_pt_east
     search   u_search
     warp     u_warp
     result   u_result
+    regfile  u_fit.u_regfile
+    lanes    u_fit.u_sums
 }
 set guide_density     0.55
 set unit_density_max  0.70
