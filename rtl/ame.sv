@@ -55,6 +55,7 @@ module ame #(
   // ------------------------------------------------------------------------
 
   logic         rst;
+  logic         port_rst;
   logic         ring_rst;
 
   logic         cfg_req;
@@ -156,6 +157,14 @@ module ame #(
     .rst   (rst)
   );
 
+  // A copy of the clk boundary register gates only the ready and valid
+  // outputs, so that their paths do not run through the buffered reset tree.
+  ame_reset u_port_rst (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .rst   (port_rst)
+  );
+
   ame_reset u_ring_rst (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
@@ -198,6 +207,7 @@ module ame #(
   ame_input u_input (
     .clk             (clk),
     .rst             (rst),
+    .port_rst        (port_rst),
     .scan_en         (scan_en),
     .cmd_valid       (cmd_valid),
     .cmd_ready       (cmd_ready),
@@ -387,6 +397,7 @@ module ame #(
   ame_result u_result (
     .clk       (clk),
     .rst       (rst),
+    .port_rst  (port_rst),
     .scan_en   (scan_en),
     .rec_valid (rec_valid),
     .rec_data  (rec_data),

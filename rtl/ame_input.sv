@@ -6,6 +6,7 @@
 module ame_input (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         scan_en,
 
   // ports
@@ -103,6 +104,7 @@ module ame_input (
   ame_input_queue u_queue (
     .clk          (clk),
     .rst          (rst),
+    .port_rst     (port_rst),
     .scan_en      (scan_en),
     .cmd_valid    (cmd_valid),
     .cmd_ready    (cmd_ready),
@@ -124,6 +126,7 @@ module ame_input (
   ame_input_window u_window (
     .clk       (clk),
     .rst       (rst),
+    .port_rst  (port_rst),
     .scan_en   (scan_en),
     .set_free  (set_free),
     .load_set  (load_set),
@@ -142,6 +145,7 @@ module ame_input (
   ame_input_source u_source (
     .clk       (clk),
     .rst       (rst),
+    .port_rst  (port_rst),
     .scan_en   (scan_en),
     .set_free  (set_free),
     .load_set  (load_set),

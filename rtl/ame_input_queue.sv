@@ -6,6 +6,7 @@
 module ame_input_queue (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,
   input  logic        scan_en,
   input  logic        cmd_valid,
   output logic        cmd_ready,
@@ -28,7 +29,7 @@ module ame_input_queue (
   logic [1:0]  gclk_entry;
 
   // handshake
-  assign cmd_ready  = ~rst & cfg_present & (count != 2'd2);
+  assign cmd_ready  = ~port_rst & cfg_present & (count != 2'd2);
   assign push       = cmd_valid & cmd_ready;
   assign head_valid = (count != 2'd0);
 

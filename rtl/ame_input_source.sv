@@ -6,6 +6,7 @@
 module ame_input_source (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         scan_en,
   input  logic         set_free,
   input  logic         load_set,
@@ -25,7 +26,7 @@ module ame_input_source (
   logic       gclk_data;
 
   // handshake
-  assign src_ready = ~rst & set_free & ~complete;
+  assign src_ready = ~port_rst & set_free & ~complete;
   assign accept    = src_valid & src_ready;
 
   always_ff @(posedge clk) begin

@@ -6,6 +6,7 @@
 module ame_input_window (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         scan_en,
   input  logic         set_free,
   input  logic         load_set,
@@ -30,7 +31,7 @@ module ame_input_window (
   logic       gclk_data;
 
   // handshake
-  assign win_ready = ~rst & set_free & ~complete;
+  assign win_ready = ~port_rst & set_free & ~complete;
   assign accept    = win_valid & win_ready;
 
   // Word k goes to row k/5 in bank row%2 at 5*(row/2) + k%5, so the address

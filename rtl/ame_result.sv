@@ -6,6 +6,7 @@
 module ame_result (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         scan_en,
   input  logic         rec_valid,
   input  logic [108:0] rec_data,
@@ -27,7 +28,7 @@ module ame_result (
 
   // handshakes
   assign rec_ready = ~rst & (count != 3'(DEPTH));
-  assign res_valid = ~rst & (count != 3'd0);
+  assign res_valid = ~port_rst & (count != 3'd0);
   assign push      = rec_valid & rec_ready;
   assign pop       = res_valid & res_ready;
   assign res_data  = entry[read_ptr];
