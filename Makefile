@@ -133,7 +133,7 @@ CORNERS := SS TT FF
 .PHONY: views
 views: $(VIEWS_DIR)/ame.gds $(VIEWS_DIR)/ame.lef $(VIEWS_DIR)/ame.v $(VIEWS_DIR)/ame.spef \
        $(foreach corner,$(CORNERS),$(VIEWS_DIR)/ame_$(corner).lib) \
-       $(VIEWS_DIR)/ame_func.sdc $(VIEWS_DIR)/ame_shift.sdc
+       $(VIEWS_DIR)/ame_func.sdc $(VIEWS_DIR)/ame_shift.sdc $(VIEWS_DIR)/port_budgets.txt
 
 $(VIEWS_DIR)/ame.gds: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(VIEWS_DIR)
@@ -157,21 +157,53 @@ $(VIEWS_DIR)/ame.lef $(VIEWS_DIR)/ame.v &: $(FLOW_DIR)/6_final.odb flow/7_views.
 	@mkdir -p $(VIEWS_DIR)
 	$(call pnr_run,flow/7_views.tcl,$(VIEWS_DIR)/layout.log,AME_VIEWS=$(VIEWS_DIR) AME_VIEW=layout)
 
-$(VIEWS_DIR)/ame_%.lib: $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/ame.spef $(VIEWS_DIR)/ame_model.sdc flow/7_views.tcl
+# One session a corner, with the cells of every flavour from the flow's
+# settings, not the synthesis list, which holds the LVT flops alone
+$(VIEWS_DIR)/ame_%.lib: $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/ame.spef $(VIEWS_DIR)/ame_model.sdc \
+                        flow/7_views.tcl flow/settings.tcl
 	$(call pnr_run,flow/7_views.tcl,$(VIEWS_DIR)/timing_$*.log,\
-	    AME_VIEWS=$(VIEWS_DIR) AME_VIEW=$* AME_LIBS="$(call corner_libs,$*)" AME_SDC=$(VIEWS_DIR)/ame_model.sdc)
+	    AME_VIEWS=$(VIEWS_DIR) AME_VIEW=$* AME_SDC=$(VIEWS_DIR)/ame_model.sdc)
+
+# Port budgets against the SS and FF models, with the budgets' own driver.
+# scan_en is held at 0 in the functional mode, so no model has an arc for it.
+driver_lib = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+
+$(VIEWS_DIR)/port_budgets.txt: $(VIEWS_DIR)/ame_SS.lib $(VIEWS_DIR)/ame_FF.lib scripts/view_budgets.py \
+                               signoff/ame.toml signoff/ame.limits.toml
+	$(PYTHON) scripts/view_budgets.py --config signoff/ame.toml --sdc $(VIEWS_DIR)/ame_model.sdc \
+	    --slow $(VIEWS_DIR)/ame_SS.lib $(VIEWS_DIR)/timing_SS.log $(call driver_lib,SS) \
+	    --fast $(VIEWS_DIR)/ame_FF.lib $(VIEWS_DIR)/timing_FF.log $(call driver_lib,FF) \
+	    --unmodelled scan_en > $@ || { cat $@; exit 1; }
+
+# --------------------------------------------------------------------------
+# Pin table
+# --------------------------------------------------------------------------
+
+# The committed table is written only once the layout's pin order agrees
+# with the integration notes. RUN names the run that routed the layout.
+.PHONY: pins
+pins: $(FLOW_DIR)/6_final.def scripts/pin_table.py doc/integration.rst
+	$(PYTHON) scripts/pin_table.py $< --notes doc/integration.rst --rst doc/pins.rst $(if $(RUN),--run $(RUN))
 
 # --------------------------------------------------------------------------
 # Layout picture
 # --------------------------------------------------------------------------
 
 .PHONY: picture
-picture: $(FLOW_DIR)/6_final.png
+picture: $(FLOW_DIR)/6_final.png $(FLOW_DIR)/6_final_units.png
 
 $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.def flow/picture.tcl flow/settings.tcl
 	AME_PICTURE_DEF=$< AME_PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -no_init -gui -exit flow/picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/picture_final.log; exit 1; }
+
+# Placed cells coloured by unit, macros and pins, without wires. RUN names
+# the run in the legend.
+PICTURE_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(FLOW_DIR)/6_final_units.png: $(FLOW_DIR)/6_final.def scripts/floorplan_picture.py
+	$(PYTHON) scripts/floorplan_picture.py $< --lef $(PICTURE_LEFS) $(if $(RUN),--run $(RUN)) -o $@
 
 # --------------------------------------------------------------------------
 # Clock report
@@ -217,6 +249,18 @@ $(addprefix sim-unit-,$(UNITS)): sim-unit-%:
 bench:
 	$(PYTHON) scripts/check_bench.py --design design.json --build $(FLOW_DIR)/bench --threads $(THREADS)
 
+# The worst-case CTU rate, outside the sign-off's list of twelve runs
+.PHONY: bench-worst
+bench-worst:
+	$(PYTHON) scripts/check_bench.py --design design.json --build $(FLOW_DIR)/bench_worst \
+	    --threads $(THREADS) --plusargs +test=worst
+	@grep -h "FIGURE" $(FLOW_DIR)/bench_worst/test_worst.log
+
+# Survivors of the sign-off's mutant check, each killed by a unit bench
+.PHONY: mutants-unit
+mutants-unit:
+	$(PYTHON) scripts/check_mutants.py tests/unit/mutants.toml --build $(BUILD)/mutants --jobs 4
+
 .PHONY: model-test
 model-test:
 	$(PYTHON) -m pytest -q tests/model
@@ -255,7 +299,7 @@ ci-flow: synth place early equiv
 CI_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci ci-signoff
-ci: model-test cases sim-unit ci-signoff ci-flow
+ci: model-test cases sim-unit mutants-unit ci-signoff ci-flow
 ci-signoff:
 	signoff run signoff/ame.toml --only $(CI_CHECKS)
 

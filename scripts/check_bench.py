@@ -64,6 +64,8 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--build", default="build/flow/bench")
     parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--plusargs", action="append",
+                        help="run these plusargs instead of the design's list (repeatable)")
     args = parser.parse_args()
 
     design = json.loads(pathlib.Path(args.design).read_text())
@@ -78,7 +80,8 @@ def main():
     seconds = bench.get("seconds") or 40
     failures = 0
     total = 0.0
-    for plusargs in bench["plusargs"]:
+    runs = args.plusargs or bench["plusargs"]
+    for plusargs in runs:
         name = ",".join(word.lstrip("+") for word in plusargs.split())
         log = build_dir / f"{name.replace('=', '_').replace(',', '_')}.log"
         passed, code, elapsed, last = run(binary, plusargs, period_ns, seconds, log)
@@ -86,7 +89,7 @@ def main():
         failures += not passed
         verdict = "PASS" if passed else "FAIL"
         print(f"{verdict:4}  {name:28} {elapsed:6.1f} s  exit {code}  {last[:60]}")
-    print(f"{len(bench['plusargs']) - failures} of {len(bench['plusargs'])} runs passed, {total:.1f} s in all")
+    print(f"{len(runs) - failures} of {len(runs)} runs passed, {total:.1f} s in all")
     if total > seconds:
         print(f"FAIL the runs took {total:.1f} s together, over {seconds} s")
         failures += 1
