@@ -1,6 +1,6 @@
 # ==========================================================================
 # ame_common.sdc
-# Margins, port budgets and crossings shared by both modes
+# Margins and port budgets shared by both modes
 # ==========================================================================
 
 # --------------------------------------------------------------------------
@@ -81,22 +81,3 @@ set_input_delay  {*}$clk_outside  -max $scan_input_ps  $scan_clk_in
 set_input_delay  {*}$clk_outside  -min 0               $scan_clk_in
 set_output_delay {*}$clk_outside  -max $scan_output_ps $scan_out
 set_output_delay {*}$clk_outside  -min 0               $scan_out
-
-# --------------------------------------------------------------------------
-# Configuration crossing
-# --------------------------------------------------------------------------
-
-# ring_clk to clk is asynchronous. The request enters a two-flop
-# synchronizer and the holding register is captured only once the request
-# has passed it, so each path is bounded to one clk period instead.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-
-# ring_clk to clk has no common edge, so hold is not checked on the crossing.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-
-# clk to ring_clk is asynchronous. The acknowledge and the request for
-# values enter two-flop synchronizers, bounded to one clk period.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-
-# clk to ring_clk has no common edge, so hold is not checked on the crossing.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

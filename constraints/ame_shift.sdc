@@ -7,8 +7,12 @@
 # Clocks
 # --------------------------------------------------------------------------
 
-create_clock -name clk      -period 10000 [get_ports clk]
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+# The tester drives both clock pins from one tester clock, in phase. The two
+# clocks are therefore one synchronous pair with no exception between them,
+# and the lockup latch of chain 0 is timed for setup and hold like any other
+# scan path.
+create_clock -name clk      -period 10000 -waveform {0 5000} [get_ports clk]
+create_clock -name ring_clk -period 10000 -waveform {0 5000} [get_ports ring_clk]
 
 # --------------------------------------------------------------------------
 # Mode

@@ -68,8 +68,13 @@ remainder.
 4 Clocks and resets
 ===================
 
-``clk`` (909 ps) and ``ring_clk`` (4 ns) are asynchronous. The top must
-not time paths between them. Port budgets count from the mean clock arrival
+In functional operation ``clk`` (909 ps) and ``ring_clk`` (4 ns) are
+asynchronous, and the top must not time paths between them. In shift both
+pins must be driven from one tester clock at 100 MHz, in phase at the
+block's pins, and the top times the two clocks as one. The block gives both
+clocks matched mean insertion delays, so any skew that the top adds between
+the two pins comes straight off the hold margin of the crossing and of scan
+chain 0. Port budgets count from the mean clock arrival
 at the block's registers, so the top balances its side to that arrival, as
 given by the timing models. In run r04 the mean arrival of ``clk`` at SS is
 417 ps from the port, and the port registers lie within 38.2 ps of it.
@@ -97,7 +102,8 @@ Every flop is a scan flop, on 16 chains between ``scan_in[k]`` and
 ``scan_out[k]``. Chain 0 starts with the ``ring_clk`` flops and passes to
 the ``clk`` flops through a lockup latch. The scan flops have an inverting
 output, so a chain inverts when it holds an odd number of them. Shift runs
-at 100 MHz on both clocks with ``scan_en`` high. ``scan_en`` must be held
+at 100 MHz on both clocks, from one tester clock and in phase (section 4),
+with ``scan_en`` high. ``scan_en`` must be held
 low in functional operation.
 
 7 Configuration ring

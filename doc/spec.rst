@@ -30,7 +30,7 @@ specified in the interface document (``doc/interface.rst``).
 2.1 Clocks
 ----------
 
-Table 1 lists the clocks. They are asynchronous to each other.
+Table 1 lists the clocks. In ``func`` they are asynchronous to each other.
 
 =========  ========  ===============  ========  ==================================
 Clock      Port      func             shift     Contents
@@ -48,11 +48,22 @@ OCV on cells and nets. Setup is closed at SS (0.63 V, 100 C), hold at SS and
 FF. The SRAMs have a typical view only, so they carry a 10% derate, and every
 figure that rests on them is an estimate.
 
+In ``shift`` both clock pins are driven from one tester clock at 100 MHz, in
+phase, so ``clk`` and ``ring_clk`` are one synchronous pair in that mode. The
+root of the ``ring_clk`` tree is delayed in layout until its registers'
+mean arrival meets that of ``clk`` at SS and FF.
+
 2.2 Modes
 ---------
 
-In ``func``, ``scan_en`` is held at 0 by case analysis. In ``shift``,
-``scan_en`` is held at 1 and both clocks run at 100 MHz.
+In ``func``, ``scan_en`` is held at 0 by case analysis and the two clocks are
+asynchronous. Each path of the configuration crossing is bounded to one
+``clk`` period (909 ps) without clock latency, and hold is not checked on it,
+because the synchronizers take the crossing. In ``shift``, ``scan_en`` is held
+at 1 and every path between the two clocks is timed for setup and hold on
+the common 10 ns edge, with no exception. The lockup latch of chain 0 is
+transparent while ``ring_clk`` is low, so each bit reaches the ``clk`` flops
+half a shift period before they capture it.
 
 2.3 Resets
 ----------

@@ -41,6 +41,13 @@ read_sdc $::env(AME_SDC)
 set_propagated_clock [all_clocks]
 
 # --------------------------------------------------------------------------
+# ring_clk insertion matched to clk
+# --------------------------------------------------------------------------
+
+clock_match_insertion $scan_lead_clock clk $timing_corners [lindex $cts_buffers 0] \
+    $build_dir/reports/4_cts_insertion.rpt
+
+# --------------------------------------------------------------------------
 # Scan order behind the tree
 # --------------------------------------------------------------------------
 
@@ -93,6 +100,16 @@ report_checks -path_delay min -group_path_count $worst_path_count \
 report_wns -digits 1
 report_tns -digits 1
 report_wns -min -digits 1
+
+# Shift hold on the same estimates
+read_shift_sdc
+set shift_hold [format "shift wns min %.1f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+set out [open $report a]
+puts $out $shift_hold
+close $out
+puts $shift_hold
+read_sdc $::env(AME_SDC)
+set_propagated_clock [all_clocks]
 report_design_area
 
 write_db  $build_dir/4_cts.odb

@@ -38,8 +38,9 @@ proc eco_read_spef {spef} {
 }
 
 # Worst setup and hold slack (ps), count of slew and capacitance
-# violations, the port registers' worst distance from the mean (ps), and
-# the count of registers clocked straight from a trunk net.
+# violations, the port registers' worst distance from the mean (ps), the
+# count of registers clocked straight from a trunk net, and the worst
+# hold slack in shift mode (ps).
 # Slew limits count on the scan enable's tree too, which the functional
 # case analysis would hide.
 proc eco_report {label} {
@@ -48,13 +49,15 @@ proc eco_report {label} {
     unset_case_analysis [get_ports $::scan_enable_port]
     with_output_to_variable slews {report_check_types -max_slew -max_capacitance -violators}
     set limits [regexp -all {VIOLATED} $slews]
+    read_shift_sdc
+    set shift_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
     read_sdc $::env(AME_SDC)
     set_propagated_clock [all_clocks]
     set port_skew [report_port_skew clk $::timing_corners $::build_dir/reports/6_eco_port_skew_$label.rpt]
     set on_trunks [llength [clock_trunk_registers clk]]
-    puts [format "eco %s: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations, port skew %.1f ps, %d registers on trunks" \
-        $label $setup $hold $limits $port_skew $on_trunks]
-    return [list $setup $hold $limits $port_skew $on_trunks]
+    puts [format "eco %s: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations, port skew %.1f ps, %d registers on trunks, shift hold %.1f ps" \
+        $label $setup $hold $limits $port_skew $on_trunks $shift_hold]
+    return [list $setup $hold $limits $port_skew $on_trunks $shift_hold]
 }
 
 proc net_pins {net} {
@@ -77,8 +80,9 @@ while {1} {
     write_db  $build_dir/6_eco.odb
     write_def $build_dir/6_eco.def
     eco_extract $build_dir/6_eco_$round.spef
-    lassign [eco_report $round] setup hold limits port_skew on_trunks
-    if {$setup >= 0 && $hold >= 0 && $limits == 0 && $port_skew <= $eco_port_skew && $on_trunks == 0} {
+    lassign [eco_report $round] setup hold limits port_skew on_trunks shift_hold
+    if {$setup >= 0 && $hold >= 0 && $limits == 0 && $port_skew <= $eco_port_skew && $on_trunks == 0
+            && $shift_hold >= 0} {
         puts "eco: met after $round rounds"
         break
     }
@@ -117,6 +121,14 @@ while {1} {
         $build_dir/reports/6_eco_port_balance.rpt 0 0
     unset_case_analysis [get_ports $scan_enable_port]
     repair_design
+
+    # Shift mode checks hold between ring_clk and clk, which the functional
+    # constraints leave out. Its repair sees only the shift period, so it
+    # runs ahead of the functional repairs, which keep the last word.
+    eco_read_spef $build_dir/6_eco_$previous.spef
+    read_shift_sdc
+    repair_timing -hold -hold_margin $eco_hold_margin
+
     eco_read_spef $build_dir/6_eco_$previous.spef
     repair_timing -setup -setup_margin $eco_setup_margin
     eco_read_spef $build_dir/6_eco_$previous.spef

@@ -707,3 +707,94 @@ proc buffer_trunk_registers {clock corners buffer_cells driver_cells report} {
     close $out
     return [llength $registers]
 }
+
+# --------------------------------------------------------------------------
+# Shift mode
+# --------------------------------------------------------------------------
+
+# In shift both clock pins take one tester clock, and chain 0 passes from
+# the ring_clk registers to the clk registers on the same edge. The ring_clk
+# tree, far smaller, would arrive a quarter of a nanosecond early, so
+# buffers go in at its root, one at a time, while each brings its registers
+# nearer the mean arrival of the other clock at every corner. A buffer that
+# does not is taken out again.
+proc clock_match_insertion {clock reference corners buffer_cell report} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm $clock] getNet]
+    set target [dict create]
+    set reference_arrival [clock_register_arrivals $reference $corners]
+    foreach corner $corners {
+        dict set target $corner [clock_mean_arrival $reference_arrival $corner]
+    }
+    set out [open $report w]
+    puts $out "# mean arrival of $clock against that of $reference, ps"
+    puts $out "# $reference: $target"
+
+    set added 0
+    set best_off [clock_insertion_off $clock $corners $target $out $added]
+    while {1} {
+        set load [[lindex [$root getITerms] 0] getInst]
+        lassign [$load getLocation] x y
+        insert_buffer -buffer_cell $buffer_cell -net [get_nets [$root getName]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${clock}_delay -net_name ${clock}_delay
+        set buffer [[lindex [$root getITerms] 0] getInst]
+        estimate_parasitics -placement
+        set off [clock_insertion_off $clock $corners $target $out [expr {$added + 1}]]
+        if {$off >= $best_off} {
+            clock_remove_root_buffer $buffer
+            estimate_parasitics -placement
+            break
+        }
+        set best_off $off
+        incr added
+    }
+    puts $out [format "# %d buffers added, %.1f ps off at the worst corner" $added $best_off]
+    close $out
+    puts [format "clocks: %d buffers at the root of %s, %.1f ps off the mean arrival of %s" \
+        $added $clock $best_off $reference]
+    return $best_off
+}
+
+# Worst distance over the corners between a clock's mean register arrival
+# and the target, written to the report with each corner's
+proc clock_insertion_off {clock corners target out added} {
+    set arrival [clock_register_arrivals $clock $corners]
+    set off 0.0
+    set line "$added buffers:"
+    foreach corner $corners {
+        set gap [expr {[clock_mean_arrival $arrival $corner] - [dict get $target $corner]}]
+        append line [format " %s %+.1f" $corner $gap]
+        set off [expr {max($off, abs($gap))}]
+    }
+    puts $out $line
+    return $off
+}
+
+# Loads of a buffer back on its input net, and the buffer taken out
+proc clock_remove_root_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# A later read_sdc keeps the exceptions of an earlier one, so the
+# functional crossing exceptions are taken back before the shift
+# constraints are read.
+proc read_shift_sdc {} {
+    set sdc constraints/ame_shift.sdc
+    if {[info exists ::env(AME_SHIFT_SDC)] && $::env(AME_SHIFT_SDC) ne ""} {
+        set sdc $::env(AME_SHIFT_SDC)
+    }
+    unset_path_exceptions -from [get_clocks ring_clk] -to [get_clocks clk]
+    unset_path_exceptions -from [get_clocks clk] -to [get_clocks ring_clk]
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+}
