@@ -21,7 +21,7 @@ LEGAL_ORIENTS = {"N", "FN", "FS", "S"}
 PAIRS = [("w0", "w1"), ("s0", "s1"), ("w2", "w3")]
 ROLE = re.compile(r"(?:^|[./])u_([wsf][0-9])[./]")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 
 class Report:
