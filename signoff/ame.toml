@@ -126,3 +126,16 @@ reason = "scan flops and their chains are inserted and stitched after the first 
 # the same net; signoff/ame_power.toml lists the points for the final layout.
 [power]
 workload = "test=workload"
+
+# --------------------------------------------------------------------------
+# Worst-case rate
+# --------------------------------------------------------------------------
+
+# Every warped reference block spans two window words. The bench's list of
+# twelve runs is full, so the case runs here and in make bench-worst.
+[[extra_bench]]
+top      = "ame_tb"
+files    = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_256x32.sv",
+            "tb/models/ICGx1_ASAP7_75t_L.sv", "tb/ame_tb_pkg.sv",
+            "tb/ame_tb_passthru.sv", "tb/ame_tb_ring.sv", "tb/ame_tb.sv"]
+plusargs = ["+test=worst"]

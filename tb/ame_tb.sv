@@ -275,6 +275,14 @@ module ame_tb;
   logic [108:0] res_held   = '0;
   logic   print_ctus       = 1'b0;
 
+  // handshake outputs held low between the first and the last end record:
+  // win, src and cmd ready while their word is offered, and res_valid
+  localparam int PORTS = 4;
+  string  port_low_name [PORTS] = '{"win_ready", "src_ready", "cmd_ready", "res_valid"};
+  int     port_low_run  [PORTS] = '{default: 0};
+  int     port_low_most [PORTS] = '{default: 0};
+  longint port_low_all  [PORTS] = '{default: 0};
+
   // early samples and watchdogs
   logic   win_ready_early, src_ready_early, cmd_ready_early;
   longint last_progress    = 0;
@@ -666,6 +674,26 @@ module ame_tb;
     return ends;
   endfunction
 
+  task automatic measure_low();
+    logic low [PORTS];
+    logic steady;
+    steady = reset_acted && rst_last && rec_slot >= 1 && rec_slot < sched_len;
+    low[0] = win_valid && !win_ready;
+    low[1] = src_valid && !src_ready;
+    low[2] = cmd_valid && !cmd_ready;
+    low[3] = !res_valid;
+    for (int p = 0; p < PORTS; p++) begin
+      if (steady && low[p]) begin
+        port_low_run[p]++;
+        port_low_all[p]++;
+      end else begin
+        port_low_run[p] = 0;
+      end
+      if (port_low_run[p] > port_low_most[p])
+        port_low_most[p] = port_low_run[p];
+    end
+  endtask
+
   function automatic string progress_text();
     return $sformatf("window slot %0d word %0d, source slot %0d word %0d, command slot %0d (valid %b ready %b), record slot %0d",
                      win_slot, win_word, src_slot, src_word, cmd_slot, cmd_valid, cmd_ready, rec_slot);
@@ -707,6 +735,7 @@ module ame_tb;
       #(0.83 * clk_period);
       check_outputs();
       account();
+      measure_low();
       watchdog();
       -> cycle_done;
     end
@@ -1002,15 +1031,18 @@ module ame_tb;
     finish_run();
   endtask
 
-  task automatic report_cycles_per_ctu();
+  task automatic report_cycles_per_ctu(string figure);
     longint span;
     int     intervals;
     intervals = sched_len - 1;
     if (sched_len < 2)
-      fail($sformatf("workload: %0d CTUs, at least two needed for a steady-state figure", sched_len));
+      fail($sformatf("%s: %0d CTUs, at least two needed for a steady-state figure", test_name, sched_len));
     span = end_cycle[intervals] - end_cycle[0];
+    for (int p = 0; p < PORTS; p++)
+      $display("%s low for %0d of %0d steady-state cycles, longest %0d", port_low_name[p],
+               port_low_all[p], span, port_low_most[p]);
     span = span + longint'(intervals) / 2;
-    $display("FIGURE cycles_per_ctu %0d", span / longint'(intervals));
+    $display("FIGURE %s %0d", figure, span / longint'(intervals));
   endtask
 
   // ========================================================================
@@ -1124,7 +1156,12 @@ module ame_tb;
       "workload": begin
         print_ctus = 1'b1;
         test_plain();
-        report_cycles_per_ctu();
+        report_cycles_per_ctu("cycles_per_ctu");
+      end
+      "worst": begin
+        print_ctus = 1'b1;
+        test_plain();
+        report_cycles_per_ctu("cycles_per_ctu_worst");
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

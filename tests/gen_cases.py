@@ -309,6 +309,120 @@ def hold_ctus(rng):
             ordinary_ctu(rng, 0x73, valid_w=0)]
 
 
+# --------------------------------------------------------------------------
+# Worst warp rate: every reference block across two window words
+# --------------------------------------------------------------------------
+
+# The warp reads a 4x4 block at window x in two words when x mod 16 exceeds
+# 12, and x = 4 bx + 8 + rx, so every block of a CU spans two words only if
+# its fitted rx falls by 4 pel a column and the refit has no rotation. A
+# smooth field cannot do that across a 32-pel CU within the search range.
+# This field leaves every CU a few inliers on such a line, which the refit
+# follows at RES_THR 4 pel. It is one quadrant, [row][column], repeated in
+# all four, as search_worst_field(WORST_SEED) prints it.
+WORST_THR = 0x040
+WORST_SEED = 1
+WORST_DX = (
+    (5, 1, -6, -6, 6, 2, -1, -6),
+    (6, 6, 2, -7, 7, 2, -1, -6),
+    (7, -4, -8, -1, 7, -5, -6, -6),
+    (7, -5, -2, -5, 5, 3, -2, -6),
+    (7, 3, -2, -5, 7, 1, -2, -6),
+    (1, 6, 4, -5, 7, -6, -8, -1),
+    (6, 2, -3, -6, 7, -2, 3, -6),
+    (7, -3, -2, -2, 7, 7, -3, -7),
+)
+WORST_DY = (
+    (7, 7, -1, 7, 7, 7, 7, 7),
+    (-5, -4, 7, 3, 4, -5, 7, 4),
+    (2, -6, -2, -8, -1, -8, 7, -6),
+    (-4, -3, -8, -8, -2, -2, -3, -4),
+    (7, 7, 4, 5, 7, 7, 7, 7),
+    (1, -4, -5, 2, -7, 7, 1, 4),
+    (-3, -3, -7, -3, 0, 4, -1, -6),
+    (-8, -1, -7, 0, -5, -8, -8, -6),
+)
+
+
+def spanning_blocks(field, cu, thr):
+    """Blocks of a CU whose reference spans two window words; None if its fit fails."""
+    cu_x, cu_y, w_sb, h_sb = cu
+    fit = m.fit_cu(field, cu_x, cu_y, w_sb, h_sb, 16, 16, thr, 0, 0)
+    if not fit["pass"]:
+        return None
+    vectors = m.subblock_vectors(fit["cpv0_x"], fit["cpv0_y"], fit["cpv1_x"], fit["cpv1_y"],
+                                 w_sb, h_sb)
+    count = 0
+    for j in range(h_sb):
+        for i in range(w_sb):
+            rx = m.round_shift(vectors[j][i][0], 4)
+            count += m.clip(8 * cu_x + 4 * i + rx + 8, 0, m.WINDOW_CLIP) % 16 > 12
+    return count
+
+
+def search_worst_field(seed, steps=400000):
+    """Anneal the north-west quadrant's field from the ideal sawtooth.
+
+    The score is the number of spanning blocks over the quadrant's 49 CUs,
+    with a CU whose fit fails counted at -1000. Later rounds restart from
+    the best field at a lower temperature until all 576 blocks span.
+    """
+    rng = np.random.default_rng(seed)
+    cus = [cu for cu in m.cu_list() if cu[0] < 4 and cu[1] < 4]
+    goal = sum(w_sb * h_sb for _, _, w_sb, h_sb in cus)
+    owners = {(bx, by): [n for n, (x, y, w_sb, h_sb) in enumerate(cus)
+                         if 2 * x <= bx < 2 * x + w_sb and 2 * y <= by < 2 * y + h_sb]
+              for by in range(8) for bx in range(8)}
+
+    def score(field, n):
+        count = spanning_blocks(field, cus[n], WORST_THR)
+        return -1000 if count is None else count
+
+    field = [(6 - 4 * (k % 4), 6 - 4 * (k // 16 % 4), 0) for k in range(256)]
+    best = (sum(score(field, n) for n in range(len(cus))), list(field))
+    for temperature, length in ((3.0, steps),) + ((1.0, steps // 3),) * 4:
+        field = list(best[1])
+        scores = [score(field, n) for n in range(len(cus))]
+        total = sum(scores)
+        for step in range(length):
+            if best[0] == goal:
+                return best
+            bx, by, part, change = (int(x) for x in rng.integers((0, 0, 0, -3), (8, 8, 2, 4)))
+            k = 16 * by + bx
+            old = field[k]
+            vector = list(old)
+            vector[part] = max(-8, min(7, vector[part] + change))
+            if vector[part] == old[part]:
+                continue
+            field[k] = tuple(vector)
+            changed = {n: score(field, n) for n in owners[(bx, by)]}
+            delta = sum(changed[n] - scores[n] for n in changed)
+            heat = temperature * (1 - step / length) + 0.05
+            if delta >= 0 or rng.random() < np.exp(delta / heat):
+                for n, count in changed.items():
+                    scores[n] = count
+                total += delta
+                if total > best[0]:
+                    best = (total, list(field))
+            else:
+                field[k] = old
+    return best
+
+
+def worst_ctus(rng):
+    ctus = []
+    for k in range(6):
+        builder = FieldBuilder(rng)
+        for quadrant in range(4):
+            builder.quadrant(quadrant, lambda i, j: (WORST_DX[j][i], WORST_DY[j][i]))
+        window, source = builder.build()
+        check_field(builder, window, source)
+        ctus.append(dict(window=window, source=source, tag=0x90 + k,
+                         pred_x=int(rng.integers(-8000, 8001)), pred_y=int(rng.integers(-8000, 8001)),
+                         valid_w=16, valid_h=16, thr=WORST_THR, mul=0xFF))
+    return ctus
+
+
 CASES = (
     ("directed", 1, directed_ctus),
     ("random", 2, random_ctus),
@@ -318,6 +432,7 @@ CASES = (
     ("workload", 6, workload_ctus),
     ("short", 7, short_ctus),
     ("hold", 8, hold_ctus),
+    ("worst", 9, worst_ctus),
 )
 
 
@@ -386,6 +501,16 @@ def find_cu(trace, cu_x, cu_y, w_sb, h_sb):
                 == (cu_x, cu_y, w_sb, h_sb))
 
 
+def worst_checks(ctus):
+    """Every fit must pass and every reference block must span two window words."""
+    for ctu in ctus:
+        trace = trace_of(ctu)
+        failed = [cu["fit"]["reason"] for cu in trace["cus"] if not cu["fit"]["pass"]]
+        assert not failed, f"CTU {ctu['tag']:02x}: {len(failed)} fits fail ({failed[0]})"
+        narrow = sum(x % 16 <= 12 for cu in trace["cus"] for row in cu["warp"]["positions"] for x, _ in row)
+        assert narrow == 0, f"CTU {ctu['tag']:02x}: {narrow} reference blocks lie in one window word"
+
+
 def directed_checks(ctus):
     """The review cases must leave as records with their exact vectors."""
     cu = find_cu(trace_of(ctus[0]), 0, 0, 8, 8)
@@ -400,7 +525,19 @@ def directed_checks(ctus):
 def main():
     parser = argparse.ArgumentParser(description="Write the case files from the model")
     parser.add_argument("cases", nargs="*", help="case names (default all)")
+    parser.add_argument("--search-worst", action="store_true",
+                        help="print the worst case's field from its search (about 7 minutes)")
     args = parser.parse_args()
+
+    if args.search_worst:
+        spanning, field = search_worst_field(WORST_SEED)
+        print(f"{spanning} of 576 blocks span two words")
+        for name, part in (("WORST_DX", 0), ("WORST_DY", 1)):
+            print(f"{name} = (")
+            for by in range(8):
+                print("    (" + ", ".join(str(field[16 * by + bx][part]) for bx in range(8)) + "),")
+            print(")")
+        return
 
     start = time.perf_counter()
     header = ("case", "CTUs", "records", "passed", "valid", "inliers", "range", "warp",
@@ -413,6 +550,8 @@ def main():
         ctus = make(rng)
         if name == "directed":
             directed_checks(ctus)
+        if name == "worst":
+            worst_checks(ctus)
         rows = write_case(name, ctus)
         totals = {key: sum(row[key] for row in rows) for key in rows[0]}
         print(("{:<10}" + "{:>9}" * (len(header) - 1)).format(
