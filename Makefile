@@ -320,6 +320,13 @@ own-checks: $(FINAL_NETLIST) clock-report
 	$(PYTHON) scripts/check_xprop.py
 	$(PYTHON) scripts/check_xprop.py --netlist $(FINAL_NETLIST)
 
+# Worst paths of each timing group, from a sign-off output folder
+SIGNOFF_OUT ?= $(BUILD)/signoff/ame
+
+.PHONY: path-groups
+path-groups:
+	$(PYTHON) scripts/path_groups.py $(SIGNOFF_OUT) -o $(BUILD)/path_groups.rst --threads $(THREADS)
+
 # Feed points of the final grid under the top's M8 straps
 signoff/ame_power.toml: $(FLOW_DIR)/6_final.odb scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/6_final.def -o $@

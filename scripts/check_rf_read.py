@@ -169,10 +169,12 @@ def main():
         if levels is not None:
             deepest = max(deepest, levels)
 
-    # storage and address registers: no register but the lanes reads them
+    # storage registers: no register but the lanes reads them. The address
+    # registers may also feed other logic, such as the residual lanes'
+    # write-back address.
     readers = netlist_reader.fanout_sinks(design, [
         design.instances[name].pins[pin]
-        for name in storage | address_set
+        for name in storage
         for pin in ("QN", "Q") if pin in design.instances[name].pins])
     strays = set()
     for name, pin in readers:
@@ -181,7 +183,7 @@ def main():
         elif name not in lane_set and name not in storage and pin not in ("SI", "SE"):
             strays.add(f"{design.register_name(name)} pin {pin}")
     for stray in sorted(strays)[:20]:
-        errors.append(f"storage or address registers reach {stray} without a lane register between")
+        errors.append(f"storage registers reach {stray} without a lane register between")
     if len(strays) > 20:
         errors.append(f"... and {len(strays) - 20} more")
 
