@@ -35,10 +35,18 @@ source /opt/signoff/sdc.tcl
 set clk_outside  [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
+# The layout flow closes the clk inputs with a margin of its own, so that
+# the block's timing models, which cannot credit the clock path that the
+# reference register shares with the capturing one, still meet the
+# budgets. Sign-off and the views read the budgets as they are.
+if {![info exists ::input_margin_ps]} {
+    set ::input_margin_ps 0
+}
+
 # North: window, source, command and rst_n
 set north_in  [get_ports -filter "direction == input"  {win_* src_* cmd_* rst_n}]
 set north_out [get_ports -filter "direction == output" {win_* src_* cmd_*}]
-set_input_delay  {*}$clk_outside -max 410 $north_in
+set_input_delay  {*}$clk_outside -max [expr {410 + $::input_margin_ps}] $north_in
 set_input_delay  {*}$clk_outside -min 0   $north_in
 set_output_delay {*}$clk_outside -max 410 $north_out
 set_output_delay {*}$clk_outside -min 0   $north_out
@@ -46,7 +54,7 @@ set_output_delay {*}$clk_outside -min 0   $north_out
 # South: results
 set south_in  [get_ports -filter "direction == input"  {res_*}]
 set south_out [get_ports -filter "direction == output" {res_*}]
-set_input_delay  {*}$clk_outside -max 365 $south_in
+set_input_delay  {*}$clk_outside -max [expr {365 + $::input_margin_ps}] $south_in
 set_input_delay  {*}$clk_outside -min 0   $south_in
 set_output_delay {*}$clk_outside -max 365 $south_out
 set_output_delay {*}$clk_outside -min 0   $south_out
@@ -54,7 +62,7 @@ set_output_delay {*}$clk_outside -min 0   $south_out
 # Pass-through: beats west to east, credit east to west
 set pass_in  [get_ports -filter "direction == input"  {pt_*}]
 set pass_out [get_ports -filter "direction == output" {pt_*}]
-set_input_delay  {*}$clk_outside -max 500 $pass_in
+set_input_delay  {*}$clk_outside -max [expr {500 + $::input_margin_ps}] $pass_in
 set_input_delay  {*}$clk_outside -min 0   $pass_in
 set_output_delay {*}$clk_outside -max 500 $pass_out
 set_output_delay {*}$clk_outside -min 0   $pass_out

@@ -363,9 +363,20 @@ fit runs ahead of the warp through its queue. The period is about
 max(warp, fit, (load + search + warp) / 2). At LANES = 12 that is
 (400 + 5,651 + 5,550) / 2, about 5,800 cycles, against the limit of 8,800.
 The warp's share depends on content: a subblock whose reference block spans
-two window words needs four reads instead of two, so a CTU in which every
-block spans two words would take about 9,200 warp cycles. The rate is
-therefore stated for the sustained workload of the testbench.
+two window words needs four reads instead of two. The rate target is
+measured on the sustained workload of the testbench (``test=workload``).
+
+A generated case (``test=worst``) makes every CU pass its fit and every
+warped 4x4 reference span two window words. Each of its CTUs then takes
+9,236 cycles (2,304 blocks at four reads, and 20), against 5,776 for the
+workload, above the limit of 8,800 and above the 8,986 cycles that 4K60
+needs. While such CTUs run, the input port waits on the warp: ``win_ready``
+stays low for up to 8,836 cycles of each period (5,661 on the workload),
+``src_ready`` for up to 8,980 and ``cmd_ready`` for up to 9,235, and
+``res_valid`` is low for up to 1,359 cycles between records. A frame made
+entirely of such CTUs runs at about 58.4 frames a second, so 4K60 does not
+hold for it. Mixed with workload content, 4K60 holds on a frame's average
+while at most about 93% of its CTUs are of this kind.
 
 5.5 Fit pipeline
 ----------------
@@ -562,3 +573,17 @@ pass-through latency         exactly two cycles       testbench
 throughput                   8,800 cycles per CTU     testbench, sign-off goal
 utilization                  53%                      own script
 ===========================  =======================  ================================
+
+8.1 Open items
+--------------
+
+The worst-case rate of section 5.4 can be bounded below 8,800 cycles
+inside the fixed outline by storing each 80-sample window row as six words
+at a stride of 13 samples (480 words, 240 in each macro of a pair), so that
+every run of four samples lies inside one word and every warped block takes
+two reads. The warp would then take about 4,630 cycles for any content. The
+estimated cost is a 128-bit holding register and byte realignment in the
+window writer (about 600 cells), stride-13 write positions and one more read
+a row in the search's row banks (1,000 to 2,000 cells, search cycles not
+worked out), and a change of the memory map of section 3. It has not been
+built or simulated.

@@ -70,6 +70,9 @@ foreach {line sourced} [regexp -all -inline -line {^\s*source\s+(\S+)} $sdc_text
     }
 }
 
+# The views carry the budgets as the specification gives them, without the
+# layout stages' input margin.
+set ::input_margin_ps 0
 set ::clock_tree_built 1
 read_sdc $sdc_file
 

@@ -208,6 +208,11 @@ set route_iterations  64
 # leaves 5 ps of the specification's 45 ps, since the flow's extraction
 # reads port skew within 1 ps of sign-off's.
 set eco_setup_margin  5
+
+# Added to the clk input budgets in every layout stage (constraints,
+# port budgets). The timing models read those inputs 11 to 18 ps worse
+# than sign-off at SS in run r04.
+set ::input_margin_ps 25
 set eco_hold_margin   5
 set eco_port_skew     40
 set eco_rounds        3
