@@ -327,6 +327,15 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/ame
 path-groups:
 	$(PYTHON) scripts/path_groups.py $(SIGNOFF_OUT) -o $(BUILD)/path_groups.rst --threads $(THREADS)
 
+# Pass-through stages, slack and crossing wires, from a sign-off output
+# folder and its routed DEF. RUN names the run in the title.
+PASSTHRU_DEF ?= $(SIGNOFF_OUT)/layout/final.def
+
+.PHONY: passthru-report
+passthru-report:
+	$(PYTHON) scripts/passthru_report.py $(SIGNOFF_OUT) --def $(PASSTHRU_DEF) -o $(BUILD)/passthru.rst \
+	    --threads $(THREADS) $(if $(RUN),--run $(RUN))
+
 # Feed points of the final grid under the top's M8 straps
 signoff/ame_power.toml: $(FLOW_DIR)/6_final.odb scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py $(FLOW_DIR)/6_final.def -o $@
