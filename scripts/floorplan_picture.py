@@ -24,7 +24,7 @@ UNITS = [
     ("SRAM wrappers",      0x8c564b, r"^u_mem\."),
     ("result queue",       0xe377c2, r"^u_result\."),
     ("pass-through",       0x17becf, r"^(u_pt_west\.|u_pt_east\.|pt_repeater)"),
-    ("ring, config, reset", 0xbcbd22, r"^(u_ring\.|u_cfg\.|u_rst\.|u_ring_rst\.)"),
+    ("ring, config, reset", 0xbcbd22, r"^(u_ring\.|u_cfg\.|u_rst\.|u_port_rst\.|u_ring_rst\.)"),
     ("clock tree",         0x000000, r"clkbuf|^ring_clk_delay\d+$"),
     ("buffers, top gates", 0xb0b0b0, r"^(hold|rebuffer|remap|load_slew|wire|input|output|split|scan_lockup)\d*|^_\d+_$"),
 ]
@@ -108,6 +108,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files that give the cell sizes")
     parser.add_argument("--run", help="name of the run, for the caption")
     parser.add_argument("--congestion", help="the router's congestion report, drawn over the cells")
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="draw only this part of the die, in um, with the legend beside it")
     parser.add_argument("--width", type=int, default=1000, help="image width in pixels")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
@@ -131,7 +133,8 @@ def main():
     pin_layers = {label: layout.layer(200 + index, 0) for index, (label, _, _) in enumerate(UNITS)}
     pin_other = layout.layer(299, 0)
 
-    # Cells and macros
+    # Cells and macros, cut to the window if one is given
+    window = db.DBox(*args.window) if args.window else None
     counts = {label: 0 for label, _, _ in UNITS}
     macros = []
     unknown = set()
@@ -151,6 +154,10 @@ def main():
         if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.DBox(int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height)
+        if window is not None:
+            if not box.overlaps(window):
+                continue
+            box = box & window
         if master.startswith("fakeram"):
             macros.append((name, box))
             continue
@@ -225,31 +232,38 @@ def main():
             top.shapes(congestion_layer).insert(cell.enlarged(cell.width() / 2, cell.height() / 2))
         overflow = len(boxes)
 
-    # Legend beside the die
-    legend_x = die.right + 10
-    row = 6.0
-    y = die.top - 4
-    write(f"ame, run {args.run}" if args.run else "ame", legend_x, y, 4.5)
+    # Legend beside the die or the window, scaled with it
+    shown = window or die
+    unit = shown.height() / die.height()
+    legend_x = shown.right + 10 * unit
+    row = 6.0 * unit
+    text = 3.2 * unit
+    mark = 4.0 * unit
+    y = shown.top - 4 * unit
+    write(f"ame, run {args.run}" if args.run else "ame", legend_x, y, 4.5 * unit)
     y -= row
-    write(f"die {die.width():.1f} x {die.height():.1f} um", legend_x, y, 3.2)
+    caption = f"die {die.width():.1f} x {die.height():.1f} um"
+    if args.window:
+        caption = f"{shown.width():.0f} x {shown.height():.0f} um from ({shown.left:.0f}, {shown.bottom:.0f})"
+    write(caption, legend_x, y, text)
     y -= 0.8 * row
     entries = [(label, counts[label], layers[label]) for label, _, _ in UNITS]
     entries.append(("SRAM macros", len(macros), macro_layer))
     for label, count, layer in entries:
         y -= row
-        top.shapes(layer).insert(db.DBox(legend_x, y, legend_x + 4, y + 4))
-        write(f"{label} {count:,}", legend_x + 6, y + 0.4, 3.2)
+        top.shapes(layer).insert(db.DBox(legend_x, y, legend_x + mark, y + mark))
+        write(f"{label} {count:,}", legend_x + 1.5 * mark, y + 0.1 * mark, text)
     if args.congestion:
         y -= row
-        top.shapes(congestion_layer).insert(db.DBox(legend_x, y, legend_x + 4, y + 4))
-        write(f"routing over capacity {overflow:,}", legend_x + 6, y + 0.4, 3.2)
+        top.shapes(congestion_layer).insert(db.DBox(legend_x, y, legend_x + mark, y + mark))
+        write(f"routing over capacity {overflow:,}", legend_x + 1.5 * mark, y + 0.1 * mark, text)
     y -= 1.8 * row
-    write("pins, outside the edge:", legend_x, y, 3.2)
+    write("pins, outside the edge:", legend_x, y, text)
     y -= row
-    write("as the unit they serve,", legend_x, y + 0.4, 3.2)
+    write("as the unit they serve,", legend_x, y + 0.1 * mark, text)
     y -= row
-    top.shapes(pin_other).insert(db.DBox(legend_x + 0.8, y, legend_x + 3.2, y + 4))
-    write("clocks, resets, scan", legend_x + 6, y + 0.4, 3.2)
+    top.shapes(pin_other).insert(db.DBox(legend_x + 0.2 * mark, y, legend_x + 0.8 * mark, y + mark))
+    write("clocks, resets, scan", legend_x + 1.5 * mark, y + 0.1 * mark, text)
 
     # Picture
     view = lay.LayoutView()
@@ -280,7 +294,7 @@ def main():
     show(frame_layer, 0x000000, 0x000000, 1, stipple=1)
     show(text_layer, TEXT, TEXT)
 
-    area = db.DBox(die.left - 6, die.bottom - 6, legend_x + 66, die.top + 6)
+    area = db.DBox(shown.left - 6 * unit, shown.bottom - 6 * unit, legend_x + 66 * unit, shown.top + 6 * unit)
     height = round(args.width * area.height() / area.width())
     view.save_image_with_options(args.output, args.width, height, 1, 2, 0, area, False)
     print(f"floorplan_picture: {args.output}, {args.width} x {height} px, "
