@@ -229,6 +229,74 @@ was about 3,400 cycles per CTU, and the fit unit bench measures at most
      - Sizes and the outline derivation still described the paired file.
      - minor
      - The sizes are derived again from the new netlist. The outline stays,
-       at 54.0% utilization with growth.
+       at 53.6% utilization with growth.
      - own utilization check; run r05
+
+3 Review after run r04
+======================
+
+The block as delivered in run r04 was read again as an integrator would
+read it before accepting it. Table 3 lists what was found and what covers
+it. The figures are those of run r05.
+
+.. list-table:: Table 3. Findings after run r04
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The register file was 64 x 9 with four paired read ports and one
+       write port, and the inlier marks sat in the CU contexts, against the
+       requirements' 64 x 10 with eight read and two write ports. The paired
+       file avoided the read fan-out that the requirements name as the
+       block's first risk.
+     - serious
+     - Eight independent 64:1 read ports and two write ports, the mark in
+       bit 9, the class rule at allocation (section 2 of this review, and
+       specification section 5.5). The file and its lanes are guided to the
+       centre of the outline.
+     - register-file read check (eight 64:1 ports, one stage; fails with a
+       flop inside port 2); RTL assertions; fit unit bench; whole sign-off
+       run r05
+   * - D2
+     - In shift the ring_clk to clk crossing kept the functional 909 ps
+       bound and had no hold check, though both clocks come from one
+       tester clock. Timed as one pair on the r04 layout, 21 endpoints
+       missed hold, by up to 198 ps at SS, because the ring_clk tree arrived
+       267 ps before the clk tree.
+     - serious
+     - Crossing exceptions in the functional constraints only. In shift the
+       two clocks are one synchronous pair. The ring_clk root is delayed by
+       buffers until its mean arrival meets that of clk, and the ECO
+       repairs shift hold first.
+     - sign-off slack in both modes at SS, TT and FF, run r05
+   * - D3
+     - The closure records named no path, so what limits timing could not
+       be read from them.
+     - minor
+     - ``make path-groups`` lists the five worst setup and hold paths of
+       each group at SS and FF from the sign-off's files, with what limits
+       each, and fails unless its worst figures equal the sign-off's.
+     - run record r05
+   * - D4
+     - ``cmd_ready`` was the worst register-to-output setup path at SS and
+       FF, from the reset register through the buffered reset tree, and
+       ``res_valid`` ran through the same tree.
+     - minor
+     - A copy of the boundary reset register gates only the ready and valid
+       outputs.
+     - ready and valid slacks and their worst paths in run record r05
+   * - D5
+     - Two mutants of run r04 survived, argued equivalent but not proved.
+     - minor
+     - Neither is equivalent at its unit's ports: each makes a source read
+       that the original does not. The warp bench now counts source reads,
+       and the search bench, run at 12 lanes, checks that every source word
+       is read 16 times. The design is unchanged. The top-level bench still
+       cannot see either, so the sign-off counts them as survivors.
+     - ``make mutants-unit`` (both killed; a surviving mutation fails it)
 

@@ -11,27 +11,79 @@ Ortler-AME affine motion estimator: integration
 =======
 
 ``make views`` builds the hand-off views from the routed database into
-``build/views``. Table 1 lists them.
+``build/views``. Table 1 lists them. The views described here were built by
+run r05.
 
 =====================  ==========================================================
 View                   Contents
 =====================  ==========================================================
 ``ame.gds``            merged layout, standard cells and SRAMs included
 ``ame.lef``            abstract: outline, pins, obstructions up to M7
-``ame_SS.lib`` and     timing models at SS, TT and FF, each written in its own
-TT, FF                 session from an SDC without a driving cell
-``ame.v``              final netlist, scan stitched
+``ame_SS.lib``,        timing models at SS, TT and FF, each written in its own
+``ame_TT.lib``,        session with the cells of every threshold flavour, from
+``ame_FF.lib``         the functional constraints without the driving cell
+``ame.v``              final netlist, scan stitched, without tap and fill cells
 ``ame.spef``           parasitics of the routed block
-``ame_func.sdc``,      constraints of the two modes, flattened
+``ame_func.sdc``,      constraints of the two modes, each in one file
 ``ame_shift.sdc``
+``port_budgets.txt``   port budgets against the SS and FF models
 =====================  ==========================================================
+
+The timing models leave the input drivers out, so the top times its own
+drivers into the pins. The delay arcs of a model carry no derate, because
+the top applies its own to every cell, while its setup and hold arcs include
+the block's 5% derates. ``scan_en`` is held at 0 in the functional mode and
+has no arc in any model. The mode constraints source the sign-off command's
+SDC helper for the clock reference of the port budgets (``at_mean_arrival``),
+so the top must give that reference its own way.
+
+The SRAMs have a typical view only. Each model is written with that view at
+its own corner, under the 10% derate of the constraints, so every figure of
+a model that passes through an SRAM is an estimate, as are the IR drop and
+power. No port arc of a model passes through an SRAM.
+
+1.1 Port budgets against the models
+-----------------------------------
+
+Table 2 compares the SS and FF models of run r05 with the functional port
+budgets. The figure is the worst setup (inputs) or latest clock-to-output
+(outputs) of the group in the SS model, from an ideal clock edge and, for
+outputs, into 4 fF. Margin is what the model leaves of the budget once the
+period, the setup uncertainty, the budget's BUFx2 driver and the clock
+arrival at the reference register (385.0 ps early, 438.0 ps late at SS) are
+counted. Hold margin is the same at FF against the minimum budget of 0 ps.
+Every group keeps its budget in both models.
+
+=========================  ====  ======  =========  ===========  ===========
+Ports                      Dir   Budget  SS figure  SS margin    FF margin
+                                 (ps)    (ps)       (setup, ps)  (hold, ps)
+=========================  ====  ======  =========  ===========  ===========
+win, src, cmd, rst_n       in    410     -81.7      90.4         24.8
+win, src, cmd              out   410     756.9      62.2         42.8
+res                        in    365     -95.5      111.1        56.4
+res                        out   365     760.2      103.7        23.0
+pt (pass-through)          in    500     -97.0      12.0         29.3
+pt (pass-through)          out   500     643.0      91.8         20.1
+ring_in, ring_rst_n        in    1,600   175.3      1,735.3      23.6
+ring_out                   out   1,600   868.4      1,848.2      55.9
+scan_in (clk chains)       in    365     -133.8     187.8        32.4
+scan_in[0] (ring_clk)      in    365     -199.6     3,349.1      36.0
+scan_out                   out   365     731.8      133.6        25.1
+=========================  ====  ======  =========  ===========  ===========
+
+The layout closes the ``clk`` inputs with 25 ps more than their budgets,
+because a model cannot credit the clock path that the reference register
+shares with the capturing register, and reads those inputs 11 to 18 ps
+worse than the block's sign-off. The smallest margins, 12.0 ps on the
+pass-through inputs at SS and 20.1 ps on its outputs at FF, are those the
+top should watch.
 
 2 Outline and pins
 ==================
 
 The block is a rectangle at 1.4:1 with its long side west to east. The size
 is fixed at RTL freeze and given in the specification (section 6). Pins
-stand on every edge in the order of Table 2, buses from bit 0.
+stand on every edge in the order of Table 3, buses from bit 0.
 
 =======  ======  ========================================================
 Edge     Layer   Pins, in order
@@ -51,6 +103,11 @@ east     M4      ring_out_frame, ring_out_data
 The pass-through pins of the west and east edges stand at the same heights,
 so the top's bus runs straight through. Signal routing inside the block uses
 M1 to M7. M8 and M9 are free for the top.
+
+The position of every pin is given in the pin table (Ortler-AME affine
+motion estimator: pin table, ``doc/pins.rst``), which ``make pins`` writes
+from the routed layout of run r05 only once its pin order agrees with
+Table 3.
 
 3 Power
 =======
@@ -76,8 +133,9 @@ clocks matched mean insertion delays, so any skew that the top adds between
 the two pins comes straight off the hold margin of the crossing and of scan
 chain 0. Port budgets count from the mean clock arrival
 at the block's registers, so the top balances its side to that arrival, as
-given by the timing models. In run r04 the mean arrival of ``clk`` at SS is
-417 ps from the port, and the port registers lie within 38.2 ps of it.
+given by the timing models. In run r05 the mean register arrival at SS is
+435 ps from the port for ``clk`` and 440 ps for ``ring_clk``, and the port
+registers lie within 30.4 ps of the mean.
 ``make clock-report`` gives the arrivals by group at each corner.
 
 Both resets are synchronous and active low. At power-up both are held
@@ -88,12 +146,39 @@ interface document (section 8) states what each does.
 5 Pass-through
 ==============
 
-The reference-pixel bus and its credit cross the block in exactly two
-``clk`` cycles each way, through a register stage at each edge, and the
-top's budget of 500 ps applies at both edges. The testbench checks every
-beat and credit in every run, across block resets. The stages have no
-reset: the top's own reset, which holds ``pt_in_valid`` and
-``pt_credit_in`` low for two cycles, flushes them.
+The reference-pixel bus (``pt_in_*`` to ``pt_out_*``, 273 bits) and its
+credit (``pt_credit_in`` to ``pt_credit_out``) cross the block in exactly
+two ``clk`` cycles each way, through a register stage at each edge. The
+final netlist of run r05 was traced bit by bit: every bit passes exactly
+one register of each stage, in order, and no other. Every bench run checks
+that each beat and credit leaves exactly two cycles after it entered, also
+across ``rst_n``. The stages have no reset: the top's own reset, which holds
+``pt_in_valid`` and ``pt_credit_in`` low for two cycles, flushes them.
+
+Table 4 confirms each segment against the top's budget, from the sign-off
+of run r05 in functional mode. The slacks are the sign-off's own. The
+crossing wires run over the SRAM row with a repeater in each of the three
+pair channels, and their length is the routed length from the launching to
+the capturing register.
+
+==========================  ======  ========  =======  =======  ============  =========
+Segment                     Budget  Setup SS  Hold SS  Hold FF  Wire (um)     Repeaters
+                            (ps)    (ps)      (ps)     (ps)     longest       a wire
+==========================  ======  ========  =======  =======  ============  =========
+pt_in_* to west stage       500     28.5      71.6     15.3     -             -
+west to east stage          909     209.5     276.0    146.6    461.9         3
+east stage to pt_out_*      500     136.1     107.3    51.7     -             -
+pt_credit_in to east stage  500     154.9     57.2     26.5     -             -
+east to west stage          909     353.8     336.7    169.1    272.1         3
+west stage to pt_credit_out 500     242.1     113.5    53.8     -             -
+==========================  ======  ========  =======  =======  ============  =========
+
+The two cycles stand as long as the top keeps its 500 ps at each edge
+(input delay at most 500 ps and at least 0 ps, output delay likewise),
+counted from the mean clock arrival of section 4, with its own clock tree
+balanced to that arrival. Any skew between the top's registers and that
+arrival comes off the margins above, of which the smallest are 28.5 ps of
+setup and 15.3 ps of hold on the beat's inputs.
 
 6 Scan
 ======
@@ -111,3 +196,21 @@ low in functional operation.
 
 The block is ring node 0x15. Its registers and frames are given in the
 interface document (section 7).
+
+8 Rate
+======
+
+The block takes one CTU per 5,776 cycles on the sustained workload of the
+testbench (run r05), against the limit of 8,800. The rate depends on
+content, because a warped reference block that spans two window words takes
+four reads instead of two. On a generated case in which every block does
+(``make bench-worst``), each CTU takes 9,236 cycles, above the limit and
+above the 8,986 cycles that 4K60 needs, so 4K60 does not hold for a frame
+made entirely of such CTUs (about 58.4 frames a second). While such CTUs
+run, the input port waits on the warp: ``win_ready`` stays low for up to
+8,836 cycles of each CTU period, ``src_ready`` for up to 8,980 and
+``cmd_ready`` for up to 9,235, against 5,661, 5,805 and 5,652 on the
+workload. ``res_valid`` is low for up to 1,359 cycles between records. The
+top must hold window, source and command words while these readies are
+low, and lose none.
+

@@ -472,9 +472,9 @@ standard cells, of which the fit unit took 48,651 cells. The planned block
 was about 50,000 placed cells. A search lane costs about 1,040 cells, so the
 smallest accepted lane count, 12, comes nearest the plan, and LANES is 12.
 The fit unit was then reduced to about 29,700 cells by taking pass 2 one
-pair a cycle (section 5.5). The register file's eight 64:1 read ports
-(section 5.5) added about 3,200 cells. The netlist of the frozen RTL has
-58,881 cells and 8,886.5 um2, with 12,509 registers.
+pair a cycle (section 5.5). The netlist of the frozen RTL, with the
+register file's eight 64:1 read ports of section 5.5, has 57,212 cells and
+8,751.8 um2, with 12,510 registers.
 
 6.2 Outline
 -----------
@@ -486,9 +486,8 @@ clock tree, timing repair and hold cells were allowed 10% on top. The core
 was then (1.10 x 9,482.6 + 9,129.1) / 0.53 = 36,906 um2, which at 1.4:1 and
 on the row and site grid is 601 rows by 4,209 sites, 227.29 x 162.27 um. The
 die adds 1.08 um on each side, 229.45 x 164.43 um, 37,728 um2. The outline
-is fixed. The register file of section 5.5 brings the standard cells to
-9,798.4 um2 after the scan swap, which is 51.3% of the core, and 54.0% with
-the 10% allowance.
+is fixed. The frozen RTL gives 9,663.8 um2 of standard cells after the
+scan swap, which is 51.0% of the core, and 53.6% with the 10% allowance.
 
 6.3 Placement of the units
 --------------------------
@@ -505,16 +504,18 @@ south edge.
 The register file is guided to a square box at the centre of the band below
 the row, and its eight sum lanes to a box of the same width directly south
 of it, each sized for its cells at 55% density. The file's box holds its
-640 storage registers, the eight 64:1 read multiplexers (about 4,800 cells)
+640 storage registers, the eight 64:1 read multiplexers (about 4,700 cells)
 and the lane registers. The two boxes together form a square of about
 51 um at the centre, inside which the read fan-out stays. The rest of the fit unit (scheduler, contexts, solver, residual
 lanes, dividers and queue) is not guided and fills the band around the two
 boxes.
 
 The pass-through's west stage sits in a strip at the west edge and its east
-stage in a strip at the east edge. Its 274 wires run on M6 over the SRAM
-row, with repeaters in the channels, so that they avoid the register file's
-read fan-out at the centre.
+stage in a strip at the east edge. Its 274 wires cross over the SRAM row,
+with a repeater in each pair channel, so that they avoid the register
+file's read fan-out at the centre. The router is not held to one layer.
+In run r05 the crossing wires ran mostly on M6 and M7, with 39% of their
+length on M6.
 
 6.4 Pins
 --------
@@ -529,11 +530,12 @@ the integration notes.
 6.5 RTL freeze
 --------------
 
-The RTL is frozen at commit ``9656a44``, the last that changed ``rtl/``.
+The RTL is frozen at commit ``9cd465c``, the last that changed ``rtl/``.
 It follows the first freeze at ``8989ad4``, from which the outline was
-derived, and changes the register file to the eight read and two write
-ports that the requirements give, after a review of the block as delivered
-in run r04. The locked sign-off limits hold the die area, 37,728 um2, as a
+derived. After a review of the block as delivered in run r04, commit
+``9656a44`` changed the register file to the eight read and two write ports
+that the requirements give, and ``9cd465c`` gave the ready and valid
+outputs their own copy of the reset register, off the reset tree. The locked sign-off limits hold the die area, 37,728 um2, as a
 goal. A later change of the RTL needs a reason from a report, a review or a
 failing test, named in its commit.
 

@@ -71,6 +71,13 @@ verdict                        OPEN                PASS
 Figures that rest on the SRAMs' typical-only views (IR drop, power and the
 paths through the SRAMs) are estimates.
 
+The five worst setup and hold paths of each group, taken afterwards from
+this run's sign-off folder by ``make path-groups``, are in
+``r04_paths.rst``. Setup at SS was set by the search lanes' row sums
+(+11.6 ps) and hold at FF by the pass-through inputs (+3.6 ps).
+``cmd_ready`` was the worst register-to-output path at SS and FF (+118.0 and
++262.3 ps), from the reset register through the buffered reset tree.
+
 4 Margins and what was not judged
 =================================
 

@@ -7,7 +7,9 @@
 Ortler-AME: run table
 =====================
 
-Each run that decided something has a record beside this table. Slacks are
+Each run that decided something has a record beside this table. Overflow
+counts routing cells over capacity without a free track, which global
+routing leaves to detailed routing. Slacks are
 sign-off's where the stage reached sign-off, and the flow's own otherwise
 (placement parasitics at placement, the flow's extraction after routing).
 Cells are placed standard cells without tap and fill cells.
@@ -20,4 +22,5 @@ r01    GDS, whole sign-off          -15.6      -381     +6.7        0         0 
 r02    GDS, partial sign-off        +11.6      0        +2.6        0         0         68k    229.4 x 164.4
 r03    GDS, whole sign-off, OPEN    +11.6      0        +2.6        0         0         68k    229.4 x 164.4
 r04    GDS, whole sign-off, PASS    +11.6      0        +3.6        0         0         68k    229.4 x 164.4
+r05    GDS, whole sign-off, PASS    +10.8      0        +7.6        0         0         70k    229.4 x 164.4
 =====  ===========================  =========  =======  ==========  ========  ========  =====  ==============
