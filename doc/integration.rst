@@ -12,7 +12,7 @@ Ortler-AME affine motion estimator: integration
 
 ``make views`` builds the hand-off views from the routed database into
 ``build/views``. Table 1 lists them. The views described here were built by
-run r05.
+run r06, the sign-off of release 1.0 (commit ``b255981``).
 
 =====================  ==========================================================
 View                   Contents
@@ -45,7 +45,7 @@ power. No port arc of a model passes through an SRAM.
 1.1 Port budgets against the models
 -----------------------------------
 
-Table 2 compares the SS and FF models of run r05 with the functional port
+Table 2 compares the SS and FF models of run r06 with the functional port
 budgets. The figure is the worst setup (inputs) or latest clock-to-output
 (outputs) of the group in the SS model, from an ideal clock edge and, for
 outputs, into 4 fF. Margin is what the model leaves of the budget once the
@@ -106,7 +106,7 @@ M1 to M7. M8 and M9 are free for the top.
 
 The position of every pin is given in the pin table (Ortler-AME affine
 motion estimator: pin table, ``doc/pins.rst``), which ``make pins`` writes
-from the routed layout of run r05 only once its pin order agrees with
+from the routed layout of run r06 only once its pin order agrees with
 Table 3.
 
 3 Power
@@ -133,7 +133,7 @@ clocks matched mean insertion delays, so any skew that the top adds between
 the two pins comes straight off the hold margin of the crossing and of scan
 chain 0. Port budgets count from the mean clock arrival
 at the block's registers, so the top balances its side to that arrival, as
-given by the timing models. In run r05 the mean register arrival at SS is
+given by the timing models. In run r06 the mean register arrival at SS is
 435 ps from the port for ``clk`` and 440 ps for ``ring_clk``, and the port
 registers lie within 30.4 ps of the mean.
 ``make clock-report`` gives the arrivals by group at each corner.
@@ -149,14 +149,14 @@ interface document (section 8) states what each does.
 The reference-pixel bus (``pt_in_*`` to ``pt_out_*``, 273 bits) and its
 credit (``pt_credit_in`` to ``pt_credit_out``) cross the block in exactly
 two ``clk`` cycles each way, through a register stage at each edge. The
-final netlist of run r05 was traced bit by bit: every bit passes exactly
+final netlist of run r06 was traced bit by bit: every bit passes exactly
 one register of each stage, in order, and no other. Every bench run checks
 that each beat and credit leaves exactly two cycles after it entered, also
 across ``rst_n``. The stages have no reset: the top's own reset, which holds
 ``pt_in_valid`` and ``pt_credit_in`` low for two cycles, flushes them.
 
 Table 4 confirms each segment against the top's budget, from the sign-off
-of run r05 in functional mode. The slacks are the sign-off's own. The
+of run r06 in functional mode. The slacks are the sign-off's own. The
 crossing wires run over the SRAM row with a repeater in each of the three
 pair channels, and their length is the routed length from the launching to
 the capturing register.
@@ -201,7 +201,7 @@ interface document (section 7).
 ======
 
 The block takes one CTU per 5,776 cycles on the sustained workload of the
-testbench (run r05), against the limit of 8,800. The rate depends on
+testbench (run r06), against the limit of 8,800. The rate depends on
 content, because a warped reference block that spans two window words takes
 four reads instead of two. On a generated case in which every block does
 (``make bench-worst``), each CTU takes 9,236 cycles, above the limit and

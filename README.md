@@ -12,22 +12,29 @@ configuration arrives on a register ring.
 
 ![Floorplan of run r05: placed cells by unit, SRAMs and pins](runs/r05_floorplan.png)
 
-The picture shows the placed cells of run r05 by unit, with the register
+The picture shows the placed cells of runs r05 and r06 (one layout) by unit, with the register
 file (red) and its eight sum lanes (light orange) at the centre, the SRAM
 row along the north edge and the pins outside each edge. The routed layout
 is in `runs/r05_routed.png`.
 
 ## Status
 
-The RTL is frozen at commit `9cd465c`, and the outline is fixed at
-229.45 x 164.43 um. The last whole sign-off run (r05, `make signoff` in a
-clean checkout of commit `1e70aad`) ended **SIGNOFF PASS** with 27 checks
-passed, and every own check passed on the same layout, so the block is
-signed off at the specification's targets. `runs/signoff.csv` holds that
-run's figures, and `signoff/pending` does not exist, because nothing is
+**Release 1.0 is commit `b255981` (tag `v1.0`).** In a clean checkout of it,
+`make signoff` ended **SIGNOFF PASS** with 28 checks passed and every own
+check passed, and `signoff run signoff/ame.toml --release` on the same
+layout then ended **SIGNOFF PASS** with 29 checks passed, the release bars
+and the recorded figures included (run r06, `runs/r06_release.rst`). The
+block is signed off at the specification's targets. `runs/signoff.csv`
+holds the figures, and `signoff/pending` does not exist, because nothing is
 open in the sign-off.
 
-Table 1 gives each target against its measured figure, all from run r05.
+The RTL is frozen at commit `9cd465c`, after the register file was rebuilt
+with the eight read and two write ports that the requirements give and the
+ready and valid outputs were taken off the reset tree. The outline is fixed
+at 229.45 x 164.43 um.
+
+Table 1 gives each target against its measured figure, all from run r06 at
+commit `b255981`, whose layout equals that of the closure run r05.
 Figures that rest on the SRAMs' typical-only views (IR drop, power, paths
 through the SRAMs) are estimates.
 
