@@ -182,8 +182,12 @@ was about 3,400 cycles per CTU, and the fit unit bench measures at most
      - serious
      - Every pass-2 pair writes both marks, 1 or 0 (specification section
        5.5).
-     - RTL assertion that every pass-3 read finds its own CU's mark; fit
-       unit bench; bench runs ``test=outliers`` and ``test=directed``
+     - fit unit bench, whose vectors hold 1,786 and 614 subblocks kept by
+       one CU and rejected by an overlapping one, in the two orders (its
+       generator fails without both; with pass 2 writing inliers only, the
+       bench reports mismatches); model test of such subblocks; RTL
+       assertion that every pass-3 read finds its own CU's mark; bench runs
+       ``test=outliers`` and ``test=directed``
    * - C2
      - Each read port belongs to a sum lane, so a pass-1 chunk and a pass-2
        pair in one cycle would need ten ports. The text did not say which

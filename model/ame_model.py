@@ -437,6 +437,36 @@ def fit_cu(field, cu_x, cu_y, w_sb, h_sb, valid_w, valid_h, thr,
     return result
 
 
+def stale_marks(field, valid_w, valid_h, thr, pred_x=0, pred_y=0):
+    """Subblocks whose inlier mark differs between two overlapping CUs.
+
+    The register file keeps one mark a subblock, which every CU that
+    reaches pass 2 writes for each of its subblocks. A CU whose pass 3 read
+    a mark left by an overlapping CU of another shape class would refit with
+    it. Returns (bx, by, first, second, first_mark) for each subblock and
+    each pair of overlapping CUs, first earlier in record order, whose marks
+    differ, counting only CUs that reach the refit.
+    """
+    marks = {}
+    for cu_x, cu_y, w_sb, h_sb in cu_list():
+        result = fit_cu(field, cu_x, cu_y, w_sb, h_sb, valid_w, valid_h, thr,
+                        pred_x, pred_y)
+        if result["inliers"] < 2:
+            continue
+        for j in range(h_sb):
+            for i in range(w_sb):
+                key = (2 * cu_x + i, 2 * cu_y + j)
+                marks.setdefault(key, []).append(
+                    ((cu_x, cu_y, w_sb, h_sb), result["inlier"][j][i]))
+    stale = []
+    for (bx, by), entries in marks.items():
+        for index, (first, first_mark) in enumerate(entries):
+            for second, second_mark in entries[index + 1:]:
+                if first_mark != second_mark:
+                    stale.append((bx, by, first, second, first_mark))
+    return stale
+
+
 # --------------------------------------------------------------------------
 # Warped check
 # --------------------------------------------------------------------------

@@ -353,3 +353,21 @@ def test_corner_vectors_against_fractions(w_sb, h_sb):
         top_right = exact_cpv(fit, (Fraction(2 * w_sb - 1, 2), Fraction(-1, 2)), pred)
         assert (fit["cpv0_x"], fit["cpv0_y"]) == top_left
         assert (fit["cpv1_x"], fit["cpv1_y"]) == top_right
+
+
+def test_stale_marks_in_both_directions():
+    # The 8x8 CU at the origin keeps a subblock 3 pel off as an inlier, and
+    # the larger CUs over it reject it, so a stale mark would change them.
+    field = [(0, 0, 0)] * 256
+    field[0] = (3, 0, 0)
+    stale = m.stale_marks(field, 16, 16, 0x20)
+    assert (0, 0, (0, 0, 2, 2), (0, 0, 4, 4), True) in stale
+    stale_any = m.stale_marks([(i % 3 - 1, (i // 7) % 3 - 1, 0) for i in range(256)],
+                                  16, 16, 0x10)
+    assert any(not first_mark for *_, first_mark in stale_any)
+    assert any(first_mark for *_, first_mark in stale_any)
+
+
+def test_no_stale_marks_on_a_smooth_field():
+    field = [(1, -2, 0)] * 256
+    assert m.stale_marks(field, 16, 16, 0x20) == []

@@ -216,6 +216,8 @@ def main():
         if kind in ("tie16x32", "tie32x32"):
             pred_x, pred_y = 10, -10
         words = expected_queue(field, pred_x, pred_y, valid_w, valid_h, thr, stats)
+        for *_, first_mark in model.stale_marks(field, valid_w, valid_h, thr, pred_x, pred_y):
+            stats["stale inlier" if first_mark else "stale outlier"] += 1
         contexts.append(model.to_unsigned(pred_x, 14)
                         | model.to_unsigned(pred_y, 14) << 14
                         | valid_w << 28 | valid_h << 33 | thr << 38)
@@ -231,7 +233,13 @@ def main():
     model.write_hex(args.out_dir / "expected.hex", expected, QUEUE_BITS, HEADER)
     print(f"{args.ctus} CTUs: " + ", ".join(f"{key} {stats[key]}" for key in
           ("pass", model.FAIL_VALID, model.FAIL_INLIERS, model.FAIL_RANGE,
-           "rounding ties")))
+           "rounding ties", "stale inlier", "stale outlier")))
+
+    # A subblock that one CU keeps and an overlapping CU of another class
+    # rejects, in both orders, so that a mark left by another CU would show.
+    if not stats["stale inlier"] or not stats["stale outlier"]:
+        sys.exit("gen_vectors: the vectors hold no subblock whose mark differs "
+                 "between overlapping CUs in both orders")
 
 
 if __name__ == "__main__":
