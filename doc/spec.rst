@@ -144,7 +144,7 @@ source and field SRAM) from its load until its warped check ends.
 ===========  ===============  ==========================================  ==============
 Instance     Macro            Contents                                    Address
 ===========  ===============  ==========================================  ==============
-W0, W1       fakeram_256x128  set 0 window, even and odd rows             5 (row / 2) + word
+W0, W1       fakeram_256x128  set 0 window, even and odd rows             6 (row / 2) + word
 W2, W3       fakeram_256x128  set 1 window, even and odd rows             as W0, W1
 S0, S1       fakeram_256x128  set 0 and set 1 source, a subblock a word   16 by + bx
 F0, F1       fakeram7_256x32  set 0 and set 1 motion field                16 by + bx
@@ -164,6 +164,71 @@ A field word holds dx in bits 3:0 and dy in bits 7:4 (two's complement,
 entry holds dx in bits 3:0, dy in bits 7:4, the valid bit (the subblock is
 inside the CTU's valid area) in bit 8 and the inlier mark in bit 9, 10 bits
 (section 5.5).
+
+3.1 Window layout
+-----------------
+
+Each 80-sample window row is stored as six words at a stride of 13 samples.
+Word k (0 to 5) of a row holds samples 13k to 13k + 15 in bytes 0 to 15,
+except that word 5 holds samples 65 to 79 in bytes 0 to 14 and zero in
+byte 15. Row r goes to the even macro of its set when r is even and to the
+odd macro when r is odd, at address 6 floor(r / 2) + k. Each macro thus holds
+its 40 rows in addresses 0 to 239, and addresses 240 to 255 are never
+written or read.
+
+Four samples that start at x (0 to 76) lie in word floor(x / 13) of their
+row, from byte x mod 13, because x - 13 floor(x / 13) is at most 12. The
+layout stores 480 words for the 400 of the port.
+
+3.2 Window writer
+-----------------
+
+The window arrives as 400 beats of 16 samples, five beats a row in raster
+order (interface document). The writer registers each beat at the port. In
+the cycle after it takes beat b of a row it forms stored word b, and in the
+cycle after that it writes it. Word 0 is beat 0. Word b (1 to 4) is bytes
+16 - 3b to 15 of beat b - 1 followed by bytes 0 to 15 - 3b of beat b, so the
+writer keeps the row's previous beat. Word 5 is bytes 1 to 15 of beat 4,
+with byte 15 zero, and is formed one cycle after word 4.
+
+The four window macros share one write data bus, so the writer stores one
+word a cycle. It holds ``win_ready`` low in the cycle after it takes the last
+beat of each row, which is the cycle that forms word 4 while word 5 waits.
+A window therefore takes at least 480 cycles, of which 80 have ``win_ready``
+low from the writer, and a top that offers a beat in every cycle loads a
+window in exactly 480 cycles. The window is complete in the cycle in which
+the last word (row 79, word 5) is written, which is the set's first loaded
+cycle, so no reader of the set meets a write. A ``clk`` reset in mid-load
+discards the partial window, and the set is loaded again from its first
+beat.
+
+3.3 Window reads
+----------------
+
+The search (section 5.6) needs, for each pass of a subblock row and dy,
+four window rows from the pair, two from each macro, as five aligned words
+of 16 samples (aligned word j holds samples 16j to 16j + 15). A realigner
+behind each macro's wrapper builds them from the stored words. Aligned
+word 0 is stored word 0. Aligned word j (1 to 4) is bytes 3j to 15 of
+stored word j followed by bytes 3 to 3j + 2 of stored word j + 1. The read
+plan reads stored word j + 1 where it read aligned word j before, and the
+realigner combines it with stored word j, which it kept from that row's
+previous read. Stored word 1 of each row is read ahead into the realigner in
+a cycle that the plan leaves idle. A row thus takes six reads in place of
+five, and a pass twelve on each macro.
+
+The realigner keeps one 13-byte register for each of the two rows that a
+macro gives a pass, and it updates its state only when the wrapper's output
+register loads, so its output holds between reads as the wrapper's does.
+A read ahead appears at the wrapper's output like any read, and the plan
+places it after the last cycle in which the row buffer takes the word before
+it. At LANES = 16 the second row's read ahead must come before the first
+row's register is free, so that configuration has a third register.
+
+The warp reads a block at window position (x, y) (section 4.4) as rows y to
+y + 3, two from each macro: rows y and y + 1 in its first read cycle and
+rows y + 2 and y + 3 in its second, both from stored word floor(x / 13). A
+warped block thus takes two read cycles for any vector.
 
 4 Function
 ==========
@@ -289,15 +354,15 @@ Table 3 lists the units and their rates.
 ===========  ======================================================  ====================
 Unit         Function                                                Cycles per CTU
 ===========  ======================================================  ====================
-input        2-entry command queue with the configuration at         400 window words,
-             acceptance, window and source writers into the free     256 source words
-             set, set states and context per set
-search       row buffer, LANES SAD lanes, per-subblock minimum,      5,651 (LANES = 12)
-             field write                                             4,113 (LANES = 16)
+input        2-entry command queue with the configuration at         480 or more for the
+             acceptance, window and source writers into the free     window, 256 or more
+             set, set states and context per set                     for the source
+search       realigners, row buffer, LANES SAD lanes, per-subblock   5,653 (LANES = 12)
+             minimum, field write                                    4,117 (LANES = 16)
 fit          register-file loader, register file, 8 sum lanes,       at most 3,391
              2 residual lanes, solver, control-point dividers,
              queue of 8 CUs
-warp         VVC subblock vectors, window and source reads, SAD,     about 5,550
+warp         VVC subblock vectors, window and source reads, SAD,     at most 4,628
              comparison, records
 result       record queue of 4 to the south port
 passthru     two stages each way
@@ -358,25 +423,47 @@ cycles later.
 5.4 Rate
 --------
 
-The fit and warp of CTU n overlap the load and search of CTU n + 1, and the
-fit runs ahead of the warp through its queue. The period is about
-max(warp, fit, (load + search + warp) / 2). At LANES = 12 that is
-(400 + 5,651 + 5,550) / 2, about 5,800 cycles, against the limit of 8,800.
-The warp's share depends on content: a subblock whose reference block spans
-two window words needs four reads instead of two. The rate target is
-measured on the sustained workload of the testbench (``test=workload``).
+Every unit rate of Table 3 is a bound that holds for any content. The
+search takes 5,653 cycles a CTU at LANES = 12 (section 5.6), whatever the
+samples. The warp takes two read cycles for each warped block (section 3.3),
+and a CTU has at most 2,304 of them, one for each subblock of each of its
+196 CUs when every CU passes its fit, so it takes at most 4,608 read cycles
+and 20 of pipeline, 4,628. The fit takes at most 3,391 cycles (section 5.5).
+The window takes 480 cycles to load when the top offers a beat in every
+cycle that ``win_ready`` is high, and the source, in its own macro, 256.
 
-A generated case (``test=worst``) makes every CU pass its fit and every
-warped 4x4 reference span two window words. Each of its CTUs then takes
-9,236 cycles (2,304 blocks at four reads, and 20), against 5,776 for the
-workload, above the limit of 8,800 and above the 8,986 cycles that 4K60
-needs. While such CTUs run, the input port waits on the warp: ``win_ready``
-stays low for up to 8,836 cycles of each period (5,661 on the workload),
-``src_ready`` for up to 8,980 and ``cmd_ready`` for up to 9,235, and
-``res_valid`` is low for up to 1,359 cycles between records. A frame made
-entirely of such CTUs runs at about 58.4 frames a second, so 4K60 does not
-hold for it. Mixed with workload content, 4K60 holds on a frame's average
-while at most about 93% of its CTUs are of this kind.
+A CTU holds its buffer set from the first beat of its load until the warp
+sends its end record. In that time the set is loaded (L = 480), waits for
+the search unit, is searched (S = 5,653), and is read by the fit and the
+warp. The fit runs ahead of the warp through its queue, and in every cycle
+of that post phase the fit or the warp is at work, so the phase is no longer
+than F + W = 3,391 + 4,628 = 8,019 cycles. The hand-over between the states
+adds h = 12 cycles (set free to ``win_ready``, loaded to search start, search
+end to post, end record to free). The period P between CTUs is then bounded
+by each unit on its own and by the two sets together:
+
+- P <= S + 3 = 5,656, from the search unit and its start
+- P <= max(F, W) + 3 = 4,631, from the fit and the warp
+- P <= (L + S + F + W + h) / 2 = (480 + 5,653 + 8,019 + 12) / 2 = 7,082,
+  from the two sets
+
+so P is at most 7,082 cycles for any content, against the limit of 8,800
+and the 8,986 that 4K60 needs. The bound of the two sets is loose, because
+the warp waits on the fit only at the start of a CTU. In practice the period
+is set by the search, so P is close to S for any content.
+
+The content that is worst under this layout is a CTU in which every CU
+passes its fit, because it maximizes the warp's blocks. The position of the
+warped blocks no longer counts. The generated case of the testbench
+``test=worst`` is such content (every CU passes and every warped block would
+have spanned two words of the previous layout), and the case ``stress``
+adds blocks in every byte position of all six stored words, and blocks
+clipped at each edge of the window. While such CTUs run, the period is set
+by the search: ``win_ready`` is low from the end of a load until the set is
+free again, about 5,180 cycles of each period plus one cycle in six during
+the load, ``src_ready`` about 5,400 cycles, and ``cmd_ready`` while both
+command-queue entries hold a CTU that waits for the search. Section 8 gives
+the measured figures.
 
 5.5 Fit pipeline
 ----------------
@@ -460,6 +547,28 @@ The fit unit's bench measures the total on every CU and prints it as
 
 After the refit, four radix-4 dividers form the control-point vectors of a
 CU in parallel, 13 cycles each, outside the loop.
+
+5.6 Search passes
+-----------------
+
+The search takes the CTU in 256 passes, one for each subblock row by and
+each dy. A pass reads window rows 4 by + dy + 8 to 4 by + dy + 11 from the
+pair, two from each macro, and every lane takes one dx of one subblock of
+the row in each cycle. Each of the four rows enters the row buffer, a shift
+register that moves four samples a cycle, so that its position 0 is the left
+column of the current subblock, and the realigners of section 3.3 give it
+the aligned words that it takes.
+
+At LANES = 12 the lanes form three quads of four, each taking four dx of one
+subblock, and a pass takes 22 cycles: 64 quarters of four dx in 22 slots of
+three, with the row buffer holding in every fourth slot. The plan reads a
+macro in ten slots of a pass for the aligned words and in two more for the
+read-ahead words (slots 12 and 13), and 10 of the 22 slots stay idle. The
+sequencer starts in slot 12 of a partial pass that fills the row buffer
+before the first pass, and after the last pass the lanes, the sums and the
+minimum drain. The search takes 256 x 22 = 5,632 cycles of passes and
+21 of fill and drain, 5,653 cycles a CTU. At LANES = 16 a pass takes 16
+cycles, the partial pass starts in phase 4, and the search takes 4,117.
 
 6 Floorplan
 ===========
@@ -573,19 +682,13 @@ register-file read           one cycle                own script, RTL assertion
 refit loop                   at most 20 cycles        RTL assertion, fit bench
 pass-through latency         exactly two cycles       testbench
 throughput                   8,800 cycles per CTU     testbench, sign-off goal
+worst-case rate              8,800 cycles per CTU     testbench (``test=worst``, case
+                                                      ``stress``), own check
 utilization                  53%                      own script
 ===========================  =======================  ================================
 
 8.1 Open items
 --------------
 
-The worst-case rate of section 5.4 can be bounded below 8,800 cycles
-inside the fixed outline by storing each 80-sample window row as six words
-at a stride of 13 samples (480 words, 240 in each macro of a pair), so that
-every run of four samples lies inside one word and every warped block takes
-two reads. The warp would then take about 4,630 cycles for any content. The
-estimated cost is a 128-bit holding register and byte realignment in the
-window writer (about 600 cells), stride-13 write positions and one more read
-a row in the search's row banks (1,000 to 2,000 cells, search cycles not
-worked out), and a change of the memory map of section 3. It has not been
-built or simulated.
+LANES = 20 and 24 are accepted by the requirements but not built, and the
+search unit stops elaboration for them.
