@@ -130,12 +130,29 @@ def unpack_window(words):
     return window
 
 
+WINDOW_STRIDE = 13
+ROW_WORDS = 6
+BANK_WORDS = ROW_WORDS * WINDOW_SIZE // 2
+
+
+def stored_word(window, row, word):
+    """Stored word of a window row: samples 13 word to 13 word + 15, zero past 79."""
+    start = WINDOW_STRIDE * word
+    samples = list(np.asarray(window, dtype=np.uint8)[row, start:start + 16])
+    return _pack_bytes(samples + [0] * (16 - len(samples)))
+
+
 def window_banks(window):
-    """SRAM images (even rows, odd rows), address 5 (row / 2) + word."""
-    words = pack_window(window)
-    even = [words[5 * row + w] for row in range(0, WINDOW_SIZE, 2) for w in range(5)]
-    odd = [words[5 * row + w] for row in range(1, WINDOW_SIZE, 2) for w in range(5)]
+    """SRAM images (even rows, odd rows), address 6 (row / 2) + word."""
+    even = [stored_word(window, row, w) for row in range(0, WINDOW_SIZE, 2) for w in range(ROW_WORDS)]
+    odd = [stored_word(window, row, w) for row in range(1, WINDOW_SIZE, 2) for w in range(ROW_WORDS)]
     return even, odd
+
+
+def block_word(x):
+    """Stored word and byte that hold window samples x to x + 3."""
+    assert 0 <= x <= WINDOW_CLIP
+    return x // WINDOW_STRIDE, x % WINDOW_STRIDE
 
 
 def pack_source(source):

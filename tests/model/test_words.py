@@ -61,13 +61,46 @@ def test_window_layout():
 def test_window_banks():
     rng = np.random.default_rng(4)
     window = rng.integers(0, 256, (80, 80), dtype=np.uint8)
-    words = m.pack_window(window)
     even, odd = m.window_banks(window)
-    assert len(even) == len(odd) == 200
+    assert len(even) == len(odd) == 240
     for row in range(80):
-        for word in range(5):
+        bank = odd if row % 2 else even
+        for word in range(6):
+            stored = m._unpack_bytes(bank[6 * (row // 2) + word])
+            for byte in range(16):
+                sample = 13 * word + byte
+                expected = window[row, sample] if sample < 80 else 0
+                assert stored[byte] == expected
+
+
+def test_block_word():
+    rng = np.random.default_rng(5)
+    window = rng.integers(0, 256, (80, 80), dtype=np.uint8)
+    even, odd = m.window_banks(window)
+    for x in range(77):
+        word, byte = m.block_word(x)
+        assert byte <= 12
+        for row in (0, 1, 78, 79):
             bank = odd if row % 2 else even
-            assert bank[5 * (row // 2) + word] == words[5 * row + word]
+            stored = m._unpack_bytes(bank[6 * (row // 2) + word])
+            assert stored[byte:byte + 4] == list(window[row, x:x + 4])
+    assert m.block_word(76) == (5, 11)
+    assert m.block_word(64) == (4, 12)
+    assert m.block_word(65) == (5, 0)
+
+
+def test_aligned_words_from_stored():
+    """Aligned word j is bytes 3j to 15 of stored word j, then bytes 3 to 3j + 2 of word j + 1."""
+    rng = np.random.default_rng(6)
+    window = rng.integers(0, 256, (80, 80), dtype=np.uint8)
+    even, _ = m.window_banks(window)
+    for half in (0, 39):
+        row = 2 * half
+        stored = [m._unpack_bytes(even[6 * half + k]) for k in range(6)]
+        assert stored[0] == list(window[row, 0:16])
+        for j in range(1, 5):
+            aligned = stored[j][3 * j:16] + stored[j + 1][3:3 * j + 3]
+            assert aligned == list(window[row, 16 * j:16 * j + 16])
 
 
 def test_source_layout():
