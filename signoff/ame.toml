@@ -139,3 +139,11 @@ files    = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_256x32.sv",
             "tb/models/ICGx1_ASAP7_75t_L.sv", "tb/ame_tb_pkg.sv",
             "tb/ame_tb_passthru.sv", "tb/ame_tb_ring.sv", "tb/ame_tb.sv"]
 plusargs = ["+test=worst"]
+
+# Every CU passes, with warped blocks at every stored byte and window edge
+[[extra_bench]]
+top      = "ame_tb"
+files    = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_256x32.sv",
+            "tb/models/ICGx1_ASAP7_75t_L.sv", "tb/ame_tb_pkg.sv",
+            "tb/ame_tb_passthru.sv", "tb/ame_tb_ring.sv", "tb/ame_tb.sv"]
+plusargs = ["+test=worst +case=stress"]

@@ -423,6 +423,65 @@ def worst_ctus(rng):
     return ctus
 
 
+# --------------------------------------------------------------------------
+# Stress: every CU passes, warped blocks at every stored byte and edge
+# --------------------------------------------------------------------------
+
+# A 2x2 CU whose field is flat in one component and steps by 8 pel across
+# the CU in the other fits a rotation that the flat component cannot follow,
+# so its fitted value overshoots by 2 pel on one side. A patch on the CTU's
+# edge thus puts blocks 1 or 2 pel outside the window. Entries are (u, v) at
+# [j][i].
+STRESS_THR = 0xFFF
+STRESS_MUL = 0xFF
+STRESS_NOISE = 6
+STRESS_PATCHES = {
+    "left": (((-8, 7), (-8, -1)), ((-8, 7), (-8, -1))),
+    "right": (((7, -8), (7, 0)), ((7, -8), (7, 0))),
+    "top": (((-8, -8), (-8, -8)), ((0, -8), (0, -8))),
+    "bottom": (((7, 7), (7, 7)), ((-1, 7), (-1, 7))),
+}
+
+
+def stress_patch(builder, edge, slot):
+    bx, by = {"left": (0, 2 * slot), "right": (14, 2 * slot),
+              "top": (2 * slot, 0), "bottom": (2 * slot, 14)}[edge]
+    for j, row in enumerate(STRESS_PATCHES[edge]):
+        for i, (u, v) in enumerate(row):
+            builder.set(bx + i, by + j, u, v)
+
+
+def stress_ctus(rng):
+    ctus = []
+    for k in range(6):
+        builder = FieldBuilder(rng)
+
+        # strong zoom and rotation, clamped to the search range
+        tx, ty = rng.uniform(-3, 3, 2)
+        zoom, rotation = rng.uniform(-1.5, 1.5, 2)
+        for by in range(16):
+            for bx in range(16):
+                cx, cy = bx - 7.5, by - 7.5
+                u = tx + zoom * cx - rotation * cy + rng.integers(-1, 2)
+                v = ty + rotation * cx + zoom * cy + rng.integers(-1, 2)
+                builder.set(bx, by, clamp_vector(round_half_away(u)), clamp_vector(round_half_away(v)))
+
+        # edge patches, left and right or top and bottom in turn
+        for slot in range(8):
+            for edge in (("left", "right") if slot % 2 == k % 2 else ("top", "bottom")):
+                stress_patch(builder, edge, slot)
+
+        # A block that the fit moves off the field must still pass the warp,
+        # so the source carries more noise than the other cases' to raise
+        # the best SADs.
+        window, source = builder.build(noise=STRESS_NOISE)
+        check_field(builder, window, source)
+        ctus.append(dict(window=window, source=source, tag=0xB0 + k,
+                         pred_x=int(rng.integers(-8000, 8001)), pred_y=int(rng.integers(-8000, 8001)),
+                         valid_w=16, valid_h=16, thr=STRESS_THR, mul=STRESS_MUL))
+    return ctus
+
+
 CASES = (
     ("directed", 1, directed_ctus),
     ("random", 2, random_ctus),
@@ -433,6 +492,7 @@ CASES = (
     ("short", 7, short_ctus),
     ("hold", 8, hold_ctus),
     ("worst", 9, worst_ctus),
+    ("stress", 10, stress_ctus),
 )
 
 
@@ -511,6 +571,52 @@ def worst_checks(ctus):
         assert narrow == 0, f"CTU {ctu['tag']:02x}: {narrow} reference blocks lie in one window word"
 
 
+def stress_checks(ctus):
+    """Every CU must pass, and the warped blocks must reach every stored byte and edge."""
+    failed, blocks, places = 0, [], {}
+    counts = dict.fromkeys(("x = 76", "y = 0", "y = 76", "left", "right", "top", "bottom"), 0)
+    for ctu in ctus:
+        trace = trace_of(ctu)
+        failed += sum(not cu["pass"] for cu in trace["cus"])
+        warped = [(cu["fit"], cu["warp"]) for cu in trace["cus"] if cu["warp"]]
+        blocks.append(sum(fit["w_sb"] * fit["h_sb"] for fit, _ in warped))
+        for fit, warp in warped:
+            for j in range(fit["h_sb"]):
+                for i in range(fit["w_sb"]):
+                    rx, ry = warp["relative"][j][i]
+                    x, y = warp["positions"][j][i]
+                    place = m.block_word(x)
+                    places[place] = places.get(place, 0) + 1
+                    counts["x = 76"] += x == m.WINDOW_CLIP
+                    counts["y = 0"] += y == 0
+                    counts["y = 76"] += y == m.WINDOW_CLIP
+
+                    # clips, from the position before the clip
+                    x = 8 * fit["cu_x"] + 4 * i + rx + 8
+                    y = 8 * fit["cu_y"] + 4 * j + ry + 8
+                    counts["left"] += x < 0
+                    counts["right"] += x > m.WINDOW_CLIP
+                    counts["top"] += y < 0
+                    counts["bottom"] += y > m.WINDOW_CLIP
+
+    # word 5 holds no block at byte 12, because x stops at 76
+    reachable = {m.block_word(x) for x in range(m.WINDOW_CLIP + 1)}
+    missing = sorted(reachable - set(places))
+    hits = [places.get(place, 0) for place in reachable]
+    total = len(m.SHAPE_CLASSES) * 256
+    print(f"stress: {len(ctus)} CTUs, {failed} of {196 * len(ctus)} CUs fail, "
+          f"{min(blocks)} to {max(blocks)} warped blocks a CTU")
+    print(f"stress: {len(reachable) - len(missing)} of {len(reachable)} stored bytes that can hold a block, "
+          f"{min(hits)} to {max(hits)} blocks each")
+    print("stress: " + ", ".join(f"{name} {count}" for name, count in counts.items()))
+
+    assert failed == 0, f"{failed} CUs fail"
+    assert min(blocks) == total, f"a CTU has {min(blocks)} warped blocks, not {total}"
+    assert not missing, f"no warped block at (word, byte) {missing}"
+    empty = [name for name, count in counts.items() if not count]
+    assert not empty, f"no warped block at {', '.join(empty)}"
+
+
 def directed_checks(ctus):
     """The review cases must leave as records with their exact vectors."""
     cu = find_cu(trace_of(ctus[0]), 0, 0, 8, 8)
@@ -552,6 +658,8 @@ def main():
             directed_checks(ctus)
         if name == "worst":
             worst_checks(ctus)
+        if name == "stress":
+            stress_checks(ctus)
         rows = write_case(name, ctus)
         totals = {key: sum(row[key] for row in rows) for key in rows[0]}
         print(("{:<10}" + "{:>9}" * (len(header) - 1)).format(
