@@ -94,9 +94,14 @@ is in bits 8 (4j + i) + 7 to 8 (4j + i).
 
 The window and source streams are independent of each other and of the
 command stream. A stream's ready is high while the buffer set being loaded is
-free and that stream has not yet delivered its words for the set. The set is
-loaded when both streams are complete, and loading moves to the other set as
-soon as that set is free.
+free and that stream has not yet delivered its words for the set, except that
+``win_ready`` is low in the cycle after each transfer of a row's fifth word
+(window words 5r + 4). A window therefore takes at least 480 cycles, and
+exactly 480 when ``win_valid`` is high in every cycle that ``win_ready`` is.
+The source takes at least 256 cycles. The set is loaded when both streams are
+complete, and loading moves to the other set as soon as that set is free.
+After a ``rst_n`` reset the first window and source go to set 0 from their
+first words, whatever was loaded before.
 
 5 Result records
 ================

@@ -198,32 +198,59 @@ A window therefore takes at least 480 cycles, of which 80 have ``win_ready``
 low from the writer, and a top that offers a beat in every cycle loads a
 window in exactly 480 cycles. The window is complete in the cycle in which
 the last word (row 79, word 5) is written, which is the set's first loaded
-cycle, so no reader of the set meets a write. A ``clk`` reset in mid-load
-discards the partial window, and the set is loaded again from its first
-beat.
+cycle, so no reader of the set meets a write. Each word carries its set
+through the two stages, and the load pointer moves to the other set only in
+that first loaded cycle, so a pending word never goes to the next set. A
+``clk`` reset in mid-load discards the partial window, and the first window
+after the reset is loaded into set 0 from its first beat.
 
 3.3 Window reads
 ----------------
 
 The search (section 5.6) needs, for each pass of a subblock row and dy,
 four window rows from the pair, two from each macro, as five aligned words
-of 16 samples (aligned word j holds samples 16j to 16j + 15). A realigner
-behind each macro's wrapper builds them from the stored words. Aligned
-word 0 is stored word 0. Aligned word j (1 to 4) is bytes 3j to 15 of
-stored word j followed by bytes 3 to 3j + 2 of stored word j + 1. The read
-plan reads stored word j + 1 where it read aligned word j before, and the
-realigner combines it with stored word j, which it kept from that row's
-previous read. Stored word 1 of each row is read ahead into the realigner in
-a cycle that the plan leaves idle. A row thus takes six reads in place of
-five, and a pass twelve on each macro.
+of 16 samples (aligned word j holds samples 16j to 16j + 15). Two
+realigners in the search unit, one on the even and one on the odd read data
+of the pair, build them from the stored words. Aligned word 0 is stored
+word 0. Aligned word j (1 to 4) is bytes 3j to 15 of stored word j followed
+by bytes 3 to 3j + 2 of stored word j + 1. The read plan reads stored word
+j + 1 where it read aligned word j before, and the realigner combines it
+with bytes 3 to 15 of stored word j, which it holds in a register of the
+row. That register loads only from the row's stored words 1 to 4: word 1
+comes from a read ahead in a slot that the plan leaves idle, and words 2 to
+4 from the reads that form aligned words 1 to 3. A read of word 0 or word 5
+leaves it unchanged. A row thus takes six reads in place of five, and a pass
+twelve on each macro. The warp reads the wrapper's output directly.
 
-The realigner keeps one 13-byte register for each of the two rows that a
-macro gives a pass, and it updates its state only when the wrapper's output
-register loads, so its output holds between reads as the wrapper's does.
-A read ahead appears at the wrapper's output like any read, and the plan
-places it after the last cycle in which the row buffer takes the word before
-it. At LANES = 16 the second row's read ahead must come before the first
-row's register is free, so that configuration has a third register.
+Table 3 gives the reads of one macro for the rows of pass p at LANES = 12,
+by slot of the sequencer (section 5.6). The first row of the macro is the
+lower of its two rows. The row buffer takes each word two slots after its
+read.
+
+=====================  ==========  ===========  ============  ===================
+Slot                   Row         Stored word  Aligned word  Register loads
+=====================  ==========  ===========  ============  ===================
+12 of pass p - 1       second      1            none          word 1
+13 of pass p - 1       first       1            none          word 1
+14 of pass p - 1       second      2            1             word 2
+15 of pass p - 1       first       0            0             no
+16 of pass p - 1       second      0            0             no
+18 of pass p - 1       first       2            1             word 2
+21 of pass p - 1       first       3            2             word 3
+0 of pass p            second      3            2             word 3
+4 of pass p            first       4            3             word 4
+6 of pass p            second      4            3             word 4
+10 of pass p           first       5            4             no
+11 of pass p           second      5            4             no
+=====================  ==========  ===========  ============  ===================
+
+Slots 1, 2, 3, 5, 7, 8, 9, 17, 19 and 20 have no window read. A register
+loads at the edge at which the next read's data reaches the wrapper's
+output, so the realigner's output holds between reads as the wrapper's
+data does. Each row's register is written by the read ahead in slot 12 or
+13 only after the row's last use in slot 10 or 11. At LANES = 16 the second
+row's read ahead (phase 5) comes before the second row's last use of its
+register (phase 7), so that configuration has a third register for it.
 
 The warp reads a block at window position (x, y) (section 4.4) as rows y to
 y + 3, two from each macro: rows y and y + 1 in its first read cycle and
@@ -349,7 +376,7 @@ record.
 5.1 Units
 ---------
 
-Table 3 lists the units and their rates.
+Table 4 lists the units and their rates.
 
 ===========  ======================================================  ====================
 Unit         Function                                                Cycles per CTU
@@ -423,45 +450,55 @@ cycles later.
 5.4 Rate
 --------
 
-Every unit rate of Table 3 is a bound that holds for any content. The
-search takes 5,653 cycles a CTU at LANES = 12 (section 5.6), whatever the
-samples. The warp takes two read cycles for each warped block (section 3.3),
-and a CTU has at most 2,304 of them, one for each subblock of each of its
-196 CUs when every CU passes its fit, so it takes at most 4,608 read cycles
-and 20 of pipeline, 4,628. The fit takes at most 3,391 cycles (section 5.5).
-The window takes 480 cycles to load when the top offers a beat in every
-cycle that ``win_ready`` is high, and the source, in its own macro, 256.
+The rate is stated for a top that offers window, source and command words
+whenever the block is ready for them and holds ``res_ready`` high. Three of
+the unit rates of Table 4 are bounds that hold for any content. The search
+takes 5,653 cycles a CTU at LANES = 12 (section 5.6), whatever the samples.
+The warp takes two read cycles for each warped block (section 3.3), and a
+CTU has at most 2,304 of them, one for each subblock of each of its 196 CUs
+when every CU passes its fit, so it takes at most 4,608 read cycles and 20
+of pipeline, W = 4,628. The window takes L = 481 cycles from its first beat
+to the set's first loaded cycle, and the source, in its own macro, 257. The
+fit's figure, F = 3,391, is the largest that its unit bench measures over
+its cases (section 5.5), not a derived bound.
 
 A CTU holds its buffer set from the first beat of its load until the warp
-sends its end record. In that time the set is loaded (L = 480), waits for
-the search unit, is searched (S = 5,653), and is read by the fit and the
-warp. The fit runs ahead of the warp through its queue, and in every cycle
-of that post phase the fit or the warp is at work, so the phase is no longer
-than F + W = 3,391 + 4,628 = 8,019 cycles. The hand-over between the states
-adds h = 12 cycles (set free to ``win_ready``, loaded to search start, search
-end to post, end record to free). The period P between CTUs is then bounded
-by each unit on its own and by the two sets together:
+sends its end record. In that time the set is loaded, waits for the search
+unit, is searched, and is read by the fit and the warp. The warp takes no CU
+of a CTU before the previous CTU's end record, and the fit runs at most a
+queue of eight CUs ahead of it, so in the worst case the fit and the warp of
+consecutive CTUs run one after the other. In every cycle of a CTU's post
+phase the fit or the warp is at work on it, so the phase lasts at most
+F + W = 8,019 cycles. The hand-over between the set states adds h = 12
+cycles (set free to ``win_ready``, loaded to search start, search end to
+post, end record to free).
 
-- P <= S + 3 = 5,656, from the search unit and its start
-- P <= max(F, W) + 3 = 4,631, from the fit and the warp
-- P <= (L + S + F + W + h) / 2 = (480 + 5,653 + 8,019 + 12) / 2 = 7,082,
-  from the two sets
+The period P between CTUs is the largest of the periods that each part
+allows on its own:
 
-so P is at most 7,082 cycles for any content, against the limit of 8,800
-and the 8,986 that 4K60 needs. The bound of the two sets is loose, because
-the warp waits on the fit only at the start of a CTU. In practice the period
-is set by the search, so P is close to S for any content.
+- the search unit and its start, S + 3 = 5,656
+- the fit and the warp in series, F + W + 3 = 8,022
+- the two buffer sets, each held for L + S + F + W + h cycles at most,
+  (481 + 5,653 + 8,019 + 12) / 2 = 7,083
+
+so P is at most 8,022 cycles for any content, against the limit of 8,800
+and the 8,986 that 4K60 needs. The bound is loose, because the warp waits
+on the fit only at the start of a CTU and the fit and warp overlap. In
+practice the search sets the period, which is then close to S for any
+content.
 
 The content that is worst under this layout is a CTU in which every CU
-passes its fit, because it maximizes the warp's blocks. The position of the
-warped blocks no longer counts. The generated case of the testbench
-``test=worst`` is such content (every CU passes and every warped block would
-have spanned two words of the previous layout), and the case ``stress``
-adds blocks in every byte position of all six stored words, and blocks
-clipped at each edge of the window. While such CTUs run, the period is set
-by the search: ``win_ready`` is low from the end of a load until the set is
-free again, about 5,180 cycles of each period plus one cycle in six during
-the load, ``src_ready`` about 5,400 cycles, and ``cmd_ready`` while both
+passes its fit, because that gives the warp the most blocks, and the
+position of the warped blocks no longer counts. The generated case of
+``test=worst`` is such content: every CU passes and every warped block would
+have spanned two words of the previous layout. The case ``stress`` runs in
+the same test, and every CU passes too. Its warped blocks start at every x
+from 0 to 76 and so in every byte that a block can start in (bytes 0 to 12
+of words 0 to 4, bytes 0 to 11 of word 5), and some are clipped at each
+edge of the window. While such CTUs run, the search sets the period, and
+``win_ready`` is low from the end of a load until the set is free again,
+about 5,180 cycles of each period, plus one cycle in six during the load.
+``src_ready`` is low for about 5,400 cycles, and ``cmd_ready`` while both
 command-queue entries hold a CTU that waits for the search. Section 8 gives
 the measured figures.
 
@@ -471,7 +508,7 @@ the measured figures.
 The register file holds one quadrant, 64 entries of 10 bits at address
 8 row + column. Each of the eight sum lanes has its own read port, a 64:1
 multiplexer from the lane's 6-bit address register to its lane register, so
-any lane reads any entry and a read takes one cycle. Table 4 lists the two
+any lane reads any entry and a read takes one cycle. Table 5 lists the two
 write ports.
 
 =====  ==========================================  ==================  ===========
@@ -518,7 +555,7 @@ The solver takes the sums of a CU at most every other cycle, so the last
 chunk of a stream waits a cycle when another stream ended in the cycle
 before.
 
-Table 5 gives the cycle budget of the refit loop, from a CU's last pass-1
+Table 6 gives the cycle budget of the refit loop, from a CU's last pass-1
 address register to its model terms at the residual lanes' input register.
 For a CU that fails after pass 1 the loop ends at its failing model. The
 limit is 20, and an assertion checks every CU. The class rule acts at
@@ -639,14 +676,24 @@ the integration notes.
 6.5 RTL freeze
 --------------
 
-The RTL is frozen at commit ``9cd465c``, the last that changed ``rtl/``.
+The RTL was frozen at commit ``9cd465c``, the last that changed ``rtl/``.
 It follows the first freeze at ``8989ad4``, from which the outline was
 derived. After a review of the block as delivered in run r04, commit
 ``9656a44`` changed the register file to the eight read and two write ports
 that the requirements give, and ``9cd465c`` gave the ready and valid
-outputs their own copy of the reset register, off the reset tree. The locked sign-off limits hold the die area, 37,728 um2, as a
-goal. A later change of the RTL needs a reason from a report, a review or a
-failing test, named in its commit.
+outputs their own copy of the reset register, off the reset tree. The
+locked sign-off limits hold the die area, 37,728 um2, as a goal. A later
+change of the RTL needs a reason from a report, a review or a failing test,
+named in its commit.
+
+The worst-case run of release 1.0 (``test=worst``, 9,236 cycles per CTU)
+gave such a reason, and the window layout of section 3.1 reopened the RTL.
+The writer adds about 350 registers (the port beat, the previous beat's
+twelve bytes, and the write stage as before), and the two realigners 416
+(two 13-byte registers each), with their byte selection, about 2,000 to
+3,000 cells in all. The warp's window reads become simpler, since a block
+never spans two words. The outline stays fixed, so the layout must absorb
+the cells inside it.
 
 7 Power, clock and test
 =======================
@@ -670,7 +717,7 @@ synchronizer's first stage.
 8 Targets
 =========
 
-Table 6 lists each target and where it is measured.
+Table 7 lists each target and where it is measured.
 
 ===========================  =======================  ================================
 Target                       Limit                    Measured by
@@ -692,3 +739,8 @@ utilization                  53%                      own script
 
 LANES = 20 and 24 are accepted by the requirements but not built, and the
 search unit stops elaboration for them.
+
+The fit's cycles per CTU (3,391) are measured by its unit bench over its
+cases and are not derived as a bound, so the rate bound of section 5.4 rests
+on that figure. The bound leaves 778 cycles of margin to the limit, which
+the fit could take before the bound fails.
