@@ -304,3 +304,97 @@ it. The figures are those of run r05.
        cannot see either, so the sign-off counts them as survivors.
      - ``make mutants-unit`` (both killed; a surviving mutation fails it)
 
+
+4 Window layout review
+======================
+
+The worst-case run of release 1.0 took 9,236 cycles per CTU, because a
+warped block whose samples span two window words took four reads. The
+window layout of the specification (sections 3.1 to 3.3, 5.4 and 5.6) stores
+each row as six words at a stride of 13 samples. Those sections were read
+against the requirements by a reader who had no part in them, before the
+RTL, working the cases of Table 4 with sample, byte, address and cycle
+numbers and a cycle model of the rate. Table 4 lists what was shown and what
+covers it.
+
+.. list-table:: Table 4. Window layout review findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - First pass, macro W0: the plan reads row 0's stored word 1 ahead,
+       then word 0, then word 2. Read as written, the rule "kept from the
+       row's previous read" combines word 2 with word 0, so aligned word 1
+       holds samples 3 to 15 and 29 to 31, and every SAD and tie over
+       columns 16 to 31 changes.
+     - serious
+     - A row's register loads only from its stored words 1 to 4 (word 1 by
+       the read ahead); words 0 and 5 leave it unchanged. Table 3 of the
+       specification gives every read of a pass by slot.
+     - search unit bench at 12 and 16 lanes, every field against the model,
+       with the cases ``boundary_ties`` and ``last_rows``
+   * - E2
+     - The interface document said ``win_ready`` is high while the set is
+       free and the window incomplete, so a bench written from it flags 80
+       low cycles a window, and a top that plans on 400 cycles gets 480.
+     - medium
+     - The interface document gives the low cycle after each row's fifth
+       word and the 480-cycle load.
+     - top unit bench, window writer test (80 low cycles a window, 480
+       cycles back to back)
+   * - E3
+     - The change adds about 350 writer and 416 realigner registers, 2,000
+       to 3,000 cells, inside the fixed outline, and the RTL freeze was not
+       reopened.
+     - medium
+     - The specification gives the estimate and the reason for the new RTL
+       (section 6.5). The layout absorbs the cells inside the outline.
+     - synthesis and placement figures of the closure run
+   * - E4
+     - The bound of 7,082 cycles did not hold: the warp takes no CU of a
+       CTU before the previous end record, so the fit and warp of
+       consecutive CTUs can run in series, 8,022 cycles. The window takes
+       481 cycles to the first loaded cycle, not 480. The fit's 3,391 is a
+       measured figure.
+     - medium
+     - The rate section bounds the period by the largest of the search
+       (5,656), the fit and warp in series (8,022) and the two sets
+       (7,083), states the top's behaviour that it assumes, and names the
+       fit's figure as measured (open item in section 8.1).
+     - ``make bench-worst`` (``test=worst`` on the cases ``worst`` and
+       ``stress``), which fails above 8,800 cycles per CTU
+   * - E5
+     - The text put a realigner behind each macro's wrapper, and the warp
+       would then read combined words.
+     - minor
+     - Two realigners in the search unit, on the pair's even and odd read
+       data. The warp reads the wrapper's output.
+     - warp unit bench on the stored-word images
+   * - E6
+     - Row 79's words 4 and 5 are written two and three cycles after its
+       last beat. If the load pointer moved before then, a pending word
+       could go to the next set.
+     - minor
+     - Each word carries its set through the writer's stages, and the
+       pointer moves in the first loaded cycle.
+     - top unit bench, window writer test (next window into the other set
+       after back-to-back loads)
+   * - E7
+     - After ``rst_n`` in mid-load the next window goes to set 0, not
+       back to the set that was being loaded.
+     - minor
+     - The specification and the interface document say so.
+     - top unit bench, window writer test (reset in the cycle that writes
+       word 5 and in a low ``win_ready`` cycle)
+   * - E8
+     - The case ``stress`` was to cover every byte of all six words, but no
+       block starts at byte 12 of word 5 (x = 77).
+     - minor
+     - The case covers every x from 0 to 76, which is every byte that a
+       block can start in, and its check asserts all 77.
+     - ``tests/gen_cases.py`` (stress check)
