@@ -27,6 +27,23 @@ module ame_search #(
 
   localparam int QUADS = LANES / 4;
 
+  // Offset of a read from the row pair's first stored word. Aligned word j
+  // of a row comes with stored word j + 1 (word 0 with word 0), and a read
+  // ahead takes stored word 1. The second row of a bank starts six words on.
+  function automatic logic [3:0] stored_offset(input logic [3:0] offset, input logic ahead);
+    logic [3:0] row_start;
+    logic [3:0] word;
+    row_start = (offset >= 4'd5) ? 4'd6 : 4'd0;
+    word      = (offset >= 4'd5) ? offset - 4'd5 : offset;
+    if (ahead) begin
+      stored_offset = row_start + 4'd1;
+    end else if (word == 4'd0) begin
+      stored_offset = row_start;
+    end else begin
+      stored_offset = row_start + word + 4'd1;
+    end
+  endfunction
+
   if (LANES != 12 && LANES != 16) begin : g_lanes_check
     $error("ame_search: LANES = %0d is not implemented, only 12 and 16 are", LANES);
   end
@@ -47,6 +64,11 @@ module ame_search #(
   logic [151:0]        row_even_second;
   logic [151:0]        row_odd_first;
   logic [151:0]        row_odd_second;
+  logic                read_second;
+  logic [2:0]          read_word;
+  logic                read_ahead;
+  logic [127:0]        aligned_even;
+  logic [127:0]        aligned_odd;
   logic [127:0]        lane_window [LANES];
   logic [127:0]        quad_source [QUADS];
   logic [12*LANES-1:0] lane_sad;
@@ -71,6 +93,8 @@ module ame_search #(
     logic          next_real;
     logic          window_read;
     logic [3:0]    window_offset;
+    logic          window_ahead;
+    logic [7:0]    window_pass;
     logic          source_read;
     logic [3:0]    source_row;
 
@@ -78,6 +102,9 @@ module ame_search #(
     logic [5:0]    plan_half_even;
     logic [5:0]    plan_half_odd;
     logic [3:0]    plan_offset;
+    logic          plan_second;
+    logic [2:0]    plan_word;
+    logic          plan_ahead;
     logic          plan_source_read;
     logic [7:0]    plan_source_addr;
     logic [3:0]    plan_phase;
@@ -91,8 +118,8 @@ module ame_search #(
     // sequencer
 
     // A pass is one subblock row and dy, and its phase is the subblock column
-    // that the lanes take two cycles later. A partial pass from phase 9 fills
-    // the row buffer before the first one.
+    // that the lanes take two cycles later. A partial pass from phase 5 reads
+    // ahead and fills the row buffer before the first one.
     assign seq_end = seq_run & ~seq_warm & (seq_pass == 8'hff) & (seq_phase == 4'd15);
 
     always_ff @(posedge clk) begin
@@ -108,7 +135,7 @@ module ame_search #(
           seq_run   <= 1'b1;
           seq_warm  <= 1'b1;
           seq_pass  <= 8'hff;
-          seq_phase <= 4'd9;
+          seq_phase <= 4'd5;
         end else begin
           if (fld_last) begin
             busy <= 1'b0;
@@ -136,7 +163,8 @@ module ame_search #(
     assign current_real   = seq_run & ~seq_warm;
     assign next_real      = seq_run & (seq_warm | (seq_pass != 8'hff));
     assign read_pass      = seq_phase[3] ? next_pass : seq_pass;
-    assign read_half_even = {1'b0, read_pass[3:1]} + {3'b000, read_pass[0]};
+    assign window_pass    = window_ahead ? next_pass : read_pass;
+    assign read_half_even = {1'b0, window_pass[3:1]} + {3'b000, window_pass[0]};
 
     always_comb begin
       window_read   = 1'b0;
@@ -182,10 +210,26 @@ module ame_search #(
           window_read   = next_real;
           window_offset = 4'd7;
         end
+        4'd5: begin
+          window_read   = 1'b0;
+          window_offset = 4'd5;
+        end
         default: begin
           window_read   = 1'b0;
           window_offset = 4'd0;
         end
+      endcase
+    end
+
+    // Stored word 1 of the next pass's rows is read ahead in idle phases:
+    // the second row's in phase 5, after its early register's last use in
+    // phase 9, and the first row's in phase 8, after word 4 in phase 6.
+    always_comb begin
+      window_ahead = 1'b0;
+      case (seq_phase)
+        4'd5: window_ahead = 1'b1;
+        4'd8: window_ahead = 1'b1;
+        default: window_ahead = 1'b0;
       endcase
     end
 
@@ -202,16 +246,19 @@ module ame_search #(
         plan_source_read <= 1'b0;
         plan_valid       <= 1'b0;
       end else begin
-        plan_window_read <= window_read;
+        plan_window_read <= window_read | (window_ahead & next_real);
         plan_source_read <= source_read;
         plan_valid       <= current_real;
       end
     end
 
     always_ff @(posedge clk) begin
-      plan_half_even   <= {1'b0, read_pass[7:4], 1'b0} + {2'b00, read_half_even};
-      plan_half_odd    <= {1'b0, read_pass[7:4], 1'b0} + {3'b000, read_pass[3:1]};
-      plan_offset      <= window_offset;
+      plan_half_even   <= {1'b0, window_pass[7:4], 1'b0} + {2'b00, read_half_even};
+      plan_half_odd    <= {1'b0, window_pass[7:4], 1'b0} + {3'b000, window_pass[3:1]};
+      plan_offset      <= stored_offset(window_offset, window_ahead);
+      plan_second      <= window_offset >= 4'd5;
+      plan_word        <= window_ahead ? 3'd0 : 3'((window_offset >= 4'd5) ? window_offset - 4'd5 : window_offset);
+      plan_ahead       <= window_ahead;
       plan_source_addr <= {source_row, seq_phase + 4'd4};
       plan_phase       <= seq_phase;
       plan_parity      <= seq_pass[0];
@@ -234,8 +281,11 @@ module ame_search #(
     end
 
     always_ff @(posedge clk) begin
-      win_rd_addr_even <= {plan_half_even, 2'b00} + {2'b00, plan_half_even} + {4'd0, plan_offset};
-      win_rd_addr_odd  <= {plan_half_odd, 2'b00} + {2'b00, plan_half_odd} + {4'd0, plan_offset};
+      win_rd_addr_even <= {plan_half_even, 2'b00} + {1'b0, plan_half_even, 1'b0} + {4'd0, plan_offset};
+      win_rd_addr_odd  <= {plan_half_odd, 2'b00} + {1'b0, plan_half_odd, 1'b0} + {4'd0, plan_offset};
+      read_second      <= plan_second;
+      read_word        <= plan_word;
+      read_ahead       <= plan_ahead;
       src_rd_addr      <= plan_source_addr;
       boundary         <= plan_phase == 4'd15;
       load_first       <= plan_phase[1:0] == 2'd1;
@@ -304,6 +354,7 @@ module ame_search #(
     logic          next_real;
     logic          window_read;
     logic [3:0]    window_offset;
+    logic          window_ahead;
     logic          source_take;
     logic [4:0]    source_block;
     logic          source_later;
@@ -314,6 +365,9 @@ module ame_search #(
     logic [5:0]    plan_half_even;
     logic [5:0]    plan_half_odd;
     logic [3:0]    plan_offset;
+    logic          plan_second;
+    logic [2:0]    plan_word;
+    logic          plan_ahead;
     logic          plan_source_read;
     logic [7:0]    plan_source_addr;
     logic [4:0]    plan_slot;
@@ -337,8 +391,8 @@ module ame_search #(
     endfunction
 
     // sequencer
-    // The partial pass from slot 14 fills the row buffer and the sources
-    // before the first pass.
+    // The partial pass from slot 12 reads ahead and fills the row buffer and
+    // the sources before the first pass.
     assign seq_end = seq_run & ~seq_warm & (seq_pass == 8'hff) & (seq_slot == 5'd21);
 
     always_ff @(posedge clk) begin
@@ -354,7 +408,7 @@ module ame_search #(
           seq_run  <= 1'b1;
           seq_warm <= 1'b1;
           seq_pass <= 8'hff;
-          seq_slot <= 5'd14;
+          seq_slot <= 5'd12;
         end else begin
           if (fld_last) begin
             busy <= 1'b0;
@@ -416,6 +470,20 @@ module ame_search #(
           window_read = 1'b0;
         end
       endcase
+
+      // Stored word 1 of the next pass's rows is read ahead in two idle
+      // slots: the second row's in slot 12, after word 4 in slot 11, and the
+      // first row's in slot 13. Both come before the first reads of the
+      // next pass in slot 14.
+      window_ahead = 1'b0;
+      if (seq_slot == 5'd12) begin
+        window_ahead  = 1'b1;
+        window_offset = 4'd5;
+      end
+      if (seq_slot == 5'd13) begin
+        window_ahead  = 1'b1;
+        window_offset = 4'd0;
+      end
     end
 
     // The source word taken at the end of slot a is the subblock that first
@@ -448,7 +516,7 @@ module ame_search #(
         plan_source_read <= 1'b0;
         plan_valid       <= 1'b0;
       end else begin
-        plan_window_read <= window_read;
+        plan_window_read <= window_read | (window_ahead & next_real);
         plan_source_read <= source_read;
         plan_valid       <= current_real;
       end
@@ -457,7 +525,10 @@ module ame_search #(
     always_ff @(posedge clk) begin
       plan_half_even   <= {1'b0, read_pass[7:4], 1'b0} + {2'b00, read_half_even};
       plan_half_odd    <= {1'b0, read_pass[7:4], 1'b0} + {3'b000, read_pass[3:1]};
-      plan_offset      <= window_offset;
+      plan_offset      <= stored_offset(window_offset, window_ahead);
+      plan_second      <= window_offset >= 4'd5;
+      plan_word        <= window_ahead ? 3'd0 : 3'((window_offset >= 4'd5) ? window_offset - 4'd5 : window_offset);
+      plan_ahead       <= window_ahead;
       plan_source_addr <= {source_pass[7:4], source_block[3:0]};
       plan_slot        <= seq_slot;
       plan_base        <= slot_base(seq_slot);
@@ -481,8 +552,11 @@ module ame_search #(
     end
 
     always_ff @(posedge clk) begin
-      win_rd_addr_even <= {plan_half_even, 2'b00} + {2'b00, plan_half_even} + {4'd0, plan_offset};
-      win_rd_addr_odd  <= {plan_half_odd, 2'b00} + {2'b00, plan_half_odd} + {4'd0, plan_offset};
+      win_rd_addr_even <= {plan_half_even, 2'b00} + {1'b0, plan_half_even, 1'b0} + {4'd0, plan_offset};
+      win_rd_addr_odd  <= {plan_half_odd, 2'b00} + {1'b0, plan_half_odd, 1'b0} + {4'd0, plan_offset};
+      read_second      <= plan_second;
+      read_word        <= plan_word;
+      read_ahead       <= plan_ahead;
       src_rd_addr      <= plan_source_addr;
       row_step         <= plan_slot[1:0] != 2'd3;
       boundary         <= plan_slot == 5'd21;
@@ -555,8 +629,36 @@ module ame_search #(
   end
 
   // --------------------------------------------------------------------------
-  // Row buffer
+  // Realigners and row buffer
   // --------------------------------------------------------------------------
+
+  ame_search_align #(
+    .EARLY     (QUADS == 4)
+  ) u_align_even (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .rd_en     (win_rd_en_even),
+    .rd_second (read_second),
+    .rd_word   (read_word),
+    .rd_ahead  (read_ahead),
+    .rdata     (win_rdata_even),
+    .aligned   (aligned_even)
+  );
+
+  ame_search_align #(
+    .EARLY     (QUADS == 4)
+  ) u_align_odd (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .rd_en     (win_rd_en_odd),
+    .rd_second (read_second),
+    .rd_word   (read_word),
+    .rd_ahead  (read_ahead),
+    .rdata     (win_rdata_odd),
+    .aligned   (aligned_odd)
+  );
 
   ame_search_rowbank #(
     .BOUNDARY    ((QUADS == 3) ? 16 : 20)
@@ -570,7 +672,7 @@ module ame_search #(
     .load_first  (load_first),
     .load_second (load_second),
     .load_hold   (load_hold),
-    .rdata       (win_rdata_even),
+    .rdata       (aligned_even),
     .row_first   (row_even_first),
     .row_second  (row_even_second)
   );
@@ -587,7 +689,7 @@ module ame_search #(
     .load_first  (load_first),
     .load_second (load_second),
     .load_hold   (load_hold),
-    .rdata       (win_rdata_odd),
+    .rdata       (aligned_odd),
     .row_first   (row_odd_first),
     .row_second  (row_odd_second)
   );

@@ -82,7 +82,6 @@ module ame_warp #(
   // reads in flight
   logic                  rd_valid;
   logic [3:0]            rd_offset;
-  logic                  rd_part;
   logic                  rd_pair;
   logic                  rd_yodd;
   logic                  rd_first;
@@ -198,7 +197,6 @@ module ame_warp #(
     .src_rd_addr      (src_rd_addr),
     .rd_valid         (rd_valid),
     .rd_offset        (rd_offset),
-    .rd_part          (rd_part),
     .rd_pair          (rd_pair),
     .rd_yodd          (rd_yodd),
     .rd_first         (rd_first),
@@ -214,7 +212,6 @@ module ame_warp #(
     .scan_en        (scan_en),
     .rd_valid       (rd_valid),
     .rd_offset      (rd_offset),
-    .rd_part        (rd_part),
     .rd_pair        (rd_pair),
     .rd_yodd        (rd_yodd),
     .rd_first       (rd_first),

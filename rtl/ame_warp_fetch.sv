@@ -33,7 +33,6 @@ module ame_warp_fetch #(
   // read description, aligned with the read data
   output logic                  rd_valid,
   output logic [3:0]            rd_offset,
-  output logic                  rd_part,
   output logic                  rd_pair,
   output logic                  rd_yodd,
   output logic                  rd_first,
@@ -45,8 +44,9 @@ module ame_warp_fetch #(
   // Current subblock
   // ------------------------------------------------------------------------
 
+  // Each row's four samples lie in one stored word, so a block takes two
+  // reads of both banks: row pair 0, then row pair 1 six words on.
   logic                  cur_busy;
-  logic [1:0]            cur_count;
   logic [7:0]            cur_base_even;
   logic [7:0]            cur_base_odd;
   logic [3:0]            cur_offset;
@@ -54,33 +54,14 @@ module ame_warp_fetch #(
   logic [INDEX_BITS-1:0] cur_index;
   logic                  cur_last;
 
-  logic                  cur_two;
-  logic                  cur_part;
-  logic                  cur_pair;
-  logic                  cur_final;
-  logic [7:0]            cur_step;
-
-  // A block whose x mod 16 exceeds 12 spans two words: four reads ordered
-  // (pair 0, word 0), (pair 0, word 1), (pair 1, word 0), (pair 1, word 1).
-  assign cur_two   = (cur_offset > 4'd12);
-  assign cur_part  = cur_two & cur_count[0];
-  assign cur_pair  = cur_two ? cur_count[1] : cur_count[0];
-  assign cur_final = cur_two ? (cur_count == 2'd3) : (cur_count == 2'd1);
-  assign cur_step  = {5'b0, cur_pair, 1'b0, cur_pair} + {7'b0, cur_part};
-
   // read 0 of a new subblock goes out the cycle it is taken
   assign sb_take = sb_valid & ~cur_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cur_busy  <= 1'b0;
-      cur_count <= 2'd0;
-    end else if (sb_take) begin
-      cur_busy  <= 1'b1;
-      cur_count <= 2'd1;
-    end else if (cur_busy) begin
-      cur_busy  <= ~cur_final;
-      cur_count <= cur_count + 2'd1;
+      cur_busy <= 1'b0;
+    end else begin
+      cur_busy <= sb_take;
     end
   end
 
@@ -128,8 +109,8 @@ module ame_warp_fetch #(
       win_rd_addr_odd  <= sb_base_odd;
       src_rd_addr      <= sb_src_addr;
     end else if (cur_busy) begin
-      win_rd_addr_even <= cur_base_even + cur_step;
-      win_rd_addr_odd  <= cur_base_odd + cur_step;
+      win_rd_addr_even <= cur_base_even + 8'd6;
+      win_rd_addr_odd  <= cur_base_odd + 8'd6;
     end
   end
 
@@ -137,7 +118,7 @@ module ame_warp_fetch #(
   // Read description, delayed by the memory latency
   // ------------------------------------------------------------------------
 
-  localparam int TAG_BITS = INDEX_BITS + 9;
+  localparam int TAG_BITS = INDEX_BITS + 8;
 
   logic [TAG_BITS-1:0] issue_tag;
   logic [TAG_BITS-1:0] tag [3];
@@ -145,9 +126,9 @@ module ame_warp_fetch #(
 
   always_comb begin
     if (sb_take) begin
-      issue_tag = {sb_offset, 1'b0, 1'b0, sb_yodd, sb_first, 1'b0, sb_index};
+      issue_tag = {sb_offset, 1'b0, sb_yodd, sb_first, 1'b0, sb_index};
     end else begin
-      issue_tag = {cur_offset, cur_part, cur_pair, cur_yodd, 1'b0, cur_last & cur_final, cur_index};
+      issue_tag = {cur_offset, 1'b1, cur_yodd, 1'b0, cur_last, cur_index};
     end
   end
 
@@ -166,6 +147,6 @@ module ame_warp_fetch #(
   end
 
   assign rd_valid = tag_valid[2];
-  assign {rd_offset, rd_part, rd_pair, rd_yodd, rd_first, rd_last, rd_index} = tag[2];
+  assign {rd_offset, rd_pair, rd_yodd, rd_first, rd_last, rd_index} = tag[2];
 
 endmodule

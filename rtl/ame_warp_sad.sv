@@ -13,7 +13,6 @@ module ame_warp_sad #(
   // read description and data
   input  logic                  rd_valid,
   input  logic [3:0]            rd_offset,
-  input  logic                  rd_part,
   input  logic                  rd_pair,
   input  logic                  rd_yodd,
   input  logic                  rd_first,
@@ -33,30 +32,17 @@ module ame_warp_sad #(
   // D1: four samples of each row from the word, and the matching source rows
   // ------------------------------------------------------------------------
 
-  // byte k of the result is byte (offset + k) mod 16 of the word
+  // bytes offset to offset + 3 of the word, offset at most 12
   function automatic logic [31:0] row_samples(input logic [127:0] word, input logic [3:0] offset);
-    logic [255:0] doubled;
-    doubled     = {word, word} >> {offset, 3'b0};
-    row_samples = doubled[31:0];
+    logic [127:0] shifted;
+    shifted     = word >> {offset, 3'b0};
+    row_samples = shifted[31:0];
   endfunction
-
-  // samples with offset + k above 15 come from the second word
-  logic [3:0] low_mask;
-  logic [3:0] read_mask;
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      low_mask[k] = ({1'b0, rd_offset} + 5'(k)) < 5'd16;
-    end
-  end
-
-  assign read_mask = rd_part ? ~low_mask : low_mask;
 
   logic                  d1_valid;
   logic                  d1_first;
   logic                  d1_last;
   logic [INDEX_BITS-1:0] d1_index;
-  logic [3:0]            d1_mask;
   logic [31:0]           d1_win_even;
   logic [31:0]           d1_win_odd;
   logic [31:0]           d1_src_even;
@@ -84,7 +70,6 @@ module ame_warp_sad #(
     d1_first    <= rd_first;
     d1_last     <= rd_last;
     d1_index    <= rd_index;
-    d1_mask     <= read_mask;
     d1_win_even <= row_samples(win_rdata_even, rd_offset);
     d1_win_odd  <= row_samples(win_rdata_odd, rd_offset);
     d1_src_even <= src_rdata[{rd_pair, rd_yodd, 5'b0} +: 32];
@@ -127,8 +112,8 @@ module ame_warp_sad #(
     d2_last  <= d1_last;
     d2_index <= d1_index;
     for (int k = 0; k < 4; k++) begin
-      d2_diff[k]     <= d1_mask[k] ? abs_diff(d1_win_even[8*k +: 8], d1_src_even[8*k +: 8]) : 8'd0;
-      d2_diff[k + 4] <= d1_mask[k] ? abs_diff(d1_win_odd[8*k +: 8], d1_src_odd[8*k +: 8]) : 8'd0;
+      d2_diff[k]     <= abs_diff(d1_win_even[8*k +: 8], d1_src_even[8*k +: 8]);
+      d2_diff[k + 4] <= abs_diff(d1_win_odd[8*k +: 8], d1_src_odd[8*k +: 8]);
     end
   end
 

@@ -424,6 +424,32 @@ module ame_warp_vector #(
   assign half_odd  = v4_y[6:1];
   assign half_even = v4_y[6:1] + {5'b0, v4_y[0]};
 
+  // stored word floor(x / 13) and the block's first byte in it
+  logic [2:0] word_x;
+  logic [6:0] word_start;
+  logic [6:0] byte_x;
+  logic [3:0] offset_x;
+
+  always_comb begin
+    if (v4_x >= 7'd65) begin
+      word_x = 3'd5;
+    end else if (v4_x >= 7'd52) begin
+      word_x = 3'd4;
+    end else if (v4_x >= 7'd39) begin
+      word_x = 3'd3;
+    end else if (v4_x >= 7'd26) begin
+      word_x = 3'd2;
+    end else if (v4_x >= 7'd13) begin
+      word_x = 3'd1;
+    end else begin
+      word_x = 3'd0;
+    end
+  end
+
+  assign word_start = {word_x, 3'b000} + {1'b0, word_x, 2'b00} + {4'd0, word_x};
+  assign byte_x     = v4_x - word_start;
+  assign offset_x   = byte_x[3:0];
+
   logic gclk_v5;
 
   ame_clock_gate u_cg_v5 (
@@ -442,9 +468,9 @@ module ame_warp_vector #(
   end
 
   always_ff @(posedge gclk_v5) begin
-    sb_base_odd  <= {half_odd, 2'b0} + {2'b0, half_odd} + {5'b0, v4_x[6:4]};
-    sb_base_even <= {half_even, 2'b0} + {2'b0, half_even} + {5'b0, v4_x[6:4]};
-    sb_offset    <= v4_x[3:0];
+    sb_base_odd  <= {half_odd, 2'b0} + {1'b0, half_odd, 1'b0} + {5'b0, word_x};
+    sb_base_even <= {half_even, 2'b0} + {1'b0, half_even, 1'b0} + {5'b0, word_x};
+    sb_offset    <= offset_x;
     sb_yodd      <= v4_y[0];
     sb_src_addr  <= v4_src_addr;
     sb_index     <= v4_index;

@@ -15,6 +15,7 @@ rtl/ame_input.sv
 rtl/ame_mem.sv
 rtl/ame_result.sv
 rtl/ame_search_lane.sv
+rtl/ame_search_align.sv
 rtl/ame_search_rowbank.sv
 rtl/ame_search_min.sv
 rtl/ame_search.sv
