@@ -249,12 +249,17 @@ $(addprefix sim-unit-,$(UNITS)): sim-unit-%:
 bench:
 	$(PYTHON) scripts/check_bench.py --design design.json --build $(FLOW_DIR)/bench --threads $(THREADS)
 
-# The worst-case CTU rate, outside the sign-off's list of twelve runs
+# The worst-case CTU rate on the cases that give the warp the most work,
+# outside the sign-off's list of twelve runs. The rate limit of the
+# specification holds for every content, so a figure above it fails.
+WORST_CASES := worst stress
+RATE_LIMIT  := 8800
+
 .PHONY: bench-worst
 bench-worst:
 	$(PYTHON) scripts/check_bench.py --design design.json --build $(FLOW_DIR)/bench_worst \
-	    --threads $(THREADS) --plusargs +test=worst
-	@grep -h "FIGURE" $(FLOW_DIR)/bench_worst/test_worst.log
+	    --threads $(THREADS) $(foreach case,$(WORST_CASES),--plusargs "+test=worst +case=$(case)") \
+	    --figure-max cycles_per_ctu_worst=$(RATE_LIMIT)
 
 # Survivors of the sign-off's mutant check, each killed by a unit bench
 .PHONY: mutants-unit
@@ -299,7 +304,7 @@ ci-flow: synth place early equiv
 CI_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci ci-signoff
-ci: model-test cases sim-unit mutants-unit ci-signoff ci-flow
+ci: model-test cases sim-unit mutants-unit bench-worst ci-signoff ci-flow
 ci-signoff:
 	signoff run signoff/ame.toml --only $(CI_CHECKS)
 
@@ -312,7 +317,7 @@ FINAL_NETLIST := $(FLOW_DIR)/6_final.cells.v
 # The project's own checks of the targets that the sign-off command does
 # not measure, on the final layout and netlist
 .PHONY: own-checks
-own-checks: $(FINAL_NETLIST) clock-report
+own-checks: $(FINAL_NETLIST) clock-report bench-worst
 	$(PYTHON) scripts/check_slvt.py $(FINAL_NETLIST)
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/6_final.def --stage placed
 	$(PYTHON) scripts/check_rf_read.py $(FINAL_NETLIST)

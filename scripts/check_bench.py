@@ -59,6 +59,27 @@ def run(binary, plusargs, period_ns, seconds, log):
     return passed, code, elapsed, last
 
 
+def check_figures(log, name, limits):
+    """Count the figure limits that a run misses; a figure not printed is a miss."""
+    figures = {}
+    for line in log.read_text(errors="replace").splitlines():
+        words = line.split()
+        if len(words) == 3 and words[0] == "FIGURE":
+            figures[words[1]] = int(words[2])
+    misses = 0
+    for figure, limit in limits.items():
+        value = figures.get(figure)
+        if value is None:
+            print(f"FAIL  {name}: no FIGURE {figure} printed")
+            misses += 1
+        elif value > limit:
+            print(f"FAIL  {name}: {figure} {value} is above {limit}")
+            misses += 1
+        else:
+            print(f"      {name}: {figure} {value}, limit {limit}")
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json")
@@ -66,7 +87,13 @@ def main():
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--plusargs", action="append",
                         help="run these plusargs instead of the design's list (repeatable)")
+    parser.add_argument("--figure-max", action="append", default=[], metavar="NAME=VALUE",
+                        help="every run must print FIGURE NAME at or below VALUE (repeatable)")
     args = parser.parse_args()
+    limits = {}
+    for item in args.figure_max:
+        name, _, value = item.partition("=")
+        limits[name] = int(value)
 
     design = json.loads(pathlib.Path(args.design).read_text())
     build_dir = pathlib.Path(args.build)
@@ -89,6 +116,7 @@ def main():
         failures += not passed
         verdict = "PASS" if passed else "FAIL"
         print(f"{verdict:4}  {name:28} {elapsed:6.1f} s  exit {code}  {last[:60]}")
+        failures += check_figures(log, name, limits)
     print(f"{len(runs) - failures} of {len(runs)} runs passed, {total:.1f} s in all")
     if total > seconds:
         print(f"FAIL the runs took {total:.1f} s together, over {seconds} s")
