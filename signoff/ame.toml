@@ -131,8 +131,9 @@ workload = "test=workload"
 # Worst-case rate
 # --------------------------------------------------------------------------
 
-# Every warped reference block spans two window words. The bench's list of
-# twelve runs is full, so the case runs here and in make bench-worst.
+# Every CU passes its fit, so the warp has its most blocks. The bench's list
+# of twelve runs is full, so the case runs here and in make bench-worst,
+# which holds its rate to the limit.
 [[extra_bench]]
 top      = "ame_tb"
 files    = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_256x32.sv",
