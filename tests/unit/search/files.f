@@ -8,3 +8,4 @@
 ../../../rtl/ame_search_min.sv
 ../../../rtl/ame_search.sv
 ame_search_tb.sv
+ame_search_tb_12.sv
