@@ -73,6 +73,50 @@ def case_extremes(rng):
     return window, source
 
 
+# Stored-word starts, aligned-word starts and the realigners' seams, where
+# aligned word j switches from stored word j to word j + 1
+BOUNDARY_COLUMNS = (13, 16, 26, 29, 32, 39, 42, 48, 52, 55, 64, 65, 68)
+STEP_PATTERNS = np.array([(1, 0, 0, 0), (0, 1, 0, 0), (0, 0, 1, 0), (0, 0, 0, 1),
+                          (1, 1, 0, 0), (0, 1, 1, 0), (0, 0, 1, 1), (1, 0, 0, 1)])
+
+
+def case_boundary_ties(rng):
+    # Rows are flat but for a step at each boundary column, and the row
+    # levels repeat every five rows. Each source subblock has the step in
+    # one column or two, so its least SAD is shared by every matching dy and
+    # by every dx that puts boundary columns in just those columns.
+    levels = 20 + 40 * rng.permutation(5)
+    window = np.repeat(levels[np.arange(SIZE) % 5][:, None], SIZE, axis=1)
+    window[:, list(BOUNDARY_COLUMNS)] += 30
+    source = np.zeros((CTU, CTU), dtype=np.int64)
+    for by in range(16):
+        for bx in range(16):
+            rows = levels[(4 * by + int(rng.integers(0, 16)) + np.arange(4)) % 5]
+            block = np.repeat(rows[:, None], 4, axis=1)
+            steps = rng.choice(STEP_PATTERNS)
+            block[:, np.nonzero(steps)[0]] += 30
+            source[4 * by:4 * by + 4, 4 * bx:4 * bx + 4] = block
+    return window, source
+
+
+def case_last_rows(rng):
+    # Rows 75 to 79 and columns 64 to 79 hold values that no other sample
+    # takes, and the planted blocks of the last subblock rows and columns
+    # reach into them.
+    window = rng.integers(0, 100, (SIZE, SIZE))
+    window[75:, :] = rng.integers(150, 256, (SIZE - 75, SIZE))
+    window[:, 64:] = rng.integers(150, 256, (SIZE, SIZE - 64))
+    source = np.zeros((CTU, CTU), dtype=np.int64)
+    for by in range(16):
+        for bx in range(16):
+            dx = int(rng.integers(3, 8)) if bx >= 13 else int(rng.integers(-8, 8))
+            dy = int(rng.integers(4, 8)) if by >= 14 else int(rng.integers(-8, 8))
+            x, y = 4 * bx + dx + 8, 4 * by + dy + 8
+            block = window[y:y + 4, x:x + 4] + rng.integers(-3, 4, (4, 4))
+            source[4 * by:4 * by + 4, 4 * bx:4 * bx + 4] = np.clip(block, 0, 255)
+    return window, source
+
+
 def case_flat(window_value, source_value):
     def make(rng):
         window = np.full((SIZE, SIZE), window_value)
@@ -91,7 +135,51 @@ CASES = [
     ("flat_max", case_flat(255, 0)),
     ("flat_mid", case_flat(100, 137)),
     ("random", case_random),
+    ("boundary_ties", case_boundary_ties),
+    ("last_rows", case_last_rows),
 ]
+
+
+# --------------------------------------------------------------------------
+# Reach of the cases
+# --------------------------------------------------------------------------
+
+def winning_blocks(window, source):
+    """Columns and rows of each subblock's best block, and the columns of
+    every block that shares its SAD."""
+    sads = ame_model.search_sads(window, source).reshape(256, 256)
+    blocks = []
+    for index in range(256):
+        by, bx = divmod(index, 16)
+        least = sads[:, index].min()
+        tied = np.nonzero(sads[:, index] == least)[0]
+        dyi, dxi = divmod(int(tied[0]), 16)
+        blocks.append({"columns": set(range(4 * bx + dxi, 4 * bx + dxi + 4)),
+                       "rows": set(range(4 * by + dyi, 4 * by + dyi + 4)),
+                       "tied": [set(range(4 * bx + c % 16, 4 * bx + c % 16 + 4)) for c in tied]})
+    return blocks
+
+
+def boundary_reach(window, source):
+    boundary = set(BOUNDARY_COLUMNS)
+    blocks = winning_blocks(window, source)
+    columns = set().union(*(block["columns"] & boundary for block in blocks))
+    ties = sum(len({frozenset(c & boundary) for c in block["tied"]}) > 1 for block in blocks)
+    missing = boundary - columns
+    text = (f"{ties} subblocks tie between blocks with different boundary columns, "
+            f"winners cover {len(columns)} of {len(boundary)} boundary columns")
+    return text, not missing and ties >= 64
+
+
+def last_reach(window, source):
+    blocks = winning_blocks(window, source)
+    rows = sum(max(block["rows"]) >= 75 for block in blocks)
+    word_five = sum(max(block["columns"]) >= 65 for block in blocks)
+    text = f"{rows} winners reach rows 75 and on, {word_five} reach columns 65 and on"
+    return text, rows >= 16 and word_five >= 16
+
+
+REACH = {"boundary_ties": boundary_reach, "last_rows": last_reach}
 
 
 # --------------------------------------------------------------------------
@@ -105,6 +193,7 @@ def main():
     args = parser.parse_args()
 
     rng = np.random.default_rng(args.seed)
+    failed = False
     even, odd, src, fld, names = [], [], [], [], []
     for name, make in CASES:
         window, source = make(rng)
@@ -116,6 +205,12 @@ def main():
         src += ame_model.pack_source(source)
         fld += ame_model.pack_field(ame_model.search(window, source))
         names.append(name)
+        if name in REACH:
+            text, enough = REACH[name](window, source)
+            print(f"{name}: {text}")
+            if not enough:
+                print(f"{name}: the case does not reach what it is for")
+                failed = True
 
     args.outdir.mkdir(parents=True, exist_ok=True)
     ame_model.write_hex(args.outdir / "meta.hex", [len(CASES)], 16, HEADER)
@@ -125,6 +220,8 @@ def main():
     ame_model.write_hex(args.outdir / "fld.hex", fld, 32, HEADER)
     (args.outdir / "names.txt").write_text("\n".join(names) + "\n")
     print(f"{len(CASES)} cases written to {args.outdir}")
+    if failed:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
