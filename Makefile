@@ -232,18 +232,28 @@ UNITS := $(notdir $(patsubst %/,%,$(dir $(wildcard tests/unit/*/files.f))))
 .PHONY: sim-unit $(addprefix sim-unit-,$(UNITS))
 sim-unit: $(addprefix sim-unit-,$(UNITS))
 
-# A unit's generator, if it has one, writes its vectors to the bench's
-# default folder first. The bench is the *_tb.sv file of the unit's folder,
-# and the paths of its list count from the root or from the list's folder.
+# A unit's generator, if it has one, writes its vectors first, and every
+# run of the bench is given their folder. The bench is the *_tb.sv file of
+# the unit's folder, run at each top that UNIT_TOPS_unit lists, and the
+# paths of its list count from the root or from the list's folder.
 unit_list = $(if $(wildcard $(firstword $(shell grep -v '^\s*\(\#\|//\|$$\)' $(1)))),-f,-F) $(1)
 unit_top  = $(basename $(notdir $(firstword $(wildcard tests/unit/$(1)/*_tb.sv))))
+unit_tops = $(or $(UNIT_TOPS_$(1)),$(call unit_top,$(1)))
+
+# The design builds the search at 12 lanes, the bench's default is 16
+UNIT_TOPS_search := ame_search_tb ame_search_tb_12
+
+define unit_run
+$(call sim_run,$(call unit_list,tests/unit/$(1)/files.f) +vectors=$(BUILD)/unit_$(1)/vectors,$(2),1,$(BUILD)/unit_$(1)/$(2).log)
+@echo "$(2): $$(tail -1 $(BUILD)/unit_$(1)/$(2).log)"
+
+endef
 
 $(addprefix sim-unit-,$(UNITS)): sim-unit-%:
 	@mkdir -p $(BUILD)/unit_$*
 	@for generator in $(wildcard tests/unit/$*/gen_*.py); do \
 	    $(PYTHON) $$generator $(BUILD)/unit_$*/vectors > $(BUILD)/unit_$*/vectors.log || exit 1; done
-	$(call sim_run,$(call unit_list,tests/unit/$*/files.f),$(call unit_top,$*),1,$(BUILD)/unit_$*/sim.log)
-	@echo "$*: $$(tail -1 $(BUILD)/unit_$*/sim.log)"
+	$(foreach top,$(call unit_tops,$*),$(call unit_run,$*,$(top)))
 
 .PHONY: bench
 bench:

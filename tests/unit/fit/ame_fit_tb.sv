@@ -140,7 +140,7 @@ module ame_fit_tb;
   end
 
   initial begin
-    if (!$value$plusargs("dir=%s", dir)) begin
+    if (!$value$plusargs("vectors=%s", dir) && !$value$plusargs("dir=%s", dir)) begin
       dir = "build/unit_fit/vectors";
     end
     if (!$value$plusargs("ready=%d", ready_percent)) begin
