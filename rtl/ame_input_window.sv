@@ -28,14 +28,14 @@ module ame_input_window (
   logic         taken;
   logic [2:0]   beat_index;
   logic [6:0]   row;
-  logic [7:0]   row_base;
+  logic [6:0]   row_base;
 
   logic         form_valid;
   logic [2:0]   form_word;
   logic         form_set;
   logic         form_odd;
   logic         form_last;
-  logic [7:0]   form_base;
+  logic [6:0]   form_base;
   logic [127:0] beat;
   logic [95:0]  previous;
   logic [127:0] word;
@@ -52,19 +52,19 @@ module ame_input_window (
 
   // port position
   // Row r is stored at 6 (r / 2) + word in the bank of r's parity, so the
-  // base steps on by six after each odd row.
+  // base steps on by six after each odd row. It is even and is kept halved.
   always_ff @(posedge clk) begin
     if (rst || restart) begin
       beat_index <= 3'd0;
       row        <= 7'd0;
-      row_base   <= 8'd0;
+      row_base   <= 7'd0;
       taken      <= 1'b0;
     end else if (accept) begin
       if (beat_index == 3'd4) begin
         beat_index <= 3'd0;
         row        <= row + 7'd1;
         if (row[0]) begin
-          row_base <= row_base + 8'd6;
+          row_base <= row_base + 7'd3;
         end
         if (row == LAST_ROW) begin
           taken <= 1'b1;
@@ -150,7 +150,7 @@ module ame_input_window (
   always_ff @(posedge gclk_word) begin
     wr_set  <= form_set;
     wr_odd  <= form_odd;
-    wr_addr <= form_base + {5'd0, form_word};
+    wr_addr <= {form_base, 1'b0} + {5'd0, form_word};
     wr_data <= word;
   end
 
