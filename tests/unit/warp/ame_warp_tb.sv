@@ -8,6 +8,7 @@ module ame_warp_tb;
   localparam int MAX_CTUS    = 16;
   localparam int MAX_QUEUE   = MAX_CTUS * 200;
   localparam int MAX_RECORDS = MAX_CTUS * 200;
+  localparam int MAX_READS   = MAX_CTUS * 4608;
   localparam int TIMEOUT     = 400000;
 
   // --------------------------------------------------------------------------
@@ -117,28 +118,31 @@ module ame_warp_tb;
   // Case files
   // --------------------------------------------------------------------------
 
-  logic [31:0]  meta     [3];
+  logic [31:0]  meta     [4];
   logic [43:0]  ctx_mem  [MAX_CTUS];
   logic [100:0] cu_mem   [MAX_QUEUE];
-  logic [127:0] win_mem  [MAX_CTUS * 400];
+  logic [127:0] even_mem [MAX_CTUS * 240];
+  logic [127:0] odd_mem  [MAX_CTUS * 240];
   logic [127:0] src_mem  [MAX_CTUS * 256];
   logic [108:0] exp_mem  [MAX_RECORDS];
+  logic [15:0]  read_mem [MAX_READS];
 
   int ctu_count;
   int queue_count;
   int record_count;
+  int read_count;
   int expected_reads;
   int gap;
   int stall;
 
-  // The window banks hold rows 2k and 2k + 1 of the window at 5k + word;
-  // addresses from 200 on hold unknowns, so that a read beyond the window
+  // The window macros hold the stored words of the model's images;
+  // addresses from 240 on hold unknowns, so that a read beyond the window
   // shows in the sums.
   task automatic load_set(input int ctu);
     for (int a = 0; a < 256; a++) begin
-      if (a < 200) begin
-        u_win_even.u_macro.mem[a] = win_mem[400 * ctu + 10 * (a / 5) + a % 5];
-        u_win_odd.u_macro.mem[a]  = win_mem[400 * ctu + 10 * (a / 5) + 5 + a % 5];
+      if (a < 240) begin
+        u_win_even.u_macro.mem[a] = even_mem[240 * ctu + a];
+        u_win_odd.u_macro.mem[a]  = odd_mem[240 * ctu + a];
       end else begin
         u_win_even.u_macro.mem[a] = 'x;
         u_win_odd.u_macro.mem[a]  = 'x;
@@ -182,6 +186,7 @@ module ame_warp_tb;
   int cycle = 0;
   int first_take [MAX_CTUS];
   int done_cycle [MAX_CTUS];
+  int ctu_blocks [MAX_CTUS];
 
   assign cu_word = cu_mem[(queue_ptr < queue_count) ? queue_ptr : 0];
 
@@ -289,7 +294,7 @@ module ame_warp_tb;
         $display("ERROR cycle %0d: window banks read apart", cycle);
         failed = failed + 1;
       end
-      if (win_rd_en_even === 1'b1 && !(win_rd_addr_even < 8'd200 && win_rd_addr_odd < 8'd200)) begin
+      if (win_rd_en_even === 1'b1 && !(win_rd_addr_even < 8'd240 && win_rd_addr_odd < 8'd240)) begin
         $display("ERROR cycle %0d: window read at %0d, %0d", cycle, win_rd_addr_even, win_rd_addr_odd);
         failed = failed + 1;
       end
@@ -297,6 +302,43 @@ module ame_warp_tb;
         $display("ERROR cycle %0d: source read at an unknown address", cycle);
         failed = failed + 1;
       end
+    end
+  end
+
+  // Each block takes two window reads: rows y and y + 1 of stored word
+  // floor(x / 13), then rows y + 2 and y + 3, six addresses on in both
+  // macros. Every read is counted off the model's list of the case.
+  int   read_balance [65536];
+  int   window_reads = 0;
+  bit   second_due = 1'b0;
+  logic [7:0] first_even;
+  logic [7:0] first_odd;
+  int   ctu_reads [MAX_CTUS];
+  int   first_read [MAX_CTUS];
+  int   last_read [MAX_CTUS];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      window_reads = 0;
+      second_due   = 1'b0;
+    end else if (win_rd_en_even === 1'b1 && !$isunknown({win_rd_addr_even, win_rd_addr_odd})) begin
+      window_reads = window_reads + 1;
+      read_balance[{win_rd_addr_even, win_rd_addr_odd}]--;
+      if (current < MAX_CTUS) begin
+        ctu_reads[current]++;
+        if (first_read[current] < 0) begin
+          first_read[current] = cycle;
+        end
+        last_read[current] = cycle;
+      end
+      if (second_due && !(win_rd_addr_even == first_even + 8'd6 && win_rd_addr_odd == first_odd + 8'd6)) begin
+        $display("ERROR cycle %0d: second read of a block at %0d, %0d after %0d, %0d", cycle,
+                 win_rd_addr_even, win_rd_addr_odd, first_even, first_odd);
+        failed = failed + 1;
+      end
+      second_due = !second_due;
+      first_even = win_rd_addr_even;
+      first_odd  = win_rd_addr_odd;
     end
   end
 
@@ -309,6 +351,9 @@ module ame_warp_tb;
     int start_cycle;
     int failed_before;
     int passed_before;
+    int ctu;
+    int wrong;
+    int first_wrong;
 
     rst <= 1'b1;
     repeat (2) @(posedge clk);
@@ -316,29 +361,48 @@ module ame_warp_tb;
     ctu_count    = meta[0];
     queue_count  = meta[1];
     record_count = meta[2];
-    if (ctu_count < 1 || ctu_count > MAX_CTUS || queue_count > MAX_QUEUE || record_count > MAX_RECORDS) begin
-      $fatal(1, "case %s does not fit the bench: %0d CTUs, %0d CUs, %0d records",
-             folder, ctu_count, queue_count, record_count);
+    read_count   = meta[3];
+    if (ctu_count < 1 || ctu_count > MAX_CTUS || queue_count > MAX_QUEUE || record_count > MAX_RECORDS ||
+        read_count > MAX_READS) begin
+      $fatal(1, "case %s does not fit the bench: %0d CTUs, %0d CUs, %0d records, %0d reads",
+             folder, ctu_count, queue_count, record_count, read_count);
     end
     $readmemh({folder, "/ctx.hex"}, ctx_mem, 0, ctu_count - 1);
     $readmemh({folder, "/cu.hex"}, cu_mem, 0, queue_count - 1);
-    $readmemh({folder, "/win.hex"}, win_mem, 0, 400 * ctu_count - 1);
+    $readmemh({folder, "/win_even.hex"}, even_mem, 0, 240 * ctu_count - 1);
+    $readmemh({folder, "/win_odd.hex"}, odd_mem, 0, 240 * ctu_count - 1);
     $readmemh({folder, "/src.hex"}, src_mem, 0, 256 * ctu_count - 1);
     $readmemh({folder, "/exp.hex"}, exp_mem, 0, record_count - 1);
+    if (read_count > 0) begin
+      $readmemh({folder, "/reads.hex"}, read_mem, 0, read_count - 1);
+    end
     load_set(0);
 
     // one source read for each subblock of every CU, sizes 8, 16 and 32
     // being codes 0 to 2
     expected_reads = 0;
-    for (int k = 0; k < queue_count; k++) begin
-      if (!cu_mem[k][100]) begin
-        expected_reads += (2 << cu_mem[k][93:92]) * (2 << cu_mem[k][91:90]);
-      end
-    end
-
     for (int k = 0; k < MAX_CTUS; k++) begin
       first_take[k] = -1;
       done_cycle[k] = -1;
+      ctu_blocks[k] = 0;
+      ctu_reads[k]  = 0;
+      first_read[k] = -1;
+      last_read[k]  = -1;
+    end
+    ctu = 0;
+    for (int k = 0; k < queue_count; k++) begin
+      if (cu_mem[k][100]) begin
+        ctu++;
+      end else begin
+        expected_reads += (2 << cu_mem[k][93:92]) * (2 << cu_mem[k][91:90]);
+        ctu_blocks[ctu] += (2 << cu_mem[k][93:92]) * (2 << cu_mem[k][91:90]);
+      end
+    end
+    for (int a = 0; a < 65536; a++) begin
+      read_balance[a] = 0;
+    end
+    for (int k = 0; k < read_count; k++) begin
+      read_balance[read_mem[k]]++;
     end
     gap           = gap_percent;
     stall         = stall_percent;
@@ -364,6 +428,31 @@ module ame_warp_tb;
       failed = failed + 1;
     end
 
+    // window reads: two a block, at the model's addresses
+    if (window_reads != 2 * expected_reads || read_count != 2 * expected_reads) begin
+      $display("ERROR: %0d window reads since reset and %0d in the case's list, expected two for each of %0d blocks",
+               window_reads, read_count, expected_reads);
+      failed = failed + 1;
+    end
+    wrong = 0;
+    for (int a = 65535; a >= 0; a--) begin
+      if (read_balance[a] != 0) begin
+        wrong++;
+        first_wrong = a;
+      end
+    end
+    if (wrong != 0) begin
+      $display("ERROR: %0d window address pairs read other than the model reads them, the first %0d, %0d with %0d reads missing",
+               wrong, first_wrong[15:8], first_wrong[7:0], read_balance[first_wrong]);
+      failed = failed + 1;
+    end
+    for (int k = 0; k < ctu_count; k++) begin
+      if (ctu_reads[k] != 2 * ctu_blocks[k]) begin
+        $display("ERROR: CTU %0d took %0d window reads for %0d blocks", k, ctu_reads[k], ctu_blocks[k]);
+        failed = failed + 1;
+      end
+    end
+
     $display("%s gap %0d%% stall %0d%%: %0d records matched, %0d errors, %0d cycles",
              folder, gap_percent, stall_percent, passed - passed_before, failed - failed_before,
              cycle - start_cycle);
@@ -372,6 +461,8 @@ module ame_warp_tb;
         $display("  CTU %0d: first CU taken at %0d, end record taken at %0d, %0d cycles since the previous end",
                  k, first_take[k], done_cycle[k],
                  (k > 0) ? done_cycle[k] - done_cycle[k - 1] : done_cycle[k] - first_take[k]);
+        $display("  CTU %0d: %0d blocks, window reads %0d to %0d, %0d reads",
+                 k, ctu_blocks[k], first_read[k], last_read[k], ctu_reads[k]);
       end
     end
   endtask

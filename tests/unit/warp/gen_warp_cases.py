@@ -9,12 +9,15 @@ Usage: gen_warp_cases.py OUTDIR [--seed N] [--case NAME ...]
 
 Each case folder OUTDIR/NAME holds, after a header line, one hex word a line:
 
-- meta.hex: number of CTUs, number of queue entries, number of records
-- ctx.hex:  {tag[7:0], mul[7:0], pred_y[13:0], pred_x[13:0]} per CTU
-- cu.hex:   {last, cu_x, cu_y, size_w, size_h, cpv0_x, cpv0_y, cpv1_x,
-            cpv1_y, best_sad}, the fit's queue entries of all CTUs in order
-- win.hex:  400 window words per CTU, src.hex: 256 source words per CTU
-- exp.hex:  the expected records, end records included
+- meta.hex:  number of CTUs, number of queue entries, number of records,
+             number of window reads
+- ctx.hex:   {tag[7:0], mul[7:0], pred_y[13:0], pred_x[13:0]} per CTU
+- cu.hex:    {last, cu_x, cu_y, size_w, size_h, cpv0_x, cpv0_y, cpv1_x,
+             cpv1_y, best_sad}, the fit's queue entries of all CTUs in order
+- win_even.hex, win_odd.hex: the 240 stored words of each window macro per
+             CTU, src.hex: 256 source words per CTU
+- exp.hex:   the expected records, end records included
+- reads.hex: {even address, odd address} of each window read, two a block
 
 The cases are:
 
@@ -75,7 +78,11 @@ def make_cu(cu_x, cu_y, w_sb, h_sb, cpv0, cpv1, best_sad=0):
 class Coverage:
     NAMES = ("tie7_pos", "tie7_neg", "tie4_pos", "tie4_neg", "sat_hi", "sat_lo",
              "clip_left", "clip_right", "clip_top", "clip_bottom", "two_words",
-             "neg_vector", "pass_equal", "fail_by_one", "pass", "fail")
+             "neg_vector", "pass_equal", "fail_by_one", "pass", "fail",
+             "x_12", "x_13", "x_64", "x_65", "x_76", "x_77_to_79", "y_0", "y_1", "y_75", "y_76")
+    # window x and y, after clipping, that the layout cases must hold
+    EDGE_X = (12, 13, 64, 65, 76)
+    EDGE_Y = (0, 1, 75, 76)
 
     def __init__(self):
         self.count = dict.fromkeys(self.NAMES, 0)
@@ -112,6 +119,13 @@ class Coverage:
                         self.count[("clip_right", "clip_bottom")[axis]] += 1
                     if axis == 0 and m.clip(place, 0, m.WINDOW_CLIP) % 16 > 12:
                         self.count["two_words"] += 1
+                    clipped = m.clip(place, 0, m.WINDOW_CLIP)
+                    if axis == 0 and clipped in self.EDGE_X:
+                        self.count[f"x_{clipped}"] += 1
+                    if axis == 0 and m.WINDOW_CLIP < place < m.WINDOW_SIZE:
+                        self.count["x_77_to_79"] += 1
+                    if axis == 1 and clipped in self.EDGE_Y:
+                        self.count[f"y_{clipped}"] += 1
 
     def check(self, sad, best_sad, mul):
         limit = mul * best_sad
@@ -134,14 +148,26 @@ class Coverage:
 # Expected records
 # --------------------------------------------------------------------------
 
+def block_reads(x, y):
+    """The two window reads of the block at (x, y): rows y and y + 1, then
+    y + 2 and y + 3, from stored word floor(x / 13), as {even, odd}."""
+    word, _ = m.block_word(x)
+    even = m.ROW_WORDS * ((y + 1) // 2) + word
+    odd = m.ROW_WORDS * (y // 2) + word
+    return [even << 8 | odd, (even + m.ROW_WORDS) << 8 | (odd + m.ROW_WORDS)]
+
+
 def finish_ctu(ctu, cus, coverage, rng=None, boundary=False):
-    """Warp each CU with the model, set best SADs, return queue and records."""
+    """Warp each CU with the model, set best SADs, return queue, records and
+    window reads."""
     queue = []
     records = []
+    reads = []
     for cu in cus:
         coverage.cu(cu, ctu["pred_x"], ctu["pred_y"])
         warp = m.warp_cu(ctu["window"], ctu["source"], cu,
                          ctu["pred_x"], ctu["pred_y"], ctu["mul"])
+        reads += [read for row in warp["positions"] for x, y in row for read in block_reads(x, y)]
         sad = warp["sad"]
         if boundary:
             mul = ctu["mul"]
@@ -159,7 +185,7 @@ def finish_ctu(ctu, cus, coverage, rng=None, boundary=False):
                                          cu["cpv1_x"], cu["cpv1_y"], sad))
     queue.append(pack_end_marker())
     records.append(m.pack_end_record(ctu["tag"], len(records)))
-    return queue, records
+    return queue, records, reads
 
 
 def random_content(rng):
@@ -203,9 +229,9 @@ def workload_case(rng, coverage):
         ctu = {"tag": cmd["tag"], "pred_x": cmd["pred_x"], "pred_y": cmd["pred_y"],
                "mul": cfg["mul"], "window": window, "source": source}
         cus = [entry["fit"] for entry in trace["cus"] if entry["fit"]["pass"]]
-        queue, records = finish_ctu(ctu, cus, coverage)
+        queue, records, reads = finish_ctu(ctu, cus, coverage)
         assert records == trace["records"], "warp_cu and ctu disagree"
-        ctus.append((ctu, queue, records))
+        ctus.append((ctu, queue, records, reads))
     return ctus
 
 
@@ -227,8 +253,8 @@ def full_case(rng, coverage, count=2):
             cpv0 = motion(left, top)
             cpv1 = motion(left + 4 * w_sb, top)
             cus.append(make_cu(cu_x, cu_y, w_sb, h_sb, cpv0, cpv1, (1 << 18) - 1))
-        queue, records = finish_ctu(ctu, cus, coverage)
-        ctus.append((ctu, queue, records))
+        queue, records, reads = finish_ctu(ctu, cus, coverage)
+        ctus.append((ctu, queue, records, reads))
     return ctus
 
 
@@ -297,8 +323,8 @@ def directed_case(rng, coverage):
         cus = [cu for cu in cus if all(m.MV_MIN <= cu[key] <= m.MV_MAX
                                        for key in ("cpv0_x", "cpv0_y", "cpv1_x", "cpv1_y"))]
         rng.shuffle(cus)
-        queue, records = finish_ctu(ctu, cus, coverage, rng, boundary=True)
-        ctus.append((ctu, queue, records))
+        queue, records, reads = finish_ctu(ctu, cus, coverage, rng, boundary=True)
+        ctus.append((ctu, queue, records, reads))
     return ctus
 
 
@@ -316,8 +342,8 @@ def random_case(rng, coverage, count=8):
             cpv = [m.clip(center[n % 2] + int(rng.integers(-spread, spread)), m.MV_MIN, m.MV_MAX)
                    for n in range(4)]
             cus.append(make_cu(cu_x, cu_y, w_sb, h_sb, cpv[0:2], cpv[2:4]))
-        queue, records = finish_ctu(ctu, cus, coverage, rng, boundary=True)
-        ctus.append((ctu, queue, records))
+        queue, records, reads = finish_ctu(ctu, cus, coverage, rng, boundary=True)
+        ctus.append((ctu, queue, records, reads))
     return ctus
 
 
@@ -328,16 +354,19 @@ def random_case(rng, coverage, count=8):
 def write_case(folder, ctus):
     assert len(ctus) <= MAX_CTUS
     folder.mkdir(parents=True, exist_ok=True)
-    queue = [word for _, words, _ in ctus for word in words]
-    records = [word for _, _, words in ctus for word in words]
-    windows = [word for ctu, _, _ in ctus for word in m.pack_window(ctu["window"])]
-    sources = [word for ctu, _, _ in ctus for word in m.pack_source(ctu["source"])]
-    m.write_hex(folder / "meta.hex", [len(ctus), len(queue), len(records)], 32, HEADER)
-    m.write_hex(folder / "ctx.hex", [pack_ctx(ctu) for ctu, _, _ in ctus], CTX_BITS, HEADER)
+    queue = [word for _, words, _, _ in ctus for word in words]
+    records = [word for _, _, words, _ in ctus for word in words]
+    reads = [word for _, _, _, words in ctus for word in words]
+    banks = [m.window_banks(ctu["window"]) for ctu, _, _, _ in ctus]
+    sources = [word for ctu, _, _, _ in ctus for word in m.pack_source(ctu["source"])]
+    m.write_hex(folder / "meta.hex", [len(ctus), len(queue), len(records), len(reads)], 32, HEADER)
+    m.write_hex(folder / "ctx.hex", [pack_ctx(ctu) for ctu, _, _, _ in ctus], CTX_BITS, HEADER)
     m.write_hex(folder / "cu.hex", queue, CU_BITS, HEADER)
-    m.write_hex(folder / "win.hex", windows, m.WORD_BITS, HEADER)
+    m.write_hex(folder / "win_even.hex", [word for even, _ in banks for word in even], m.WORD_BITS, HEADER)
+    m.write_hex(folder / "win_odd.hex", [word for _, odd in banks for word in odd], m.WORD_BITS, HEADER)
     m.write_hex(folder / "src.hex", sources, m.WORD_BITS, HEADER)
     m.write_hex(folder / "exp.hex", records, m.RECORD_BITS, HEADER)
+    m.write_hex(folder / "reads.hex", reads, 16, HEADER)
 
 
 CASES = {
