@@ -476,7 +476,7 @@ module ame_warp_tb;
 
   string vectors;
   string only_case;
-  string case_names [4] = '{"full", "workload", "directed", "random"};
+  string case_names [5] = '{"full", "workload", "directed", "random", "layout"};
   int    gap_setting [SETTINGS] = '{0, 30, 5, 70};
   int    stall_setting [SETTINGS] = '{0, 30, 80, 10};
   int    figure_cycles;
@@ -494,7 +494,7 @@ module ame_warp_tb;
       end
       run_case({vectors, "/", only_case}, gap_setting[0], stall_setting[0], 1'b1);
     end else begin
-      for (int c = 0; c < 4; c++) begin
+      for (int c = 0; c < 5; c++) begin
         for (int s = 0; s < SETTINGS; s++) begin
           run_case({vectors, "/", case_names[c]}, gap_setting[s], stall_setting[s], s == 0);
           // back-to-back full CTUs without gaps give the steady period

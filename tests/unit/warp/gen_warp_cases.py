@@ -25,6 +25,8 @@ The cases are:
 - full:     all 196 CUs of a CTU in record order under smooth motion
 - directed: window edges, 18-bit saturation, rounding ties, SAD_MUL boundary
 - random:   random CU lists with vectors over the whole 18-bit range
+- layout:   blocks at every window x and at the stored-word boundaries, the
+            first and last rows of both macros, and clipping at each edge
 """
 
 import argparse
@@ -347,6 +349,30 @@ def random_case(rng, coverage, count=8):
     return ctus
 
 
+def layout_case(rng, coverage):
+    """Translated 2x2 CUs whose top-left block lands on a chosen window
+    position: every x from 0 to 79 and beyond each edge, against the first
+    and last rows of both macros and beyond each edge in y."""
+    xs = list(range(-3, 81)) + [-400, -40, 95, 400]
+    ys = [0, 1, 2, 75, 76, 77, 78, 79, -1, -2, -60, 90, 400]
+    targets = [(x, ys[k % len(ys)]) for k, x in enumerate(xs)]
+    targets += [(xs[(5 * k) % len(xs)], y) for k, y in enumerate(ys)]
+    targets += [(x, y) for x in (-5, 0, 12, 13, 64, 65, 76, 90) for y in (-5, 0, 1, 75, 76, 90)]
+    ctus = []
+    for tag, pred_x, pred_y in ((0x31, 23, -17), (0x32, -7000, 7000)):
+        ctu = new_ctu(rng, tag, pred_x, pred_y, 255)
+        cus = []
+        for x, y in targets:
+            cu_x, cu_y = int(rng.integers(0, 8)), int(rng.integers(0, 8))
+            rel_x = x - 8 * cu_x - 8
+            rel_y = y - 8 * cu_y - 8
+            cpv0 = (16 * (pred_x + rel_x), 16 * (pred_y + rel_y))
+            cus.append(make_cu(cu_x, cu_y, 2, 2, cpv0, cpv0, (1 << 18) - 1))
+        queue, records, reads = finish_ctu(ctu, cus, coverage)
+        ctus.append((ctu, queue, records, reads))
+    return ctus
+
+
 # --------------------------------------------------------------------------
 # Output
 # --------------------------------------------------------------------------
@@ -377,6 +403,9 @@ CASES = {
                                  "clip_top", "clip_bottom", "two_words", "neg_vector",
                                  "pass_equal", "fail_by_one", "pass", "fail")),
     "random": (random_case, ("pass", "fail", "sat_hi", "sat_lo")),
+    "layout": (layout_case, ("clip_left", "clip_right", "clip_top", "clip_bottom",
+                             "x_12", "x_13", "x_64", "x_65", "x_76", "x_77_to_79",
+                             "y_0", "y_1", "y_75", "y_76")),
 }
 
 
