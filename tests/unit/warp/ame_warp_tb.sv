@@ -453,6 +453,20 @@ module ame_warp_tb;
       end
     end
 
+    // With CUs offered in every cycle and records taken at once, a CTU
+    // takes two read cycles a block and 20 of pipeline, counted from the
+    // edge that takes its first CU to the edge that takes its end record.
+    if (gap_percent == 0 && stall_percent == 0) begin
+      for (int k = 0; k < ctu_count; k++) begin
+        if (done_cycle[k] - first_take[k] > 2 * ctu_blocks[k] + 20) begin
+          $display("ERROR: CTU %0d took %0d cycles for %0d blocks, the specification gives at most %0d, with reads from %0d to %0d",
+                   k, done_cycle[k] - first_take[k], ctu_blocks[k], 2 * ctu_blocks[k] + 20,
+                   first_read[k], last_read[k]);
+          failed = failed + 1;
+        end
+      end
+    end
+
     $display("%s gap %0d%% stall %0d%%: %0d records matched, %0d errors, %0d cycles",
              folder, gap_percent, stall_percent, passed - passed_before, failed - failed_before,
              cycle - start_cycle);
