@@ -143,13 +143,28 @@ module ame_top_input_test (
     end
   endtask
 
+  // Stored word k of a window row holds samples 13k to 13k + 15, zero past
+  // sample 79. Row r is kept in the macro of its parity at 6 (r / 2) + k.
+  function automatic logic [127:0] stored_word(input int n, input int row, input int word);
+    logic [127:0] result;
+    int           sample;
+    result = '0;
+    for (int b = 0; b < 16; b++) begin
+      sample = 13 * word + b;
+      if (sample < 80) begin
+        result[8 * b +: 8] = window[n][5 * row + sample / 16][8 * (sample % 16) +: 8];
+      end
+    end
+    return result;
+  endfunction
+
   function automatic logic [127:0] bank_word(input int n, input bit odd, input int address);
-    return window[n][5 * (2 * (address / 5) + int'(odd)) + address % 5];
+    return stored_word(n, 2 * (address / 6) + int'(odd), address % 6);
   endfunction
 
   function automatic logic [31:0] field_word(input int n, input int a);
     int b;
-    b = (a < 200) ? a : a - 200;
+    b = (a < 240) ? a : a - 240;
     return source[n][a][31:0] ^ bank_word(n, 1'b0, b)[31:0] ^ bank_word(n, 1'b1, b)[63:32];
   endfunction
 

@@ -4,7 +4,7 @@
 // ==========================================================================
 
 // Field word a is src[a][31:0] ^ even[b][31:0] ^ odd[b][63:32] with
-// b = a mod 200, written after a random delay.
+// b = a mod 240, written after a random delay.
 module ame_search #(
   parameter int LANES = 16
 ) (
@@ -65,8 +65,8 @@ module ame_search #(
         src_rd_addr      <= addr[7:0];
         win_rd_en_even   <= 1'b1;
         win_rd_en_odd    <= 1'b1;
-        win_rd_addr_even <= (addr < 9'd200) ? addr[7:0] : 8'(addr - 9'd200);
-        win_rd_addr_odd  <= (addr < 9'd200) ? addr[7:0] : 8'(addr - 9'd200);
+        win_rd_addr_even <= (addr < 9'd240) ? addr[7:0] : 8'(addr - 9'd240);
+        win_rd_addr_odd  <= (addr < 9'd240) ? addr[7:0] : 8'(addr - 9'd240);
         addr             <= addr + 9'd1;
         if (addr == 9'd255) begin
           running   <= 1'b0;
