@@ -19,6 +19,8 @@ module ame_top_input_test (
 
   localparam logic [6:0] NODE = 7'h15;
 
+  localparam logic [127:0] UNUSED_WORD = {8{16'hc3a5}};
+
   // ------------------------------------------------------------------------
   // Device
   // ------------------------------------------------------------------------
@@ -395,6 +397,238 @@ module ame_top_input_test (
   end
 
   // ------------------------------------------------------------------------
+  // Window writer monitors
+  // ------------------------------------------------------------------------
+
+  // W0 and W1 hold set 0's even and odd rows, W2 and W3 set 1's.
+  logic [3:0]   macro_en;
+  logic [3:0]   macro_we;
+  logic [7:0]   macro_addr [4];
+  logic [127:0] macro_data [4];
+
+  assign macro_en      = {u_dut.u_mem.u_w3.en, u_dut.u_mem.u_w2.en, u_dut.u_mem.u_w1.en, u_dut.u_mem.u_w0.en};
+  assign macro_we      = {u_dut.u_mem.u_w3.we, u_dut.u_mem.u_w2.we, u_dut.u_mem.u_w1.we, u_dut.u_mem.u_w0.we};
+  assign macro_addr[0] = u_dut.u_mem.u_w0.addr;
+  assign macro_addr[1] = u_dut.u_mem.u_w1.addr;
+  assign macro_addr[2] = u_dut.u_mem.u_w2.addr;
+  assign macro_addr[3] = u_dut.u_mem.u_w3.addr;
+  assign macro_data[0] = u_dut.u_mem.u_w0.wdata;
+  assign macro_data[1] = u_dut.u_mem.u_w1.wdata;
+  assign macro_data[2] = u_dut.u_mem.u_w2.wdata;
+  assign macro_data[3] = u_dut.u_mem.u_w3.wdata;
+
+  function automatic logic [127:0] macro_word(input int macro, input int address);
+    case (macro)
+      0:       return u_dut.u_mem.u_w0.u_macro.mem[address];
+      1:       return u_dut.u_mem.u_w1.u_macro.mem[address];
+      2:       return u_dut.u_mem.u_w2.u_macro.mem[address];
+      default: return u_dut.u_mem.u_w3.u_macro.mem[address];
+    endcase
+  endfunction
+
+  task automatic mark_unused(input logic [127:0] value);
+    for (int address = 240; address < 256; address++) begin
+      u_dut.u_mem.u_w0.u_macro.mem[address] = value;
+      u_dut.u_mem.u_w1.u_macro.mem[address] = value;
+      u_dut.u_mem.u_w2.u_macro.mem[address] = value;
+      u_dut.u_mem.u_w3.u_macro.mem[address] = value;
+    end
+  endtask
+
+  longint clk_cycle = 0;
+  int     cycles;
+
+  always @(posedge clk) begin
+    clk_cycle <= clk_cycle + 1;
+  end
+
+  // Writes since the monitors restarted, after a reset: window n goes to
+  // set n mod 2, row by row, words 0 to 5 of each row in turn.
+  bit     write_check = 1'b0;
+  int     writes_done;
+  int     write_errors;
+  longint last_write_at [MAX_CTU];
+
+  always @(posedge clk) begin
+    int n;
+    int row;
+    int word;
+    int macro;
+    int count;
+    count = 0;
+    for (int m = 0; m < 4; m++) begin
+      if (macro_en[m] === 1'b1 && macro_we[m] === 1'b1) begin
+        count++;
+        if (write_check) begin
+          n     = writes_done / 480;
+          row   = (writes_done % 480) / 6;
+          word  = writes_done % 6;
+          macro = 2 * (n % 2) + row % 2;
+          if (n >= ctu_count || m != macro || macro_addr[m] != 6 * (row / 2) + word ||
+              macro_data[m] !== stored_word(n, row, word)) begin
+            write_errors++;
+            if (write_errors < 6) begin
+              $display("FAIL window write %0d: W%0d address %0d data %h, expected window %0d row %0d word %0d at W%0d address %0d data %h at %0t",
+                       writes_done, m, macro_addr[m], macro_data[m], n, row, word, macro,
+                       6 * (row / 2) + word, (n < ctu_count) ? stored_word(n, row, word) : 'x, $realtime);
+            end
+          end
+          if (writes_done % 480 == 479 && n < MAX_CTU) begin
+            last_write_at[n] = clk_cycle;
+          end
+          writes_done++;
+        end
+      end
+    end
+    if (write_check && count > 1) begin
+      write_errors++;
+      $display("FAIL %0d window macros written in one cycle at %0t", count, $realtime);
+    end
+  end
+
+  // win_ready is low in exactly the cycle after each row's fifth beat
+  // while a window is partly taken. The edges that take each window's
+  // first beat and that show its set loaded are kept.
+  bit     ready_check = 1'b0;
+  int     beats;
+  bit     hold_due;
+  int     ready_errors;
+  int     writer_low [MAX_CTU];
+  longint first_beat_at [MAX_CTU];
+  longint last_beat_at [MAX_CTU];
+  longint loaded_at [MAX_CTU];
+
+  always @(posedge clk) begin
+    int n;
+    if (ready_check) begin
+      n = beats / 400;
+      if (hold_due) begin
+        if (win_ready !== 1'b0) begin
+          ready_errors++;
+          if (ready_errors < 6) begin
+            $display("FAIL win_ready %b in the cycle after beat %0d at %0t", win_ready, beats - 1, $realtime);
+          end
+        end else if ((beats - 1) / 400 < MAX_CTU) begin
+          writer_low[(beats - 1) / 400]++;
+        end
+      end else if (beats % 400 != 0 && win_ready !== 1'b1) begin
+        ready_errors++;
+        if (ready_errors < 6) begin
+          $display("FAIL win_ready %b before beat %0d at %0t", win_ready, beats, $realtime);
+        end
+      end
+      hold_due = 1'b0;
+      if (win_valid === 1'b1 && win_ready === 1'b1) begin
+        if (beats % 400 == 0 && n < MAX_CTU) begin
+          first_beat_at[n] = clk_cycle;
+        end
+        if (beats % 400 == 399 && n < MAX_CTU) begin
+          last_beat_at[n] = clk_cycle;
+        end
+        hold_due = (beats % 5 == 4);
+        beats++;
+      end
+      for (int k = 0; k < MAX_CTU && k < (beats + 399) / 400; k++) begin
+        if (loaded_at[k] < 0 && last_beat_at[k] >= 0 && u_dut.u_input.state[k % 2] == 2'd1) begin
+          loaded_at[k] = clk_cycle;
+        end
+      end
+    end
+  end
+
+  task automatic restart_monitors();
+    writes_done  = 0;
+    write_errors = 0;
+    beats        = 0;
+    hold_due     = 1'b0;
+    ready_errors = 0;
+    for (int n = 0; n < MAX_CTU; n++) begin
+      writer_low[n]    = 0;
+      first_beat_at[n] = -1;
+      last_beat_at[n]  = -1;
+      loaded_at[n]     = -1;
+      last_write_at[n] = -1;
+    end
+    write_check = 1'b1;
+    ready_check = 1'b1;
+  endtask
+
+  // every stored word of window n in its set, and the unused addresses
+  // left as marked
+  task automatic check_stored(input int n, input logic [127:0] unused);
+    int wrong;
+    int first;
+    wrong = 0;
+    first = -1;
+    for (int row = 0; row < 80; row++) begin
+      for (int word = 0; word < 6; word++) begin
+        if (macro_word(2 * (n % 2) + row % 2, 6 * (row / 2) + word) !== stored_word(n, row, word)) begin
+          wrong++;
+          if (first < 0) begin
+            first = 6 * row + word;
+          end
+        end
+      end
+    end
+    check(wrong == 0, $sformatf("window %0d: %0d stored words wrong in set %0d, the first row %0d word %0d",
+                                n, wrong, n % 2, first / 6, first % 6));
+    for (int macro = 2 * (n % 2); macro < 2 * (n % 2) + 2; macro++) begin
+      for (int address = 240; address < 256; address++) begin
+        check(macro_word(macro, address) === unused,
+              $sformatf("W%0d address %0d written", macro, address));
+      end
+    end
+  endtask
+
+  // A clk reset from the port, four cycles long, with the drivers off.
+  // finish_reset ends one that the caller has started.
+  task automatic clk_reset();
+    rst_n       = 1'b0;
+    ready_check = 1'b0;
+    @(negedge clk);
+    finish_reset();
+  endtask
+
+  task automatic finish_reset();
+    repeat (2) @(negedge clk);
+    write_check   = 1'b0;
+    drivers_on    = 1'b0;
+    scoreboard_on = 1'b0;
+    offer_all     = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+    offer_all = 1'b0;
+    win_valid = 1'b0;
+    src_valid = 1'b0;
+    cmd_valid = 1'b0;
+    repeat (4) @(negedge clk);
+  endtask
+
+  // windows, and their sources ahead of them, with no commands
+  task automatic load_windows(input int count, input int gap_percent, input int limit);
+    start_phase(count, 0);
+    restart_monitors();
+    win_gap = gap_percent;
+    src_gap = gap_percent;
+    cycles  = 0;
+    while (writes_done < 480 * count && cycles < limit) begin
+      @(negedge clk);
+      cycles++;
+    end
+    repeat (8) @(negedge clk);
+    check(writes_done == 480 * count, $sformatf("%0d window writes, expected %0d", writes_done, 480 * count));
+  endtask
+
+  // Returns at the falling edge after the rising edge that takes the beat
+  // (counted from 0 since the monitors restarted).
+  task automatic wait_beat(input int beat);
+    while (beats <= beat) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
   // Phases
   // ------------------------------------------------------------------------
 
@@ -435,7 +669,6 @@ module ame_top_input_test (
     scoreboard_on = 1'b0;
   endtask
 
-  int cycles;
   int low_cycles;
   int win_before;
 
@@ -567,6 +800,103 @@ module ame_top_input_test (
     wait_results(40000);
     stop_phase();
     end_case();
+
+    // window writer, back to back
+    begin_case("window writer: stored words, banks and addresses of back-to-back windows");
+    clk_reset();
+    mark_unused(UNUSED_WORD);
+    load_windows(2, 0, 3000);
+    check(write_errors == 0, $sformatf("%0d window writes off the layout", write_errors));
+    check_stored(0, UNUSED_WORD);
+    check_stored(1, UNUSED_WORD);
+    end_case();
+
+    begin_case("window writer: win_ready low after each row's fifth beat, 480 cycles a window");
+    check(ready_errors == 0, $sformatf("%0d cycles with win_ready off the rule", ready_errors));
+    for (int n = 0; n < 2; n++) begin
+      check(writer_low[n] == 80, $sformatf("window %0d: %0d cycles low from the writer", n, writer_low[n]));
+      check(last_beat_at[n] - first_beat_at[n] + 2 == 480,
+            $sformatf("window %0d: %0d cycles from the first beat to the low cycle after the last", n,
+                      last_beat_at[n] - first_beat_at[n] + 2));
+      check(loaded_at[n] - 1 - first_beat_at[n] == 481,
+            $sformatf("window %0d: %0d cycles from the first beat to the set's first loaded cycle", n,
+                      loaded_at[n] - 1 - first_beat_at[n]));
+      check(last_write_at[n] == loaded_at[n] - 1,
+            $sformatf("window %0d: the last word lands %0d cycles after the set is loaded", n,
+                      last_write_at[n] - loaded_at[n] + 1));
+    end
+    $display("window 0: beats taken at edges %0d to %0d, last word written at %0d, set loaded at %0d; window 1's first beat at %0d",
+             first_beat_at[0], last_beat_at[0], last_write_at[0], loaded_at[0] - 1, first_beat_at[1]);
+    end_case();
+
+    begin_case("window writer: next window into the other set behind row 79's last words");
+    check(first_beat_at[1] == loaded_at[0],
+          $sformatf("window 1's first beat taken %0d cycles after the end of set 0's first loaded cycle",
+                    first_beat_at[1] - loaded_at[0]));
+    check(write_errors == 0 && writes_done == 960, "window 0 or 1 not in its set");
+    stop_phase();
+    end_case();
+
+    begin_case("window writer: beats with random gaps");
+    clk_reset();
+    mark_unused(UNUSED_WORD);
+    load_windows(2, 40, 8000);
+    check(write_errors == 0, $sformatf("%0d window writes off the layout", write_errors));
+    check(ready_errors == 0, $sformatf("%0d cycles with win_ready off the rule", ready_errors));
+    check(writer_low[0] == 80 && writer_low[1] == 80,
+          $sformatf("%0d and %0d cycles low from the writer", writer_low[0], writer_low[1]));
+    check_stored(0, UNUSED_WORD);
+    check_stored(1, UNUSED_WORD);
+    stop_phase();
+    end_case();
+
+    // rst_n while the second window loads into set 1: in the cycle that
+    // writes a row's word 5, or in a cycle that the writer holds win_ready
+    // low. The next window must go to set 0 from its first beat.
+    for (int variant = 0; variant < 4; variant++) begin
+      int row;
+      bit word_five;
+      word_five = (variant < 2);
+      row       = (variant % 2 == 0) ? ((variant == 0) ? 37 : 20) : 79;
+      begin_case($sformatf("window writer: rst_n in the cycle %s row %0d, next window into set 0",
+                           word_five ? "that writes word 5 of" : "with win_ready low after", row));
+      clk_reset();
+      mark_unused(UNUSED_WORD);
+      start_phase(2, 0);
+      restart_monitors();
+      win_gap = 0;
+      src_gap = 0;
+      if (word_five) begin
+        wait_beat(400 + 5 * row + 4);
+        @(negedge clk);
+        rst_n       = 1'b0;
+        ready_check = 1'b0;
+        @(negedge clk);
+        check(u_dut.rst === 1'b1 && u_dut.u_input.u_window.wr_en === 1'b1 &&
+              u_dut.u_input.u_window.wr_set === 1'b1 && u_dut.u_input.u_window.wr_odd === 1'(row % 2) &&
+              u_dut.u_input.u_window.wr_addr == 8'(6 * (row / 2) + 5),
+              "the reset missed the cycle that writes word 5");
+      end else begin
+        wait_beat(400 + 5 * row + 3);
+        rst_n = 1'b0;
+        @(negedge clk);
+        ready_check = 1'b0;
+        check(u_dut.rst === 1'b1 && u_dut.u_input.u_window.form_hold === 1'b1 && beats == 400 + 5 * row + 5,
+              "the reset missed the cycle that the writer holds win_ready low");
+      end
+      check(write_errors == 0, $sformatf("%0d window writes off the layout before the reset", write_errors));
+      finish_reset();
+      check(u_dut.u_input.state[0] == 2'd0 && u_dut.u_input.state[1] == 2'd0 && u_dut.u_input.load_set == 1'b0,
+            "sets not free, or loading not at set 0, after the reset");
+      load_windows(2, 0, 3000);
+      check(write_errors == 0, $sformatf("%0d window writes off the layout after the reset", write_errors));
+      check(ready_errors == 0, $sformatf("%0d cycles with win_ready off the rule", ready_errors));
+      check_stored(0, UNUSED_WORD);
+      check_stored(1, UNUSED_WORD);
+      stop_phase();
+      end_case();
+    end
+
 
     $display("input: %0d passed, %0d failed", passed, failed);
     finished = 1'b1;
