@@ -255,6 +255,8 @@ module ame_top_input_test (
   int src_sent;
   int cmd_sent;
   int cmd_limit;
+  int win_limit = 1 << 30;
+  int src_limit = 1 << 30;
   int frees;
   int searches;
 
@@ -282,9 +284,9 @@ module ame_top_input_test (
         accepted_at[cmd_sent] = $realtime - CLK_HALF;
         cmd_sent++;
       end
-      win_valid = (win_sent < 400 * ctu_count) && ($urandom_range(0, 99) >= win_gap);
+      win_valid = (win_sent < 400 * ctu_count) && (win_sent < win_limit) && ($urandom_range(0, 99) >= win_gap);
       win_data  = win_valid ? window[win_sent / 400][win_sent % 400] : 'x;
-      src_valid = (src_sent < 256 * ctu_count) && ($urandom_range(0, 99) >= src_gap);
+      src_valid = (src_sent < 256 * ctu_count) && (src_sent < src_limit) && ($urandom_range(0, 99) >= src_gap);
       src_data  = src_valid ? source[src_sent / 256][src_sent % 256] : 'x;
       cmd_valid = (cmd_sent < cmd_limit) && ($urandom_range(0, 99) >= cmd_gap);
       cmd_data  = cmd_valid ? command[cmd_sent] : 'x;
@@ -579,6 +581,30 @@ module ame_top_input_test (
       end
     end
   endtask
+
+  // Set ownership: a write reaches only a set that the input unit owns,
+  // a read only one that the search or the warp owns.
+  int owner_errors = 0;
+  int warp_read_cycles;
+  int load_beside_warp;
+
+  always @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      if (macro_en[m] === 1'b1) begin
+        if (macro_we[m] === 1'b1 && u_dut.own_input[m / 2] !== 1'b1 ||
+            macro_we[m] === 1'b0 && u_dut.own_search[m / 2] !== 1'b1 && u_dut.own_warp[m / 2] !== 1'b1) begin
+          owner_errors++;
+          $display("FAIL W%0d %s by no owner at %0t", m, macro_we[m] ? "written" : "read", $realtime);
+        end
+      end
+    end
+    if (u_dut.own_warp[0] === 1'b1 && macro_en[1:0] != 2'b00 && macro_we[1:0] == 2'b00) begin
+      warp_read_cycles++;
+      if (macro_en[3:2] != 2'b00 && macro_we[3:2] == 2'b11) begin
+        load_beside_warp++;
+      end
+    end
+  end
 
   // A clk reset from the port, four cycles long, with the drivers off.
   // finish_reset ends one that the caller has started.
@@ -897,6 +923,37 @@ module ame_top_input_test (
       end_case();
     end
 
+    // set 1 loads while the warp reads set 0
+    begin_case("next window into the other set while the warp reads the current one");
+    clk_reset();
+    cycles = 0;
+    while (u_dut.cfg_present !== 1'b1 && cycles < 200) begin
+      @(negedge clk);
+      cycles++;
+    end
+    start_phase(2, 2);
+    restart_monitors();
+    win_limit        = 400;
+    src_limit        = 256;
+    warp_read_cycles = 0;
+    load_beside_warp = 0;
+    cycles           = 0;
+    while (warp_read_cycles == 0 && cycles < 20000) begin
+      @(negedge clk);
+      cycles++;
+    end
+    check(warp_read_cycles > 0, "the warp never read set 0");
+    win_limit = 1 << 30;
+    src_limit = 1 << 30;
+    wait_results(40000);
+    check(load_beside_warp > 0, "no window write into set 1 while the warp read set 0");
+    check(owner_errors == 0, $sformatf("%0d window accesses by no owner", owner_errors));
+    check(write_errors == 0 && writes_done == 960, $sformatf("%0d window writes off the layout", write_errors));
+    check_stored(1, UNUSED_WORD);
+    $display("%0d cycles with a warp read of set 0, %0d of them with a write into set 1",
+             warp_read_cycles, load_beside_warp);
+    stop_phase();
+    end_case();
 
     $display("input: %0d passed, %0d failed", passed, failed);
     finished = 1'b1;

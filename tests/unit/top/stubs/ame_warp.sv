@@ -4,7 +4,8 @@
 // ==========================================================================
 
 // CU i of a CTU leaves with sad = best ^ src[i][17:0] ^ even[i][17:0] ^
-// odd[i][35:18] and cpv1_y ^ mul, after a random delay; the end record
+// odd[i][35:18] and cpv1_y ^ mul, after a random delay, in which the
+// window word is read again in every cycle but the last two; the end record
 // counts the CUs.
 module ame_warp (
   input  logic         clk,
@@ -95,6 +96,10 @@ module ame_warp (
             delay <= delay - 16'd1;
           end else if (!src_rd_en) begin
             phase <= FORM;
+          end
+          if (delay > 16'd2) begin
+            win_rd_en_even <= 1'b1;
+            win_rd_en_odd  <= 1'b1;
           end
         end
         FORM: begin
