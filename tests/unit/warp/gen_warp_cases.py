@@ -370,6 +370,14 @@ def layout_case(rng, coverage):
             cus.append(make_cu(cu_x, cu_y, 2, 2, cpv0, cpv0, (1 << 18) - 1))
         queue, records, reads = finish_ctu(ctu, cus, coverage)
         ctus.append((ctu, queue, records, reads))
+
+        # every x that a block can start at, so every byte of every stored word
+        placed = {x for cu in cus
+                  for row in m.warp_cu(ctu["window"], ctu["source"], cu, pred_x, pred_y, 255)["positions"]
+                  for x, _ in row}
+        missing = sorted(set(range(m.WINDOW_CLIP + 1)) - placed)
+        if missing:
+            raise SystemExit(f"layout: no block at window x {missing}")
     return ctus
 
 
