@@ -398,3 +398,15 @@ covers it.
      - The case covers every x from 0 to 76, which is every byte that a
        block can start in, and its check asserts all 77.
      - ``tests/gen_cases.py`` (stress check)
+   * - E9
+     - Found by the warp unit bench after the change, not by the reading:
+       a CU holds its table entry until its record leaves, about 25 cycles
+       after its reads, so with three entries a run of 8x8 CUs left one
+       read cycle idle in every three CUs. A full CTU took 4,648 cycles
+       against the specified 4,628, and the bench's ``layout`` case 1,260
+       against 1,212.
+     - minor
+     - The warp's table holds four CUs, and the reads of any CU mix then
+       run back to back.
+     - warp unit bench, cycles of every CTU against two read cycles a
+       block and 20 (all cases pass with four entries)

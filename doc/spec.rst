@@ -440,7 +440,7 @@ The warp unit takes the CU queue, the context of the set in post
 (``ctx_pred_x``, ``ctx_pred_y``, ``ctx_mul``, ``ctx_tag``), and reads the
 window and source through ports named as the search unit's. It drives
 ``rec_valid`` and ``rec_data`` (the record as it leaves the block) and takes
-``rec_ready``. It holds up to three CUs in its table. It pulses ``ctu_done``
+``rec_ready``. It holds up to four CUs in its table. It pulses ``ctu_done``
 in the cycle after the edge that takes
 the end record, and takes no CU of the next CTU before then. The scheduler
 switches the warp's context and SRAM ports at the edge that samples
@@ -457,7 +457,10 @@ takes 5,653 cycles a CTU at LANES = 12 (section 5.6), whatever the samples.
 The warp takes two read cycles for each warped block (section 3.3), and a
 CTU has at most 2,304 of them, one for each subblock of each of its 196 CUs
 when every CU passes its fit, so it takes at most 4,608 read cycles and 20
-of pipeline, W = 4,628. The window takes L = 481 cycles from its first beat
+of pipeline, W = 4,628. A CU holds its entry of the warp's table for about
+25 cycles beyond its reads, until its record leaves, so the table holds four
+CUs: with three, a run of 8x8 CUs (eight read cycles each) left one read
+cycle idle in every three CUs. The window takes L = 481 cycles from its first beat
 to the set's first loaded cycle, and the source, in its own macro, 257. The
 fit's figure, F = 3,391, is the largest that its unit bench measures over
 its cases (section 5.5), not a derived bound.

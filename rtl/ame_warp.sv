@@ -4,7 +4,7 @@
 // ==========================================================================
 
 module ame_warp #(
-  parameter int DEPTH = 3
+  parameter int DEPTH = 4
 ) (
   input  logic          clk,
   input  logic          rst,
