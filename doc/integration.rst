@@ -200,17 +200,34 @@ interface document (section 7).
 8 Rate
 ======
 
-The block takes one CTU per 5,776 cycles on the sustained workload of the
-testbench (run r06), against the limit of 8,800. The rate depends on
-content, because a warped reference block that spans two window words takes
-four reads instead of two. On a generated case in which every block does
-(``make bench-worst``), each CTU takes 9,236 cycles, above the limit and
-above the 8,986 cycles that 4K60 needs, so 4K60 does not hold for a frame
-made entirely of such CTUs (about 58.4 frames a second). While such CTUs
-run, the input port waits on the warp: ``win_ready`` stays low for up to
-8,836 cycles of each CTU period, ``src_ready`` for up to 8,980 and
-``cmd_ready`` for up to 9,235, against 5,661, 5,805 and 5,652 on the
-workload. ``res_valid`` is low for up to 1,359 cycles between records. The
+The block takes one CTU per 5,675 cycles on the sustained workload of the
+testbench (RTL at commit ``cba6584``), against the limit of 8,800 and the 8,986 cycles that 4K60
+needs. The window is stored six words a row at a stride of 13 samples
+(specification, section 3.1), so every warped block takes two reads
+whatever its vector, and the rate no longer depends on content. The
+specification (section 5.4) bounds the period at 8,022 cycles for any
+content, and in practice the search sets it. The two cases that give the
+warp its most work, ``worst`` (every CU passes and every block would have
+spanned two words of the release 1.0 layout) and ``stress`` (every CU
+passes, blocks at every window x and clipped at each edge), each take 5,655
+cycles per CTU (``make bench-worst``, which fails above 8,800). Release 1.0
+took 9,236 cycles per CTU on ``worst``.
+
+Table 5 gives what the top sees at the ports on these runs, as the longest
+time that each ready or valid is low in the steady state, from the RTL
+simulation of the testbench at commit ``cba6584``.
+
+============  ===============  ===============  ===============
+Port          ``workload``     ``worst``        ``stress``
+============  ===============  ===============  ===============
+win_ready     5,342 cycles     5,176 cycles     5,176 cycles
+src_ready     5,565 cycles     5,399 cycles     5,399 cycles
+cmd_ready     5,654 cycles     5,654 cycles     5,654 cycles
+res_valid     1,139 cycles     973 cycles       973 cycles
+============  ===============  ===============  ===============
+
+``win_ready`` is also low in the cycle after each row's fifth window word,
+so a window takes at least 480 cycles (interface document, section 4). The
 top must hold window, source and command words while these readies are
 low, and lose none.
 

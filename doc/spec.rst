@@ -502,8 +502,13 @@ edge of the window. While such CTUs run, the search sets the period, and
 ``win_ready`` is low from the end of a load until the set is free again,
 about 5,180 cycles of each period, plus one cycle in six during the load.
 ``src_ready`` is low for about 5,400 cycles, and ``cmd_ready`` while both
-command-queue entries hold a CTU that waits for the search. Section 8 gives
-the measured figures.
+command-queue entries hold a CTU that waits for the search.
+
+The RTL simulation of the testbench at commit ``cba6584`` measures 5,655
+cycles per CTU on both cases and 5,675 on the sustained workload. On both
+cases ``win_ready`` is low for at most 5,176 cycles at a time,
+``src_ready`` for 5,399 and ``cmd_ready`` for 5,654, and ``res_valid`` for
+973 between records.
 
 5.5 Fit pipeline
 ----------------
