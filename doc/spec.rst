@@ -626,9 +626,10 @@ standard cells, of which the fit unit took 48,651 cells. The planned block
 was about 50,000 placed cells. A search lane costs about 1,040 cells, so the
 smallest accepted lane count, 12, comes nearest the plan, and LANES is 12.
 The fit unit was then reduced to about 29,700 cells by taking pass 2 one
-pair a cycle (section 5.5). The netlist of the frozen RTL, with the
-register file's eight 64:1 read ports of section 5.5, has 57,212 cells and
-8,751.8 um2, with 12,510 registers.
+pair a cycle (section 5.5). The netlist of release 1.0's RTL, with the
+register file's eight 64:1 read ports of section 5.5, had 57,212 cells and
+8,751.8 um2, with 12,510 registers. The window layout of section 3.1 brings
+the netlist to 59,581 cells and 9,168.9 um2, with 13,320 registers.
 
 6.2 Outline
 -----------
@@ -640,8 +641,11 @@ clock tree, timing repair and hold cells were allowed 10% on top. The core
 was then (1.10 x 9,482.6 + 9,129.1) / 0.53 = 36,906 um2, which at 1.4:1 and
 on the row and site grid is 601 rows by 4,209 sites, 227.29 x 162.27 um. The
 die adds 1.08 um on each side, 229.45 x 164.43 um, 37,728 um2. The outline
-is fixed. The frozen RTL gives 9,663.8 um2 of standard cells after the
+is fixed. Release 1.0's RTL gave 9,663.8 um2 of standard cells after the
 scan swap, which is 51.0% of the core, and 53.6% with the 10% allowance.
+The RTL with the window layout of section 3.1 gives 10,139.9 um2, 52.2% of
+the core and 55.0% with the allowance, and the routed block of run r08
+fills 55.8% of the core.
 
 6.3 Placement of the units
 --------------------------
