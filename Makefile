@@ -130,10 +130,12 @@ finish:    $(FLOW_DIR)/6_final.odb
 
 CORNERS := SS TT FF
 
+MODES   := func shift
+
 .PHONY: views
 views: $(VIEWS_DIR)/ame.gds $(VIEWS_DIR)/ame.lef $(VIEWS_DIR)/ame.v $(VIEWS_DIR)/ame.spef \
        $(foreach corner,$(CORNERS),$(VIEWS_DIR)/ame_$(corner).lib) \
-       $(VIEWS_DIR)/ame_func.sdc $(VIEWS_DIR)/ame_shift.sdc $(VIEWS_DIR)/port_budgets.txt
+       $(foreach mode,$(MODES),$(VIEWS_DIR)/ame_$(mode).sdc) $(VIEWS_DIR)/port_budgets.txt
 
 $(VIEWS_DIR)/ame.gds: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(VIEWS_DIR)
@@ -143,13 +145,23 @@ $(VIEWS_DIR)/ame.spef: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(VIEWS_DIR)
 	cp $(FLOW_DIR)/6_final.spef $@
 
-# Sourced constraint files are inlined, so that each mode is one file
-$(VIEWS_DIR)/ame_%.sdc: constraints/ame_%.sdc $(SDC_FILES)
-	@mkdir -p $(VIEWS_DIR)
-	awk '/^source constraints\// { while ((getline line < $$2) > 0) print line; close($$2); next } { print }' $< > $@
+# Each mode's SDC in one file that reads alone, with the register that the
+# port budgets count from written in. Each corner is timed in its own
+# session first, then a session with every corner picks the register and
+# writes the file.
+define handoff_sdc
+$(VIEWS_DIR)/arrival_$(1)_%.txt: $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/ame.spef $(SDC_FILES) \
+                                 flow/7_sdc.tcl flow/settings.tcl
+	$$(call pnr_run,flow/7_sdc.tcl,$(VIEWS_DIR)/sdc_$(1)_$$*.log,AME_VIEWS=$(VIEWS_DIR) AME_MODE=$(1) AME_CORNERS=$$*)
 
-# The timing models come from an SDC without the input driver, which would
-# count into every arc of the model
+$(VIEWS_DIR)/ame_$(1).sdc: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/arrival_$(1)_$(corner).txt)
+	$$(call pnr_run,flow/7_sdc.tcl,$(VIEWS_DIR)/sdc_$(1).log,AME_VIEWS=$(VIEWS_DIR) AME_MODE=$(1) AME_CORNERS="$(CORNERS)")
+	@grep '^sdc: .* written' $(VIEWS_DIR)/sdc_$(1).log
+endef
+$(foreach mode,$(MODES),$(eval $(call handoff_sdc,$(mode))))
+
+# The timing models come from the functional SDC without the input driver,
+# which would count into every arc of the model
 $(VIEWS_DIR)/ame_model.sdc: $(VIEWS_DIR)/ame_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 

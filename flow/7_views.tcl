@@ -56,7 +56,8 @@ if {[llength $unmodelled]} {
 read_spef $views/ame.spef
 
 # The driving cell names the slow library and would count into every arc,
-# so the model is written from a copy of the constraints without it.
+# so the model is written from a copy of the constraints without it. The
+# model's constraints are the hand-off file, which reads alone.
 set sdc_file $::env(AME_SDC)
 set channel [open $sdc_file]
 set sdc_text [read $channel]
@@ -64,22 +65,23 @@ close $channel
 if {[regexp -line {^\s*set_driving_cell} $sdc_text]} {
     stop "$sdc_file sets a driving cell"
 }
-foreach {line sourced} [regexp -all -inline -line {^\s*source\s+(\S+)} $sdc_text] {
-    if {$sourced ne "/opt/signoff/sdc.tcl"} {
-        stop "$sdc_file sources $sourced, which must be inlined"
-    }
+if {[regexp -line {(?:^|[;\[\{])\s*source\s+(\S+)} $sdc_text -> sourced]} {
+    stop "$sdc_file sources $sourced"
 }
 
-# The views carry the budgets as the specification gives them, without the
-# layout stages' input margin.
-set ::input_margin_ps 0
-set ::clock_tree_built 1
+# Port budgets count from the register clock pin that the file names for
+# each clock. Its early and late arrival go to the log for the budget check.
+set references [dict create]
+foreach {match clock pin} [regexp -all -inline {\-clock\s+(\S+)\s+-reference_pin\s+\[get_pins\s+\{([^\}]+)\}\]} $sdc_text] {
+    dict set references $clock $pin 1
+}
 read_sdc $sdc_file
 
-# Port budgets count from the clock arrival at the register nearest the
-# mean. Its early and late arrival go to the log for the budget check.
 foreach clock {clk ring_clk} {
-    set reference [lindex [at_mean_arrival $clock] end]
+    if {![dict exists $references $clock] || [dict size [dict get $references $clock]] != 1} {
+        stop "$sdc_file must name one reference pin for $clock"
+    }
+    set reference [get_pins [dict keys [dict get $references $clock]]]
     with_output_to_variable text [list report_arrival -digits 3 $reference]
     if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         stop "no arrival at [get_full_name $reference]"
