@@ -135,7 +135,8 @@ MODES   := func shift
 .PHONY: views
 views: $(VIEWS_DIR)/ame.gds $(VIEWS_DIR)/ame.lef $(VIEWS_DIR)/ame.v $(VIEWS_DIR)/ame.spef \
        $(foreach corner,$(CORNERS),$(VIEWS_DIR)/ame_$(corner).lib) \
-       $(foreach mode,$(MODES),$(VIEWS_DIR)/ame_$(mode).sdc) $(VIEWS_DIR)/port_budgets.txt
+       $(foreach mode,$(MODES),$(VIEWS_DIR)/ame_$(mode).sdc) $(VIEWS_DIR)/sdc_check.txt \
+       $(VIEWS_DIR)/port_budgets.txt
 
 $(VIEWS_DIR)/ame.gds: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(VIEWS_DIR)
@@ -159,6 +160,22 @@ $(VIEWS_DIR)/ame_$(1).sdc: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/arrival_$(1)
 	@grep '^sdc: .* written' $(VIEWS_DIR)/sdc_$(1).log
 endef
 $(foreach mode,$(MODES),$(eval $(call handoff_sdc,$(mode))))
+
+# Every flavour of one corner and the SRAMs, as flow/settings.tcl reads them
+view_libs = $(foreach flavour,RVT LVT SLVT,$(call lib_set,$(flavour),$(1)) \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib) \
+            $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Each hand-off SDC is read alone on the final netlist at SS, and its port
+# slacks must match those of the sign-off SDC within 1 ps.
+$(VIEWS_DIR)/sdc_check.txt: $(foreach mode,$(MODES),$(VIEWS_DIR)/ame_$(mode).sdc) $(VIEWS_DIR)/ame.v \
+                            $(VIEWS_DIR)/ame.spef scripts/check_views_sdc.py scripts/port_slacks.tcl
+	$(PYTHON) scripts/check_views_sdc.py --netlist $(VIEWS_DIR)/ame.v --spef $(VIEWS_DIR)/ame.spef \
+	    --libs $(call view_libs,SS) --corner SS --work $(VIEWS_DIR)/sdc_check --jobs $(THREADS) \
+	    $(foreach mode,$(MODES),--mode $(mode) $(VIEWS_DIR)/ame_$(mode).sdc constraints/ame_$(mode).sdc) \
+	    > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
 
 # The timing models come from the functional SDC without the input driver,
 # which would count into every arc of the model
