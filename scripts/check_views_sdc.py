@@ -76,7 +76,8 @@ def run_sta(command, sdc, signoff, args, libraries, output, log):
 
 
 def read_slacks(path):
-    found = {"read_sdc": None, "messages": [], "sourced": [], "ports": {}, "constants": [], "clock_ports": [], "references": {}}
+    found = {"read_sdc": None, "messages": [], "sourced": [], "ports": {}, "constants": [], "clock_ports": [], "port_clocks": {},
+             "references": {}}
     ended = False
     for line in Path(path).read_text().splitlines():
         words = line_words(line)
@@ -89,6 +90,8 @@ def read_slacks(path):
         elif words[0] == "port":
             name, direction, late, early = words[1:]
             found["ports"][name] = (direction, number(late), number(early))
+        elif words[0] == "port_clock":
+            found["port_clocks"][words[1]] = words[2]
         elif words[0] == "clock_port":
             found["clock_ports"].append(words[1])
         elif words[0] == "constant":
@@ -126,10 +129,10 @@ def number(text):
     return float(text)
 
 
-# Differences by port group, direction and check, so that a shift common
-# to a whole group (another reference register) stands apart from a budget
-# that differs
-def compare(handoff, signoff, tolerance):
+# Differences by port group, clock, direction and check, so that a shift
+# common to a whole group (another reference register) stands apart from a
+# budget that differs
+def compare(handoff, signoff, clocks, tolerance):
     problems, groups, gaps = [], {}, []
     if set(handoff) != set(signoff):
         missing = sorted(set(signoff) ^ set(handoff))
@@ -142,7 +145,7 @@ def compare(handoff, signoff, tolerance):
                     problems.append(f"{port} {kind}: {ours} against {theirs} at sign-off")
                 continue
             gap = ours - theirs
-            key = (re.sub(r"_.*|\[.*", "", port), handoff[port][0], kind)
+            key = (re.sub(r"_.*|\[.*", "", port), clocks.get(port, "-"), handoff[port][0], kind)
             low, high, count = groups.get(key, (math.inf, -math.inf, 0))
             groups[key] = (min(low, gap), max(high, gap), count + 1)
             if abs(gap) > tolerance:
@@ -221,7 +224,7 @@ def main():
                 if set(found["references"]) != {"clk", "ring_clk"} or \
                         any(len(pins) != 1 for pins in found["references"].values()):
                     problems.append(f"the {role} file does not count from one register a clock")
-            gaps, groups = compare(ours["ports"], theirs["ports"], args.tolerance)
+            gaps, groups = compare(ours["ports"], theirs["ports"], ours["port_clocks"], args.tolerance)
             problems += gaps
             report.append(f"  ports compared: {len(set(ours['ports']) & set(theirs['ports']))}, "
                           f"held constant: {', '.join(ours['constants']) or 'none'}")
@@ -230,9 +233,9 @@ def main():
                 other, other_port = worst_slack(theirs["ports"], index, theirs["clock_ports"])
                 report.append(f"  worst {kind} port slack {slack:.2f} ps at {port} "
                               f"(sign-off SDC {other:.2f} ps at {other_port})")
-            report.append("  hand-off less sign-off slack by group, ps (least, most, ports):")
-            for (group, direction, kind), (low, high, count) in sorted(groups.items()):
-                report.append(f"    {group:<8} {direction:<6} {kind:<5} {low:+8.3f} {high:+8.3f} {count:5d}")
+            report.append("  hand-off less sign-off slack by port group and clock, ps (least, most, ports):")
+            for (group, clock, direction, kind), (low, high, count) in sorted(groups.items()):
+                report.append(f"    {group:<6} {clock:<9} {direction:<6} {kind:<5} {low:+8.3f} {high:+8.3f} {count:5d}")
             if problems:
                 failed = True
                 report.append(f"  FAIL, {len(problems)} problems:")

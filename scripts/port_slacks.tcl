@@ -56,12 +56,21 @@ if {!$failed} {
     set written $::env(AME_CHECK_OUT).sdc
     write_sdc $written
     set channel [open $written]
+    set text [read $channel]
+    close $channel
     set pattern {-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]}
     set references [dict create]
-    foreach {match clock name} [regexp -all -inline -line -- $pattern [read $channel]] {
+    set port_clocks [dict create]
+    foreach {match clock name} [regexp -all -inline -line -- $pattern $text] {
         dict set references $clock $name 1
     }
-    close $channel
+    set pattern {^set_(?:input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].*\[get_ports \{([^\}]+)\}\]$}
+    foreach {match clock name} [regexp -all -inline -line -- $pattern $text] {
+        dict set port_clocks $name $clock
+    }
+    dict for {name clock} $port_clocks {
+        puts $out [list port_clock $name $clock]
+    }
     dict for {clock names} $references {
         foreach name [dict keys $names] {
             set pin [get_pins $name]
