@@ -24,18 +24,18 @@ View                   Contents
 ``ame_FF.lib``         the functional constraints without the driving cell
 ``ame.v``              final netlist, scan stitched, without tap and fill cells
 ``ame.spef``           parasitics of the routed block
-``ame_func.sdc``,      constraints of the two modes, each in one file
-``ame_shift.sdc``
+``ame_func.sdc``,      constraints of the two modes, each one file that reads
+``ame_shift.sdc``      alone (section 1.2)
 ``port_budgets.txt``   port budgets against the SS and FF models
+``sdc_check.txt``      each SDC read alone, and its port slacks against the
+                       sign-off SDC (section 1.3)
 =====================  ==========================================================
 
 The timing models leave the input drivers out, so the top times its own
 drivers into the pins. The delay arcs of a model carry no derate, because
 the top applies its own to every cell, while its setup and hold arcs include
 the block's 5% derates. ``scan_en`` is held at 0 in the functional mode and
-has no arc in any model. The mode constraints source the sign-off command's
-SDC helper for the clock reference of the port budgets (``at_mean_arrival``),
-so the top must give that reference its own way.
+has no arc in any model.
 
 The SRAMs have a typical view only. Each model is written with that view at
 its own corner, under the 10% derate of the constraints, so every figure of
@@ -78,12 +78,151 @@ worse than the block's sign-off. The smallest margins, 12.0 ps on the
 pass-through inputs at SS and 20.1 ps on its outputs at FF, are those the
 top should watch.
 
+Table 2 counts from the register that each corner's own session found in
+run r06. Counted from the register that the views' SDC names (section
+1.2), ``make views`` on the same layout moves every margin by 0.9 ps or
+less, and the pass-through inputs keep 11.6 ps at SS.
+
+1.2 Constraints
+---------------
+
+Each mode has one SDC file that reads alone in OpenSTA and OpenROAD. It
+sources no other file, defines no procedure and writes every value out.
+Times are in ps and loads in fF, the units of the cell libraries.
+``flow/7_sdc.tcl`` writes it from the mode's sign-off constraints on the
+routed database and ``ame.spef``. Table 3 lists what each file holds.
+
+======================  ====================================  ====================================
+Constraint              ``ame_func.sdc``                      ``ame_shift.sdc``
+======================  ====================================  ====================================
+Clocks                  ``clk`` 909 ps, ``ring_clk``          ``clk`` and ``ring_clk`` 10 ns, in
+                        4,000 ps, both propagated             phase, both propagated
+Crossing                ``set_max_delay 909`` each way with   none, the clocks are one
+                        ``-ignore_clock_latency``, no hold    synchronous pair
+                        check
+Case analysis           ``scan_en`` at 0                      ``scan_en`` at 1
+Uncertainty             27 ps for setup, 10 ps for hold       as in func
+Derates                 5% early and late on cells and        as in func
+                        nets, 10% on the SRAM cells
+Driving cell and load   ``BUFx2_ASAP7_75t_R`` on every        as in func
+                        input, 4 fF on every output
+Port budgets            north 410, south 365, pass-through    as in func, but scan 4,000 ps
+(maximum)               500, ring 1,600 and scan 365 ps
+Port budgets            0 ps on every port                    as in func
+(minimum)
+Reference               one register clock pin for each       as in func
+                        clock (Table 4)
+======================  ====================================  ====================================
+
+Every budget counts from the clock pin of one register of its clock,
+written as ``-clock`` and ``-reference_pin``. Table 4 gives the registers
+that both files name on the layout of run r06, with the mean clock
+arrival at the registers at each corner and the named register's offset
+from it. A comment in each file records the same figures.
+
+============  =============================================  ======================  ===================
+Clock         Reference pin                                  Mean arrival (ps)       Offset (ps)
+                                                             SS, TT, FF              SS, TT, FF
+============  =============================================  ======================  ===================
+``clk``       ``u_input.g_set[1].stored[50]$_DFF_P_/CLK``    435.48, 309.00, 236.64  -0.26, +0.25, -0.21
+``ring_clk``  ``u_ring.u_node.sad_mul[5]$_SDFFE_PP0P_/CLK``  434.16, 303.31, 228.14  -0.01, -0.02, -0.02
+============  =============================================  ======================  ===================
+
+The means are those of ``ame.spef``, the flow's own extraction. Sign-off
+extracts afresh and reads the mean of ``ring_clk`` at SS 5.7 ps later
+(439.9 ps) and that of ``clk`` 0.9 ps earlier (434.6 ps). The reference
+register follows the tree in either extraction.
+
+Sign-off measures the budgets against the mean clock arrival at the port
+registers. In each corner's own session the sign-off command's helper
+resolves that arrival to the register whose arrival, midway between early
+and late, lies nearest the mean there, so sign-off counts from another
+register at each corner. A file names one register for each clock, so the
+views name the register that lies nearest the mean at every corner at
+once, as the helper resolves it with SS, TT and FF loaded in one session.
+Each corner is first timed in a session of its own, because several
+loaded corners can mix clock latencies. On this layout the means with
+every corner loaded equal those of the single sessions, and the named
+register lies within 0.26 ps of each corner's mean. Table 5 gives the
+``clk`` register that each corner's session finds alone, and its offset
+from the mean at every corner.
+
+========  ==================================================  =====  =====  =====
+Found at  Register                                            SS     TT     FF
+                                                              (ps)   (ps)   (ps)
+========  ==================================================  =====  =====  =====
+SS        ``u_fit.u_regfile.g_row[1].row_data[0]$_DFFE_PP_``  -0.01  -6.38  -9.71
+TT        ``u_mem.u_w2.rdata[81]$_DFF_P_``                    -2.70  0.00   +1.16
+FF        ``u_fit.u_residual.e3_error[1][2]$_DFFE_PP_``       -3.85  -1.09  0.00
+views     ``u_input.g_set[1].stored[50]$_DFF_P_``             -0.26  +0.25  -0.21
+========  ==================================================  =====  =====  =====
+
+No corner's own register serves the other corners, since each lies up to
+9.7 ps off their mean. For ``ring_clk`` every register found alone lies
+within 0.16 ps of the mean at every corner.
+
+The helper ranks registers by the midpoint of early and late arrival
+alone. Registers with the same midpoint split it differently, by a few ps
+at SS, and setup counts from the late arrival of the reference while hold
+counts from its early one. Another timer or another extraction therefore
+finds another register and places the budgets a few ps apart (section
+1.3).
+
+1.3 Check of the constraints
+----------------------------
+
+``make views`` reads each mode's SDC in a fresh OpenSTA session with the
+final netlist (``ame.v``), the SS Liberty of every threshold flavour and of
+the SRAMs, and ``ame.spef``. The check fails on any message or error of
+``read_sdc``, any sourced file, any name that matches nothing and any clock
+that does not count from exactly one register. A second session reads the
+mode's sign-off SDC in the same way, with its helper, and the setup and
+hold slack of every port at SS must agree within 1 ps.
+
+OpenSTA passes no clock through the kit's clock gate while case analysis
+holds its test enable at 1. With the kit's Liberty every register behind a
+gate therefore has no clock in shift mode, the reference of ``clk``
+included. The check reads copies of the flop libraries without that
+condition on the gate's clock arc, and a top that times shift mode in
+OpenSTA must do the same.
+
+Table 6 gives the outcome on the views of run r06's layout, from ``make
+views`` at this revision. Both files also read without a message in one
+OpenROAD session a mode, with the routed DEF.
+
+==================================  ==================================  ==================================
+Item                                ``ame_func.sdc``                    ``ame_shift.sdc``
+==================================  ==================================  ==================================
+messages of ``read_sdc``            none                                none
+files sourced                       none                                none
+ports compared                      1,037, ``scan_en`` held             1,037, ``scan_en`` held
+``clk`` register of the sign-off    ``u_warp.u_record.g_entry[2]``      as in func
+SDC in OpenSTA                      ``.sad[17]$_DFF_P_/CLK``
+slack difference, ``clk`` ports     setup 2.24 ps, hold 1.74 ps         as in func
+slack difference, ``ring_clk``      0.50 ps or less                     as in func
+ports
+verdict                             fail, slack comparison              fail, slack comparison
+==================================  ==================================  ==================================
+
+Both files read clean, and every budget, clock, derate and exception of
+the sign-off SDC holds in them, since each group of ports differs from it
+by one shift, constant within 0.003 ps. The slack comparison fails,
+because OpenSTA resolves the sign-off SDC's ``clk`` reference to a register
+whose late arrival at SS lies 2.24 ps after that of the named register
+and whose early arrival lies 1.74 ps before it. Sign-off itself resolved
+``clk`` at SS to ``u_warp.u_vector.mv_y[21]$_DFF_P_/CLK``, whose late
+arrival lies 1.76 ps from that of the register that OpenSTA finds when
+both are timed on ``ame.spef``, so the sign-off SDC read by two timers
+already places its budgets more than 1 ps apart. The comparison stays in
+and is open. The check was seen to fail on a file that sources the helper
+and on one with a misspelled reference pin.
+
 2 Outline and pins
 ==================
 
 The block is a rectangle at 1.4:1 with its long side west to east. The size
 is fixed at RTL freeze and given in the specification (section 6). Pins
-stand on every edge in the order of Table 3, buses from bit 0.
+stand on every edge in the order of Table 7, buses from bit 0.
 
 =======  ======  ========================================================
 Edge     Layer   Pins, in order
@@ -107,7 +246,7 @@ M1 to M7. M8 and M9 are free for the top.
 The position of every pin is given in the pin table (Ortler-AME affine
 motion estimator: pin table, ``doc/pins.rst``), which ``make pins`` writes
 from the routed layout of run r06 only once its pin order agrees with
-Table 3.
+Table 7.
 
 3 Power
 =======
@@ -133,7 +272,8 @@ clocks matched mean insertion delays, so any skew that the top adds between
 the two pins comes straight off the hold margin of the crossing and of scan
 chain 0. Port budgets count from the mean clock arrival
 at the block's registers, so the top balances its side to that arrival, as
-given by the timing models. In run r06 the mean register arrival at SS is
+given by the timing models. The views' SDC names the register that stands
+for that arrival (section 1.2). In run r06 the mean register arrival at SS is
 435 ps from the port for ``clk`` and 440 ps for ``ring_clk``, and the port
 registers lie within 30.4 ps of the mean.
 ``make clock-report`` gives the arrivals by group at each corner.
@@ -155,23 +295,23 @@ that each beat and credit leaves exactly two cycles after it entered, also
 across ``rst_n``. The stages have no reset: the top's own reset, which holds
 ``pt_in_valid`` and ``pt_credit_in`` low for two cycles, flushes them.
 
-Table 4 confirms each segment against the top's budget, from the sign-off
+Table 8 confirms each segment against the top's budget, from the sign-off
 of run r06 in functional mode. The slacks are the sign-off's own. The
 crossing wires run over the SRAM row with a repeater in each of the three
 pair channels, and their length is the routed length from the launching to
 the capturing register.
 
-==========================  ======  ========  =======  =======  ============  =========
-Segment                     Budget  Setup SS  Hold SS  Hold FF  Wire (um)     Repeaters
-                            (ps)    (ps)      (ps)     (ps)     longest       a wire
-==========================  ======  ========  =======  =======  ============  =========
-pt_in_* to west stage       500     28.5      71.6     15.3     -             -
-west to east stage          909     209.5     276.0    146.6    461.9         3
-east stage to pt_out_*      500     136.1     107.3    51.7     -             -
-pt_credit_in to east stage  500     154.9     57.2     26.5     -             -
-east to west stage          909     353.8     336.7    169.1    272.1         3
-west stage to pt_credit_out 500     242.1     113.5    53.8     -             -
-==========================  ======  ========  =======  =======  ============  =========
+===========================  ======  ========  =======  =======  ============  =========
+Segment                      Budget  Setup SS  Hold SS  Hold FF  Wire (um)     Repeaters
+                             (ps)    (ps)      (ps)     (ps)     longest       a wire
+===========================  ======  ========  =======  =======  ============  =========
+pt_in_* to west stage        500     28.5      71.6     15.3     -             -
+west to east stage           909     209.5     276.0    146.6    461.9         3
+east stage to pt_out_*       500     136.1     107.3    51.7     -             -
+pt_credit_in to east stage   500     154.9     57.2     26.5     -             -
+east to west stage           909     353.8     336.7    169.1    272.1         3
+west stage to pt_credit_out  500     242.1     113.5    53.8     -             -
+===========================  ======  ========  =======  =======  ============  =========
 
 The two cycles stand as long as the top keeps its 500 ps at each edge
 (input delay at most 500 ps and at least 0 ps, output delay likewise),

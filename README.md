@@ -74,8 +74,12 @@ What stays open or thin:
   exercised.
 - The kit gives no antenna rules and no device-level LVS deck, so those
   checks judged little.
-- The mode constraints of the hand-off source the sign-off command's SDC
-  helper for the port-budget reference.
+- The hand-off SDC of each mode reads alone and names the register that
+  the port budgets count from. Read in OpenSTA at SS on the layout of run
+  r06, its port slacks differ from those of the sign-off SDC by up to
+  2.24 ps, because that timer resolves the sign-off SDC to another
+  register, so `make views` fails its 1 ps comparison (integration notes,
+  section 1.3).
 
 The run records in `runs/` list the rest, and `doc/design_review.rst` lists
 every review finding with what covers it.
@@ -106,7 +110,7 @@ The tools that the flow needs are described in `tools/README.rst`; the
 | `make ci` | model tests, case check, unit benches, mutant kills, sign-off of lock, design, bench and mutants, the flow through global placement with its checks, equivalence |
 | `make finish` | routed, merged GDS in `build/flow` |
 | `make picture`, `make clock-report` | routed and floorplan pictures; clock insertion and skew by group |
-| `make views` | GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC per mode, and the port budgets against the models |
+| `make views` | GDS, abstract LEF, Liberty per corner, netlist, SPEF, an SDC per mode that reads alone and its check against the sign-off SDC, and the port budgets against the models |
 | `make pins RUN=name` | the pin table `doc/pins.rst`, once the layout's pin order agrees with the integration notes |
 | `make bench-worst` | the worst-case CTU rate |
 | `make path-groups`, `make passthru-report` | worst paths of each timing group, and the pass-through against its budgets, from a sign-off folder |
