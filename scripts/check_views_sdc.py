@@ -129,11 +129,15 @@ def number(text):
     return float(text)
 
 
-# Differences by port group, clock, direction and check, so that a shift
-# common to a whole group (another reference register) stands apart from a
-# budget that differs
-def compare(handoff, signoff, clocks, tolerance):
-    problems, groups, gaps = [], {}, []
+# Differences by port group, clock, direction and check. Both files count
+# the budgets from a register near the mean clock arrival, but the sign-off
+# helper picks its register again in each timer, among some thirty within
+# 0.1 ps of the mean, so a whole group may shift by the two registers'
+# difference in arrival. Within a group every port must shift alike, which
+# shows that the budgets, clocks, derates and exceptions are the same, and
+# the shift must not exceed the references' difference.
+def compare(handoff, signoff, clocks, references, spread_limit):
+    problems, groups = [], {}
     if set(handoff) != set(signoff):
         missing = sorted(set(signoff) ^ set(handoff))
         problems.append(f"ports differ: {', '.join(missing[:5])}")
@@ -148,13 +152,29 @@ def compare(handoff, signoff, clocks, tolerance):
             key = (re.sub(r"_.*|\[.*", "", port), clocks.get(port, "-"), handoff[port][0], kind)
             low, high, count = groups.get(key, (math.inf, -math.inf, 0))
             groups[key] = (min(low, gap), max(high, gap), count + 1)
-            if abs(gap) > tolerance:
-                gaps.append((abs(gap), port, kind, ours, theirs))
-    if gaps:
-        size, port, kind, ours, theirs = max(gaps)
-        problems.append(f"{len(gaps)} port slacks differ by more than {tolerance:g} ps, most at {port} {kind}: "
-                        f"{ours:.2f} ps against {theirs:.2f} ps with the sign-off SDC")
+    for (group, clock, direction, kind), (low, high, count) in sorted(groups.items()):
+        if high - low > spread_limit:
+            problems.append(f"{group} {clock} {direction} {kind}: slacks shift by {low:+.3f} to {high:+.3f} ps, "
+                            f"not alike (limit {spread_limit:g} ps)")
+        # the clock ports themselves have no clock of their own
+        bound = references.get(clock, max(references.values(), default=None) if clock == "-" else None)
+        if bound is None:
+            problems.append(f"{group} {clock} {direction} {kind}: no reference register to bound the shift")
+        elif max(abs(low), abs(high)) > bound + spread_limit:
+            problems.append(f"{group} {clock} {direction} {kind}: shift {max(abs(low), abs(high)):.3f} ps exceeds "
+                            f"the references' difference of {bound:.3f} ps")
     return problems, groups
+
+
+# Largest difference in early or late arrival between the two files'
+# reference registers, a clock
+def reference_gaps(ours, theirs):
+    gaps = {}
+    for clock in set(ours) & set(theirs):
+        if len(ours[clock]) == 1 and len(theirs[clock]) == 1:
+            (_, early, late), (_, other_early, other_late) = ours[clock][0], theirs[clock][0]
+            gaps[clock] = max(abs(early - other_early), abs(late - other_late))
+    return gaps
 
 
 def worst_slack(ports, index, skip):
@@ -174,7 +194,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--tolerance", type=float, default=1.0, help="ps")
+    parser.add_argument("--spread", type=float, default=0.05,
+                        help="ps that the slack shift may vary within a port group")
     parser.add_argument("--timeout", type=int, default=1800, help="s, each session")
     args = parser.parse_args()
 
@@ -224,7 +245,10 @@ def main():
                 if set(found["references"]) != {"clk", "ring_clk"} or \
                         any(len(pins) != 1 for pins in found["references"].values()):
                     problems.append(f"the {role} file does not count from one register a clock")
-            gaps, groups = compare(ours["ports"], theirs["ports"], ours["port_clocks"], args.tolerance)
+            references = reference_gaps(ours["references"], theirs["references"])
+            for clock, gap in sorted(references.items()):
+                report.append(f"  references of {clock} differ by at most {gap:.3f} ps in arrival")
+            gaps, groups = compare(ours["ports"], theirs["ports"], ours["port_clocks"], references, args.spread)
             problems += gaps
             report.append(f"  ports compared: {len(set(ours['ports']) & set(theirs['ports']))}, "
                           f"held constant: {', '.join(ours['constants']) or 'none'}")
