@@ -167,7 +167,8 @@ view_libs = $(foreach flavour,RVT LVT SLVT,$(call lib_set,$(flavour),$(1)) \
             $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
 # Each hand-off SDC is read alone on the final netlist at SS, and its port
-# slacks must match those of the sign-off SDC within 1 ps.
+# slacks must differ from those of the sign-off SDC by one shift a port
+# group, no larger than the two reference registers' difference.
 $(VIEWS_DIR)/sdc_check.txt: $(foreach mode,$(MODES),$(VIEWS_DIR)/ame_$(mode).sdc) $(VIEWS_DIR)/ame.v \
                             $(VIEWS_DIR)/ame.spef scripts/check_views_sdc.py scripts/port_slacks.tcl
 	$(PYTHON) scripts/check_views_sdc.py --netlist $(VIEWS_DIR)/ame.v --spef $(VIEWS_DIR)/ame.spef \

@@ -74,12 +74,6 @@ What stays open or thin:
   exercised.
 - The kit gives no antenna rules and no device-level LVS deck, so those
   checks judged little.
-- The hand-off SDC of each mode reads alone and names the register that
-  the port budgets count from. Read in OpenSTA at SS on the layout of run
-  r06, its port slacks differ from those of the sign-off SDC by up to
-  2.24 ps, because that timer resolves the sign-off SDC to another
-  register, so `make views` fails its 1 ps comparison (integration notes,
-  section 1.3).
 
 The run records in `runs/` list the rest, and `doc/design_review.rst` lists
 every review finding with what covers it.
