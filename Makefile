@@ -130,10 +130,13 @@ finish:    $(FLOW_DIR)/6_final.odb
 
 CORNERS := SS TT FF
 
+MODES   := func shift
+
 .PHONY: views
 views: $(VIEWS_DIR)/ame.gds $(VIEWS_DIR)/ame.lef $(VIEWS_DIR)/ame.v $(VIEWS_DIR)/ame.spef \
        $(foreach corner,$(CORNERS),$(VIEWS_DIR)/ame_$(corner).lib) \
-       $(VIEWS_DIR)/ame_func.sdc $(VIEWS_DIR)/ame_shift.sdc $(VIEWS_DIR)/port_budgets.txt
+       $(foreach mode,$(MODES),$(VIEWS_DIR)/ame_$(mode).sdc) $(VIEWS_DIR)/sdc_check.txt \
+       $(VIEWS_DIR)/port_budgets.txt
 
 $(VIEWS_DIR)/ame.gds: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(VIEWS_DIR)
@@ -143,13 +146,40 @@ $(VIEWS_DIR)/ame.spef: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(VIEWS_DIR)
 	cp $(FLOW_DIR)/6_final.spef $@
 
-# Sourced constraint files are inlined, so that each mode is one file
-$(VIEWS_DIR)/ame_%.sdc: constraints/ame_%.sdc $(SDC_FILES)
-	@mkdir -p $(VIEWS_DIR)
-	awk '/^source constraints\// { while ((getline line < $$2) > 0) print line; close($$2); next } { print }' $< > $@
+# Each mode's SDC in one file that reads alone, with the register that the
+# port budgets count from written in. Each corner is timed in its own
+# session first, then a session with every corner picks the register and
+# writes the file.
+define handoff_sdc
+$(VIEWS_DIR)/arrival_$(1)_%.txt: $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/ame.spef $(SDC_FILES) \
+                                 flow/7_sdc.tcl flow/settings.tcl
+	$$(call pnr_run,flow/7_sdc.tcl,$(VIEWS_DIR)/sdc_$(1)_$$*.log,AME_VIEWS=$(VIEWS_DIR) AME_MODE=$(1) AME_CORNERS=$$*)
 
-# The timing models come from an SDC without the input driver, which would
-# count into every arc of the model
+$(VIEWS_DIR)/ame_$(1).sdc: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/arrival_$(1)_$(corner).txt)
+	$$(call pnr_run,flow/7_sdc.tcl,$(VIEWS_DIR)/sdc_$(1).log,AME_VIEWS=$(VIEWS_DIR) AME_MODE=$(1) AME_CORNERS="$(CORNERS)")
+	@grep '^sdc: .* written' $(VIEWS_DIR)/sdc_$(1).log
+endef
+$(foreach mode,$(MODES),$(eval $(call handoff_sdc,$(mode))))
+
+# Every flavour of one corner and the SRAMs, as flow/settings.tcl reads them
+view_libs = $(foreach flavour,RVT LVT SLVT,$(call lib_set,$(flavour),$(1)) \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib) \
+            $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Each hand-off SDC is read alone on the final netlist at SS, and its port
+# slacks must differ from those of the sign-off SDC by one shift a port
+# group, no larger than the two reference registers' difference.
+$(VIEWS_DIR)/sdc_check.txt: $(foreach mode,$(MODES),$(VIEWS_DIR)/ame_$(mode).sdc) $(VIEWS_DIR)/ame.v \
+                            $(VIEWS_DIR)/ame.spef scripts/check_views_sdc.py scripts/port_slacks.tcl
+	$(PYTHON) scripts/check_views_sdc.py --netlist $(VIEWS_DIR)/ame.v --spef $(VIEWS_DIR)/ame.spef \
+	    --libs $(call view_libs,SS) --corner SS --work $(VIEWS_DIR)/sdc_check --jobs $(THREADS) \
+	    $(foreach mode,$(MODES),--mode $(mode) $(VIEWS_DIR)/ame_$(mode).sdc constraints/ame_$(mode).sdc) \
+	    > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# The timing models come from the functional SDC without the input driver,
+# which would count into every arc of the model
 $(VIEWS_DIR)/ame_model.sdc: $(VIEWS_DIR)/ame_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
