@@ -707,6 +707,13 @@ twelve bytes, and the write stage as before), and the two realigners 416
 never spans two words. The outline stays fixed, so the layout must absorb
 the cells inside it.
 
+The RTL is now frozen at commit ``cba6584``, the last that changed
+``rtl/``. Commit ``ca4ddc7`` brought the window layout, ``2a21851`` held
+the writer's row base without a constant bit, after the clock-tree stage of
+run r07 could not trace a scan chain past it, and ``cba6584`` gave the
+warp's table a fourth CU, after the warp unit bench measured 20 idle read
+cycles a CTU with three.
+
 7 Power, clock and test
 =======================
 

@@ -24,4 +24,6 @@ r03    GDS, whole sign-off, OPEN    +11.6      0        +2.6        0         0 
 r04    GDS, whole sign-off, PASS    +11.6      0        +3.6        0         0         68k    229.4 x 164.4
 r05    GDS, whole sign-off, PASS    +10.8      0        +7.6        0         0         70k    229.4 x 164.4
 r06    release 1.0, PASS            +10.8      0        +7.6        0         0         70k    229.4 x 164.4
+r07    placement, stopped at CTS    -103.6     -3,096   -           -         -         -      229.4 x 164.4
+r08    GDS, sign-off, FAIL record   +25.2      0        +6.0        0         0         72k    229.4 x 164.4
 =====  ===========================  =========  =======  ==========  ========  ========  =====  ==============
