@@ -410,3 +410,39 @@ covers it.
        run back to back.
      - warp unit bench, cycles of every CTU against two read cycles a
        block and 20 (all cases pass with four entries)
+
+The reading also worked the cases of Table 5 without finding a fault. Each
+has a unit test that runs the case on the RTL.
+
+.. list-table:: Table 5. Window layout cases worked without a fault
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Test
+   * - A warped block at x = 76 to 79 (clipped to 76, word 5 bytes 11 to
+       14), and at the window's first rows (y = 0) and last rows (y = 76,
+       rows 76 to 79), in both macros
+     - warp unit bench, case ``layout`` (x from -3 to 80, y = 0, 1, 75, 76)
+   * - Clipping at each edge (x < 0, x > 76, y < 0, y > 76)
+     - warp unit bench, case ``layout``; case ``stress`` of the testbench
+       (``make bench-worst``)
+   * - The last word of a row (word 5, samples 65 to 79, byte 15 zero) in
+       the writer, the realigner and the warp
+     - top unit bench, window writer test (all 240 words of each macro);
+       search unit bench, case ``last_rows``; warp case ``layout``
+   * - A next-window load into the other pair while the warp reads the
+       current one
+     - top unit bench, load into the other set while the warp reads (set
+       ownership checked in every cycle)
+   * - Window back-pressure while the stored writes outnumber the 400
+       beats, with beats back to back and with gaps
+     - top unit bench, window writer test (80 low cycles a window, 480
+       cycles back to back, random gaps)
+   * - A ``clk`` reset in mid-load, in the cycle that writes word 5 and in
+       a low ``win_ready`` cycle
+     - top unit bench, window writer test (rows 20, 37 and 79)
+   * - The search's tie order (section 4.1 of the specification) across
+       stored-word and aligned-word boundaries
+     - search unit bench at 12 and 16 lanes, case ``boundary_ties`` (178
+       tied subblocks whose candidates differ only at boundary columns)
