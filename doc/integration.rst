@@ -12,7 +12,9 @@ Ortler-AME affine motion estimator: integration
 
 ``make views`` builds the hand-off views from the routed database into
 ``build/views``. Table 1 lists them. The views described here were built by
-run r06, the sign-off of release 1.0 (commit ``b255981``).
+run r08 from the RTL at commit ``cba6584``, on the layout that the sign-off
+of run r08 read. That layout is the one of the coming release, whose run
+repeats the same flow from a clean checkout.
 
 =====================  ==========================================================
 View                   Contents
@@ -45,43 +47,54 @@ power. No port arc of a model passes through an SRAM.
 1.1 Port budgets against the models
 -----------------------------------
 
-Table 2 compares the SS and FF models of run r06 with the functional port
-budgets. The figure is the worst setup (inputs) or latest clock-to-output
-(outputs) of the group in the SS model, from an ideal clock edge and, for
-outputs, into 4 fF. Margin is what the model leaves of the budget once the
-period, the setup uncertainty, the budget's BUFx2 driver and the clock
-arrival at the reference register (385.0 ps early, 438.0 ps late at SS) are
-counted. Hold margin is the same at FF against the minimum budget of 0 ps.
-Every group keeps its budget in both models.
+Table 2 compares the SS and FF models of run r08 with the functional port
+budgets, as ``port_budgets.txt`` gives them. The figure is the worst setup
+(inputs) or latest clock-to-output (outputs) of the group in the SS model,
+from an ideal clock edge and, for outputs, into 4 fF. Margin is what the
+model leaves of the budget once the period, the setup uncertainty, the 5%
+derate on delays, the budget's BUFx2 driver and the clock arrival at the
+reference register are counted. Hold margin is the same at FF against the
+minimum budget of 0 ps. Every group keeps its budget in both models.
+
+The reference registers are those that the views' SDC names (section 1.2).
+Their clock arrival is measured in each model's own session, with an ideal
+edge at the clock pin and without the BUFx2 driver of the constraints. At
+SS ``clk`` reaches its register 353.3 ps early and 408.8 ps late, and
+``ring_clk`` 387.2 ps early and 438.4 ps late. At FF the figures are 196.1
+and 226.0 ps for ``clk`` and 204.7 and 231.1 ps for ``ring_clk``.
 
 =========================  ====  ======  =========  ===========  ===========
 Ports                      Dir   Budget  SS figure  SS margin    FF margin
                                  (ps)    (ps)       (setup, ps)  (hold, ps)
 =========================  ====  ======  =========  ===========  ===========
-win, src, cmd, rst_n       in    410     -81.7      90.4         24.8
-win, src, cmd              out   410     756.9      62.2         42.8
-res                        in    365     -95.5      111.1        56.4
-res                        out   365     760.2      103.7        23.0
-pt (pass-through)          in    500     -97.0      12.0         29.3
-pt (pass-through)          out   500     643.0      91.8         20.1
-ring_in, ring_rst_n        in    1,600   175.3      1,735.3      23.6
-ring_out                   out   1,600   868.4      1,848.2      55.9
-scan_in (clk chains)       in    365     -133.8     187.8        32.4
-scan_in[0] (ring_clk)      in    365     -199.6     3,349.1      36.0
-scan_out                   out   365     731.8      133.6        25.1
+win, src, cmd, rst_n       in    410     -22.9      57.3         27.0
+win, src, cmd              out   410     698.6      91.8         33.4
+res                        in    365     -79.0      128.0        41.8
+res                        out   365     706.7      128.3        22.5
+pt (pass-through)          in    500     -108.0     45.4         24.7
+pt (pass-through)          out   500     614.4      90.2         17.2
+ring_in, ring_rst_n        in    1,600   341.2      1,568.4      24.1
+ring_out                   out   1,600   1,183.5    1,517.5      79.7
+scan_in (clk chains)       in    365     -107.7     190.8        32.2
+scan_in[0] (ring_clk)      in    365     -235.1     3,383.7      25.5
+scan_out                   out   365     711.1      123.6        15.6
 =========================  ====  ======  =========  ===========  ===========
 
-The layout closes the ``clk`` inputs with 25 ps more than their budgets,
-because a model cannot credit the clock path that the reference register
-shares with the capturing register, and reads those inputs 11 to 18 ps
-worse than the block's sign-off. The smallest margins, 12.0 ps on the
-pass-through inputs at SS and 20.1 ps on its outputs at FF, are those the
-top should watch.
+The layout closes the north, south and pass-through inputs with 25 ps
+more than their budgets, because a model cannot credit the clock path that
+the reference register shares with the capturing register. In run r08 the
+SS model reads those inputs 17 to 19 ps worse than the block's sign-off,
+whose endpoint list at SS gives 76.7 ps of setup on the north inputs,
+147.2 ps on the south and 62.7 ps on the pass-through inputs. The smallest
+margins are those the top should watch. They are 45.4 ps of setup on the
+pass-through inputs at SS (``pt_in_valid``), and at FF 15.6 ps of hold on
+the scan outputs (``scan_out[12]``) and 17.2 ps on the pass-through
+outputs.
 
-Table 2 counts from the register that each corner's own session found in
-run r06. Counted from the register that the views' SDC names (section
-1.2), ``make views`` on the same layout moves every margin by 0.9 ps or
-less, and the pass-through inputs keep 11.6 ps at SS.
+Table 2 counts from the registers that the views' SDC names, at SS and at
+FF alike, so the models, the SDC and the table share one reference for
+each clock. Each model's session reads that register from the SDC and logs
+its arrival before it writes the model.
 
 1.2 Constraints
 ---------------
@@ -106,32 +119,30 @@ Derates                 5% early and late on cells and        as in func
                         nets, 10% on the SRAM cells
 Driving cell and load   ``BUFx2_ASAP7_75t_R`` on every        as in func
                         input, 4 fF on every output
-Port budgets            north 410, south 365, pass-through    as in func, but scan 4,000 ps
-(maximum)               500, ring 1,600 and scan 365 ps
-Port budgets            0 ps on every port                    as in func
-(minimum)
+Port budgets (maximum)  north 410, south 365, pass-through    as in func, but scan 4,000 ps
+                        500, ring 1,600 and scan 365 ps
+Port budgets (minimum)  0 ps on every port                    as in func
 Reference               one register clock pin for each       as in func
                         clock (Table 4)
 ======================  ====================================  ====================================
 
 Every budget counts from the clock pin of one register of its clock,
 written as ``-clock`` and ``-reference_pin``. Table 4 gives the registers
-that both files name on the layout of run r06, with the mean clock
+that both files name on the layout of run r08, with the mean clock
 arrival at the registers at each corner and the named register's offset
-from it. A comment in each file records the same figures.
+from it, as the comment in each file records them.
 
 ============  =============================================  ======================  ===================
 Clock         Reference pin                                  Mean arrival (ps)       Offset (ps)
                                                              SS, TT, FF              SS, TT, FF
 ============  =============================================  ======================  ===================
-``clk``       ``u_input.g_set[1].stored[50]$_DFF_P_/CLK``    435.48, 309.00, 236.64  -0.26, +0.25, -0.21
-``ring_clk``  ``u_ring.u_node.sad_mul[5]$_SDFFE_PP0P_/CLK``  434.16, 303.31, 228.14  -0.01, -0.02, -0.02
+``clk``       ``u_warp.u_sad.d1_src_even[5]$_DFF_P_/CLK``    406.11, 287.90, 221.15  -0.07, +0.03, +0.07
+``ring_clk``  ``u_ring.u_node.sad_mul[0]$_SDFFE_PP0P_/CLK``  435.74, 303.03, 227.04  -0.01, 0.00, +0.01
 ============  =============================================  ======================  ===================
 
-The means are those of ``ame.spef``, the flow's own extraction. Sign-off
-extracts afresh and reads the mean of ``ring_clk`` at SS 5.7 ps later
-(439.9 ps) and that of ``clk`` 0.9 ps earlier (434.6 ps). The reference
-register follows the tree in either extraction.
+The means are those of ``ame.spef``, the flow's own extraction. The
+sign-off of run r08 extracts afresh and reads the mean of ``ring_clk`` at SS
+5.2 ps later (441.0 ps) and that of ``clk`` 0.9 ps later (407.0 ps).
 
 Sign-off measures the budgets against the mean clock arrival at the port
 registers. In each corner's own session the sign-off command's helper
@@ -141,32 +152,34 @@ register at each corner. A file names one register for each clock, so the
 views name the register that lies nearest the mean at every corner at
 once, as the helper resolves it with SS, TT and FF loaded in one session.
 Each corner is first timed in a session of its own, because several
-loaded corners can mix clock latencies. On this layout the means with
-every corner loaded equal those of the single sessions, and the named
-register lies within 0.26 ps of each corner's mean. Table 5 gives the
-``clk`` register that each corner's session finds alone, and its offset
-from the mean at every corner.
+loaded corners can mix clock latencies. On the layout of run r08 the means
+with every corner loaded equal those of the single sessions to within
+0.01 ps, and the named registers lie within 0.08 ps (``clk``) and 0.02 ps
+(``ring_clk``) of each corner's mean. Table 5 gives the ``clk`` register
+that each corner's session finds alone, and its offset from the mean at
+every corner.
 
 ========  ==================================================  =====  =====  =====
 Found at  Register                                            SS     TT     FF
                                                               (ps)   (ps)   (ps)
 ========  ==================================================  =====  =====  =====
-SS        ``u_fit.u_regfile.g_row[1].row_data[0]$_DFFE_PP_``  -0.01  -6.38  -9.71
-TT        ``u_mem.u_w2.rdata[81]$_DFF_P_``                    -2.70  0.00   +1.16
-FF        ``u_fit.u_residual.e3_error[1][2]$_DFFE_PP_``       -3.85  -1.09  0.00
-views     ``u_input.g_set[1].stored[50]$_DFF_P_``             -0.26  +0.25  -0.21
+SS        ``u_fit.u_sched.g_ctx[0].u_ctx.nd[20]$_DFFE_PP_``   0.00   -1.93  -2.16
+TT        ``u_input.u_window.wr_data[101]$_DFF_P_``           +1.10  0.00   -0.85
+FF        ``u_fit.u_residual.e3_error[0][17]$_DFFE_PP_``      -0.81  +0.07  0.00
+views     ``u_warp.u_sad.d1_src_even[5]$_DFF_P_``             -0.07  +0.03  +0.07
 ========  ==================================================  =====  =====  =====
 
-No corner's own register serves the other corners, since each lies up to
-9.7 ps off their mean. For ``ring_clk`` every register found alone lies
-within 0.16 ps of the mean at every corner.
+Each corner's own register lies up to 2.2 ps off the mean of another
+corner, against 0.08 ps for the named register. For ``ring_clk`` the
+register that SS finds alone is the named one, and every register found
+alone lies within 0.28 ps of the mean at every corner.
 
 The helper ranks registers by the midpoint of early and late arrival
-alone. Registers with the same midpoint split it differently, by a few ps
-at SS, and setup counts from the late arrival of the reference while hold
-counts from its early one. Another timer or another extraction therefore
-finds another register and places the budgets a few ps apart (section
-1.3).
+alone. Registers with nearly the same midpoint split it differently, and
+setup counts from the late arrival of the reference while hold counts from
+its early one. Another timer or another extraction therefore finds another
+register and places the budgets apart, by up to 1.8 ps on the layout of
+run r08 (section 1.3).
 
 1.3 Check of the constraints
 ----------------------------
@@ -191,39 +204,53 @@ included. The check reads copies of the flop libraries without that
 condition on the gate's clock arc, and a top that times shift mode in
 OpenSTA must do the same.
 
-Table 6 gives the outcome on the views of run r06's layout, from ``make
-views`` at this revision. Both files also read without a message in one
-OpenROAD session a mode, with the routed DEF.
+Table 6 gives the outcome on the views of run r08, from ``make views``
+(``sdc_check.txt``), in ps. A shift is the hand-off file's port slack less
+the sign-off file's, for the ports of each clock. Both files also read
+without a message in one session of the router a mode, on the routed
+database of run r08.
 
-==================================  ==================================  ==================================
-Item                                ``ame_func.sdc``                    ``ame_shift.sdc``
-==================================  ==================================  ==================================
-messages of ``read_sdc``            none                                none
-files sourced                       none                                none
-ports compared                      1,037, ``scan_en`` held             1,037, ``scan_en`` held
-``clk`` register of the sign-off    ``u_warp.u_record.g_entry[2]``      as in func
-SDC in OpenSTA                      ``.sad[17]$_DFF_P_/CLK``
-slack difference, ``clk`` ports     setup 2.24 ps, hold 1.74 ps         as in func
-slack difference, ``ring_clk``      0.50 ps or less                     as in func
-ports
-references' difference in arrival   ``clk`` 2.24 ps, ``ring_clk``       as in func
-                                    0.50 ps
-verdict                             pass                                pass
-==================================  ==================================  ==================================
+===================================  ==============================================  =====================================
+Item                                 ``ame_func.sdc``                                ``ame_shift.sdc``
+===================================  ==============================================  =====================================
+messages of ``read_sdc``             none                                            none
+files sourced                        none                                            none
+ports compared                       1,037, ``scan_en`` held                         1,037, ``scan_en`` held
+``clk`` register, views' SDC         ``u_warp.u_sad.d1_src_even[5]$_DFF_P_/CLK``     as in func
+``clk`` register, sign-off SDC       ``u_fit.u_sums.t1_n[1][2]$_DFFE_PP_/CLK``       as in func
+``ring_clk`` register, views' SDC    ``u_ring.u_node.sad_mul[0]$_SDFFE_PP0P_/CLK``   as in func
+``ring_clk`` register, sign-off SDC  ``u_ring.u_node.res_thr[10]$_SDFFE_PP0P_/CLK``  as in func
+references' difference in arrival    ``clk`` 0.619, ``ring_clk`` 1.770               as in func
+shift, ``clk`` inputs                setup -0.428, hold -0.619                       setup -0.429 to -0.428, hold -0.619
+shift, ``clk`` outputs               setup +0.428, hold +0.619                       setup +0.428 to +0.429, hold +0.619
+shift, ``ring_clk`` inputs           setup +0.410 to +0.411, hold -1.770             setup +0.410 to +0.412, hold -1.770
+shift, ``ring_clk`` outputs          setup -0.410, hold +1.770                       setup -0.412 to -0.411, hold +1.770
+shift, clock pins                    0.000                                           ``clk`` setup +0.428, otherwise 0.000
+worst port slack, setup              59.33 at ``pt_in_valid``                        5,630.07 at ``scan_out[14]``
+                                     (sign-off SDC 59.76)                            (sign-off SDC 5,629.64)
+worst port slack, hold               27.94 at ``ring_in_data[13]``                   as in func
+                                     (sign-off SDC 29.71)
+verdict                              PASS                                            PASS
+===================================  ==============================================  =====================================
 
 Both files read clean, and every budget, clock, derate and exception of
 the sign-off SDC holds in them, since each group of ports differs from it
-by one shift, constant within 0.003 ps. OpenSTA resolves the sign-off
+by one shift, constant within 0.002 ps. OpenSTA resolves the sign-off
 SDC's ``clk`` reference to a register whose late arrival at SS lies
-2.24 ps after that of the named register and whose early arrival lies
-1.74 ps before it, which is the whole shift. Sign-off itself resolved
-``clk`` at SS to ``u_warp.u_vector.mv_y[21]$_DFF_P_/CLK``, whose late
-arrival lies 1.76 ps from that of the register that OpenSTA finds when
-both are timed on ``ame.spef``, so the sign-off SDC read by two timers
-already places its budgets a few ps apart. The check was seen to fail on
-a file that sources the helper, on one with a misspelled reference pin,
-and, with a fixed tolerance of 1 ps in place of the references'
-difference, on these files.
+0.43 ps before that of the named register and whose early arrival lies
+0.62 ps after it. Its ``ring_clk`` reference arrives after the named
+register, by 0.41 ps late and by 1.77 ps early. These differences are the
+whole shift. Sign-off itself resolved ``clk`` at SS to
+``u_input.u_queue.g_entry[0].stored[64]$_DFF_P_/CLK`` and ``ring_clk`` to ``u_ring.u_send.u_sync_ack.meta$_SDFF_PP0_/CLK``, whose
+arrivals lie up to 2.0 ps from those of the registers that OpenSTA finds
+when all are timed on ``ame.spef``, so the sign-off SDC read by two timers
+already places its budgets up to 2.0 ps apart.
+
+On the views of run r08 the check was seen to fail on a file that sources
+the block's common constraints, and with them the helper, and on one with
+a misspelled reference pin. A fixed tolerance of 1 ps in place of the
+references' difference would fail these files, because the hold slacks of
+the ``ring_clk`` ports shift by 1.77 ps. That case was not run on r08.
 
 2 Outline and pins
 ==================
@@ -253,7 +280,7 @@ M1 to M7. M8 and M9 are free for the top.
 
 The position of every pin is given in the pin table (Ortler-AME affine
 motion estimator: pin table, ``doc/pins.rst``), which ``make pins`` writes
-from the routed layout of run r06 only once its pin order agrees with
+from the routed layout of run r08 only once its pin order agrees with
 Table 7.
 
 3 Power
@@ -275,16 +302,27 @@ remainder.
 In functional operation ``clk`` (909 ps) and ``ring_clk`` (4 ns) are
 asynchronous, and the top must not time paths between them. In shift both
 pins must be driven from one tester clock at 100 MHz, in phase at the
-block's pins, and the top times the two clocks as one. The block gives both
-clocks matched mean insertion delays, so any skew that the top adds between
-the two pins comes straight off the hold margin of the crossing and of scan
-chain 0. Port budgets count from the mean clock arrival
-at the block's registers, so the top balances its side to that arrival, as
-given by the timing models. The views' SDC names the register that stands
-for that arrival (section 1.2). In run r06 the mean register arrival at SS is
-435 ps from the port for ``clk`` and 440 ps for ``ring_clk``, and the port
-registers lie within 30.4 ps of the mean.
-``make clock-report`` gives the arrivals by group at each corner.
+block's pins, and the top times the two clocks as one. Any skew that the
+top adds between the two pins comes straight off the hold margin of the
+crossing and of scan chain 0. Port budgets count from the mean clock
+arrival at the block's registers, so the top balances its side to that
+arrival, as given by the timing models. The views' SDC names the register
+that stands for that arrival (section 1.2).
+
+The sign-off of run r08 reads the mean register arrival from the port as
+407.0 ps for ``clk`` and 441.0 ps for ``ring_clk`` at SS, 289.4 and
+306.1 ps at TT, and 222.9 and 229.1 ps at FF. The layout delays the root of
+the ``ring_clk`` tree so that the two means meet (specification, section
+2.1), but in run r08 ``ring_clk`` arrives 34.0 ps after ``clk`` at SS and
+6.2 ps after it at FF. Sign-off timed shift mode with both pins in phase and
+met hold in it, by 23.2 ps at SS and 6.0 ps at FF over the whole block. The
+port registers of ``clk`` lie within 31.6 ps of the mean at SS (limit
+45.45 ps), and those of ``ring_clk`` within 1.4 ps.
+
+``make clock-report`` gives the arrivals by group at each corner on the
+flow's own extraction. For run r08 it gives means of 406.1 ps (``clk``) and
+435.7 ps (``ring_clk``) at SS, and puts the ``clk`` port registers up to
+32.5 ps off the mean.
 
 Both resets are synchronous and active low. At power-up both are held
 together, ``rst_n`` for at least 16 ``clk`` cycles and ``ring_rst_n`` for at
@@ -297,36 +335,37 @@ interface document (section 8) states what each does.
 The reference-pixel bus (``pt_in_*`` to ``pt_out_*``, 273 bits) and its
 credit (``pt_credit_in`` to ``pt_credit_out``) cross the block in exactly
 two ``clk`` cycles each way, through a register stage at each edge. The
-final netlist of run r06 was traced bit by bit: every bit passes exactly
+final netlist of run r08 was traced bit by bit: every bit passes exactly
 one register of each stage, in order, and no other. Every bench run checks
 that each beat and credit leaves exactly two cycles after it entered, also
 across ``rst_n``. The stages have no reset: the top's own reset, which holds
 ``pt_in_valid`` and ``pt_credit_in`` low for two cycles, flushes them.
 
 Table 8 confirms each segment against the top's budget, from the sign-off
-of run r06 in functional mode. The slacks are the sign-off's own. The
-crossing wires run over the SRAM row with a repeater in each of the three
-pair channels, and their length is the routed length from the launching to
-the capturing register.
+of run r08 in functional mode. The slacks are the sign-off's own, counted
+from the register that it resolves for ``clk`` at each corner (section
+1.2). The crossing wires run over the SRAM row with a repeater in each of
+the three pair channels, and their length is the routed length from the
+launching to the capturing register.
 
 ===========================  ======  ========  =======  =======  ============  =========
 Segment                      Budget  Setup SS  Hold SS  Hold FF  Wire (um)     Repeaters
                              (ps)    (ps)      (ps)     (ps)     longest       a wire
 ===========================  ======  ========  =======  =======  ============  =========
-pt_in_* to west stage        500     28.5      71.6     15.3     -             -
-west to east stage           909     209.5     276.0    146.6    461.9         3
-east stage to pt_out_*       500     136.1     107.3    51.7     -             -
-pt_credit_in to east stage   500     154.9     57.2     26.5     -             -
-east to west stage           909     353.8     336.7    169.1    272.1         3
-west stage to pt_credit_out  500     242.1     113.5    53.8     -             -
+pt_in_* to west stage        500     62.7      55.1     14.0     -             -
+west to east stage           909     198.5     288.2    143.1    482.6         3
+east stage to pt_out_*       500     141.7     103.1    48.0     -             -
+pt_credit_in to east stage   500     152.7     65.2     21.8     -             -
+east to west stage           909     378.2     316.4    169.3    275.5         3
+west stage to pt_credit_out  500     227.9     126.8    51.3     -             -
 ===========================  ======  ========  =======  =======  ============  =========
 
 The two cycles stand as long as the top keeps its 500 ps at each edge
 (input delay at most 500 ps and at least 0 ps, output delay likewise),
 counted from the mean clock arrival of section 4, with its own clock tree
 balanced to that arrival. Any skew between the top's registers and that
-arrival comes off the margins above, of which the smallest are 28.5 ps of
-setup and 15.3 ps of hold on the beat's inputs.
+arrival comes off the margins above, of which the smallest are 62.7 ps of
+setup and 14.0 ps of hold (at FF) on the beat's inputs.
 
 6 Scan
 ======
@@ -361,7 +400,7 @@ passes, blocks at every window x and clipped at each edge), each take 5,655
 cycles per CTU (``make bench-worst``, which fails above 8,800). Release 1.0
 took 9,236 cycles per CTU on ``worst``.
 
-Table 5 gives what the top sees at the ports on these runs, as the longest
+Table 9 gives what the top sees at the ports on these runs, as the longest
 time that each ready or valid is low in the steady state, from the RTL
 simulation of the testbench at commit ``cba6584``.
 
