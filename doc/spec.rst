@@ -50,8 +50,13 @@ figure that rests on them is an estimate.
 
 In ``shift`` both clock pins are driven from one tester clock at 100 MHz, in
 phase, so ``clk`` and ``ring_clk`` are one synchronous pair in that mode. The
-root of the ``ring_clk`` tree is delayed in layout until its registers'
-mean arrival meets that of ``clk`` at SS and FF.
+tree stage delays the root of the ``ring_clk`` tree by whole buffers, about
+31 ps each at SS, until its registers' mean arrival is nearest that of
+``clk`` at the worse of SS and FF. Timing repair and routing then move the
+``clk`` tree, so the final offset differs. In run r08 the match was 17.6 ps
+at the tree stage, and after routing ``ring_clk`` arrived 34.0 ps after
+``clk`` at SS and 6.2 ps after it at FF, with shift hold met at every
+corner.
 
 2.2 Modes
 ---------
