@@ -6,67 +6,68 @@ each 64x64 CTU it searches every 4x4 subblock over -8 to +7 pel, fits a
 4-parameter affine model to each of the 196 CUs with sides of 8, 16 and 32,
 rejects outliers and refits once, and keeps the CUs whose warped SAD passes
 a configured multiple of the search's. The fit reads a 64 x 10 register
-file through eight 64:1 ports, one for each of its lanes. The top's
+file through eight 64:1 ports, one for each of its lanes. The window is
+stored six words a row at a stride of 13 samples, so every warped block
+takes two reads and the CTU rate holds for any content. The top's
 reference-pixel bus crosses the block through two register stages, and
 configuration arrives on a register ring.
 
-![Floorplan of run r05: placed cells by unit, SRAMs and pins](runs/r05_floorplan.png)
+![Floorplan of run r08: placed cells by unit, SRAMs and pins](runs/r08_floorplan.png)
 
-The picture shows the placed cells of runs r05 and r06 (one layout) by unit, with the register
-file (red) and its eight sum lanes (light orange) at the centre, the SRAM
-row along the north edge and the pins outside each edge. The routed layout
-is in `runs/r05_routed.png`.
+The picture shows the routed block of run r08 by unit, with the search
+array (blue) in the west, the register file (red) and its eight sum lanes
+(light orange) at the centre, the warp (green) in the east, the SRAM row
+along the north edge and the pins outside each edge.
 
 ## Status
 
-**Release 1.0 is commit `b255981` (tag `v1.0`).** In a clean checkout of it,
-`make signoff` ended **SIGNOFF PASS** with 28 checks passed and every own
-check passed, and `signoff run signoff/ame.toml --release` on the same
-layout then ended **SIGNOFF PASS** with 29 checks passed, the release bars
-and the recorded figures included (run r06, `runs/r06_release.rst`). The
-block is signed off at the specification's targets. `runs/signoff.csv`
-holds the figures, and `signoff/pending` does not exist, because nothing is
-open in the sign-off.
+**Release 1.0 is commit `b255981` (tag `v1.0`)** and stands signed off
+(run r06, `runs/r06_release.rst`). It is rebuilt by checking that commit
+out into an empty folder and running `make signoff` there. Its rate
+depends on content: `test=worst` took 9,236 cycles per CTU, above the
+8,800 limit.
 
-The RTL is frozen at commit `9cd465c`, after the register file was rebuilt
-with the eight read and two write ports that the requirements give and the
-ready and valid outputs were taken off the reset tree. The outline is fixed
-at 229.45 x 164.43 um.
+The window layout of the specification (section 3.1) bounds the rate for
+every content. The RTL is frozen again at commit `cba6584` (specification,
+section 6.5). Run r08 built it inside the fixed outline (229.45 x 164.43 um)
+and passed 28 sign-off checks in the working checkout; its record check
+failed only because `runs/signoff.csv` still held release 1.0's figures.
+Release 1.1 is signed off from a clean checkout as run r09.
 
-Table 1 gives each target against its measured figure, all from run r06 at
-commit `b255981`, whose layout equals that of the closure run r05.
-Figures that rest on the SRAMs' typical-only views (IR drop, power, paths
-through the SRAMs) are estimates.
+Table 1 gives each target against its measured figure from run r08 at
+commit `cba6584`. Figures that rest on the SRAMs' typical-only views (IR
+drop, power, paths through the SRAMs) are estimates.
 
 | Target | Limit | Measured | Measured by |
 |---|---|---|---|
-| Setup at SS, 5% OCV | 0 ps or better | +10.8 ps | sign-off, both modes |
-| Hold at SS and FF | 0 ps or better | +13.8 ps (SS), +7.6 ps (FF) | sign-off, both modes |
-| Clock-pin slew | 60 ps | 49.9 ps | sign-off |
-| Port skew to the mean arrival | 45.45 ps | 30.4 ps | sign-off |
-| SLVT share of cells | at most 28% | 10.31% | `scripts/check_slvt.py` |
-| Static IR drop | 3% a rail | 0.54% | sign-off |
+| Setup at SS, 5% OCV | 0 ps or better | +25.2 ps | sign-off, both modes |
+| Hold at SS and FF | 0 ps or better | +23.2 ps (SS), +6.0 ps (FF) | sign-off, both modes |
+| Clock-pin slew | 60 ps | 56.6 ps | sign-off |
+| Port skew to the mean arrival | 45.45 ps | 31.6 ps | sign-off |
+| SLVT share of cells | at most 28% | 10.96% | `scripts/check_slvt.py` |
+| Static IR drop | 3% a rail | 0.55% | sign-off |
 | Register-file read | one cycle, eight 64:1 ports | one cycle, eight 64:1 ports of 10 bits | `scripts/check_rf_read.py`; RTL assertion |
 | Refit loop | at most 20 cycles | 11 cycles | fit unit bench; RTL assertion |
 | Pass-through latency | exactly two cycles | two cycles, every beat and credit | every bench run; final netlist traced |
-| Throughput, sustained workload | 8,800 cycles per CTU | 5,776 cycles per CTU | bench `test=workload` |
-| Utilization | 53% | 54.6% of the core | `scripts/check_floorplan.py` |
+| Throughput, sustained workload | 8,800 cycles per CTU | 5,675 cycles per CTU | bench `test=workload` |
+| Rate for any content | 8,800 cycles per CTU | 5,655 cycles per CTU (`worst`, `stress`); bound 8,022 | `make bench-worst`; specification, section 5.4 |
+| Utilization | 53% | 55.8% of the core | `scripts/check_floorplan.py` |
 | Die area (outline at freeze) | 37,728 um2 | 37,728 um2 | sign-off goal |
 
 What is closed: function (bench, gate-level simulation, coverage of 99.9%
 of lines and 99.8% of branches, 96.7% of mutants), equivalence, crossings,
-timing in both modes at every corner (in shift with `ring_clk` and `clk` as
-one synchronous pair), clock slew and port skew, electrical limits, IR drop,
-DRC, LVS and the die-area goal.
+timing in both modes at every corner, clock slew and port skew, electrical
+limits, IR drop, DRC, LVS, the die-area goal, the rate for every content,
+and hand-off constraints that read on their own.
 
 What stays open or thin:
 
-- The rate depends on content. A CTU in which every warped block spans two
-  window words takes 9,236 cycles (`make bench-worst`), above the 8,800
-  limit and the 8,986 that 4K60 needs; the specification (sections 5.4 and
-  8.1) states what the top sees and a change that would bound it.
-- Hold at FF keeps 7.6 ps, and the pass-through inputs keep 12.0 ps of
-  setup in the SS timing model and 15.3 ps of hold at FF in sign-off.
+- Hold at FF keeps 6.0 ps and the clock-pin slew 3.4 ps below its limit,
+  both thinner than in release 1.0.
+- The rate bound of 8,022 cycles rests on the fit's 3,391 cycles per CTU,
+  which its unit bench measures and which is not derived.
+- `ring_clk` arrives 34.0 ps after `clk` at SS in shift mode, where the
+  tree stage matched it within 17.6 ps; shift hold is met.
 - The sign-off's mutant check counts two mutants as survivors, because the
   top-level bench cannot see them. Each is killed by a unit-bench test
   (`make mutants-unit`).
@@ -106,6 +107,6 @@ The tools that the flow needs are described in `tools/README.rst`; the
 | `make picture`, `make clock-report` | routed and floorplan pictures; clock insertion and skew by group |
 | `make views` | GDS, abstract LEF, Liberty per corner, netlist, SPEF, an SDC per mode that reads alone and its check against the sign-off SDC, and the port budgets against the models |
 | `make pins RUN=name` | the pin table `doc/pins.rst`, once the layout's pin order agrees with the integration notes |
-| `make bench-worst` | the worst-case CTU rate |
+| `make bench-worst` | the worst-case CTU rate on the cases `worst` and `stress`, failing above 8,800 cycles |
 | `make path-groups`, `make passthru-report` | worst paths of each timing group, and the pass-through against its budgets, from a sign-off folder |
 | `make signoff` | the whole sign-off from a clean checkout, with the project's own checks |
