@@ -77,12 +77,23 @@ def read_list(path):
 def mutate(mutant, copy):
     """Apply the mutation to the copy of its file. The original text must
     stand exactly once in the file; a line other than the listed one is
-    reported but allowed, since edits elsewhere move it."""
+    reported but allowed, since edits elsewhere move it. Where the text
+    stands on several lines, 'after' names text that must stand on the
+    nearest line above the mutated one that holds any of it, and the hit
+    must be the only one that follows it."""
     source = ROOT / mutant["file"]
     text = source.read_text()
     lines = text.splitlines(keepends=True)
     hits = [number for number, line in enumerate(lines, 1) if mutant["original"] in line]
-    if len(hits) != 1 or text.count(mutant["original"]) != 1:
+    if "after" in mutant:
+        anchors = [number for number, line in enumerate(lines, 1) if mutant["after"] in line]
+        if len(anchors) != 1:
+            raise ValueError(f"'{mutant['after']}' stands on {len(anchors)} lines of {mutant['file']}, not one")
+        hits = [number for number in hits if number > anchors[0]][:1]
+        if not hits or any(line.strip() == "" for line in lines[anchors[0]:hits[0] - 1]):
+            raise ValueError(f"'{mutant['original']}' does not follow '{mutant['after']}' "
+                             f"in one block of {mutant['file']}")
+    elif len(hits) != 1 or text.count(mutant["original"]) != 1:
         raise ValueError(f"'{mutant['original']}' stands {text.count(mutant['original'])} times "
                          f"in {mutant['file']}, not once")
     number = hits[0]
