@@ -410,6 +410,16 @@ covers it.
        run back to back.
      - warp unit bench, cycles of every CTU against two read cycles a
        block and 20 (all cases pass with four entries)
+   * - E10
+     - Found by the release run's mutant check: with the form stage's reset
+       value inverted (mutant 94), the window writer writes word 0 once
+       more after a load completes, into row 79 of the loaded set. The
+       top-level bench does not see it, so the sign-off counts a survivor.
+     - minor
+     - None in the design. The top unit bench's window-writer test fails
+       on it (a window write to a set not being loaded).
+     - ``make mutants-unit`` (``window_form_valid_reset``, killed by the
+       top unit bench)
 
 The reading also worked the cases of Table 5 without finding a fault. Each
 has a unit test that runs the case on the RTL.
@@ -446,13 +456,3 @@ has a unit test that runs the case on the RTL.
        stored-word and aligned-word boundaries
      - search unit bench at 12 and 16 lanes, case ``boundary_ties`` (178
        tied subblocks whose candidates differ only at boundary columns)
-   * - E10
-     - Found by the release run's mutant check: with the form stage's reset
-       value inverted (mutant 94), the window writer writes word 0 once
-       more after a load completes, into row 79 of the loaded set. The
-       top-level bench does not see it, so the sign-off counts a survivor.
-     - minor
-     - None in the design. The top unit bench's window-writer test fails
-       on it (a window write to a set not being loaded).
-     - ``make mutants-unit`` (``window_form_valid_reset``, killed by the
-       top unit bench)
