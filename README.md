@@ -12,31 +12,40 @@ takes two reads and the CTU rate holds for any content. The top's
 reference-pixel bus crosses the block through two register stages, and
 configuration arrives on a register ring.
 
-![Floorplan of run r08: placed cells by unit, SRAMs and pins](runs/r08_floorplan.png)
+![Floorplan of runs r08 and r09 (one layout): placed cells by unit, SRAMs and pins](runs/r08_floorplan.png)
 
-The picture shows the routed block of run r08 by unit, with the search
+The picture shows the routed block of runs r08 and r09 by unit, with the search
 array (blue) in the west, the register file (red) and its eight sum lanes
 (light orange) at the centre, the warp (green) in the east, the SRAM row
 along the north edge and the pins outside each edge.
 
 ## Status
 
-**Release 1.0 is commit `b255981` (tag `v1.0`)** and stands signed off
-(run r06, `runs/r06_release.rst`). It is rebuilt by checking that commit
-out into an empty folder and running `make signoff` there. Its rate
-depends on content: `test=worst` took 9,236 cycles per CTU, above the
-8,800 limit.
+**Release 1.1 is commit `f37763c` (tag `v1.1`).** In a clean checkout of
+it, `make signoff THREADS=8 SIGNOFF_ARGS=--record` ended **SIGNOFF PASS**
+with 28 checks passed and every own check passed, and `signoff run
+signoff/ame.toml --release` on the same layout then ended **SIGNOFF PASS**
+with 29 checks passed, the release bars and the recorded figures included
+(run r09, `runs/r09_release.rst`). The block is signed off at the
+specification's targets inside the fixed outline (229.45 x 164.43 um).
+`runs/signoff.csv` holds the figures, and `signoff/pending` does not exist,
+because nothing is open in the sign-off.
 
-The window layout of the specification (section 3.1) bounds the rate for
-every content. The RTL is frozen again at commit `cba6584` (specification,
-section 6.5). Run r08 built it inside the fixed outline (229.45 x 164.43 um)
-and passed 28 sign-off checks in the working checkout; its record check
-failed only because `runs/signoff.csv` still held release 1.0's figures.
-Release 1.1 is signed off from a clean checkout as run r09.
+Release 1.1 stores the window six words a row at a stride of 13 samples
+(specification, section 3.1), so every warped block takes two reads and the
+CTU rate holds for every content. The RTL is frozen at commit `cba6584`
+(specification, section 6.5). The hand-off SDC of each mode reads on its
+own (integration notes, section 1.2).
 
-Table 1 gives each target against its measured figure from run r08 at
-commit `cba6584`. Figures that rest on the SRAMs' typical-only views (IR
-drop, power, paths through the SRAMs) are estimates.
+Release 1.0, commit `b255981` (tag `v1.0`, run r06), stays signed off for
+its own RTL, whose rate depends on content (`test=worst` took 9,236 cycles
+per CTU, above the 8,800 limit). It is rebuilt by checking that commit out
+into an empty folder and running `make signoff` there, as its README says.
+
+Table 1 gives each target against its measured figure from run r09 at
+commit `f37763c`, whose layout and figures equal those of run r08.
+Figures that rest on the SRAMs' typical-only views (IR drop, power, paths
+through the SRAMs) are estimates.
 
 | Target | Limit | Measured | Measured by |
 |---|---|---|---|
@@ -68,9 +77,9 @@ What stays open or thin:
   which its unit bench measures and which is not derived.
 - `ring_clk` arrives 34.0 ps after `clk` at SS in shift mode, where the
   tree stage matched it within 17.6 ps; shift hold is met.
-- The sign-off's mutant check counts two mutants as survivors, because the
-  top-level bench cannot see them. Each is killed by a unit-bench test
-  (`make mutants-unit`).
+- The sign-off's mutant check counts three mutants as survivors in run r09
+  (two in r08), within its bars, because the top-level bench cannot see
+  them. Each is killed by a unit-bench test (`make mutants-unit`).
 - 20 and 24 search lanes are not built, so review finding R9 is not
   exercised.
 - The kit gives no antenna rules and no device-level LVS deck, so those
