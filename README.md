@@ -119,3 +119,18 @@ The tools that the flow needs are described in `tools/README.rst`; the
 | `make bench-worst` | the worst-case CTU rate on the cases `worst` and `stress`, failing above 8,800 cycles |
 | `make path-groups`, `make passthru-report` | worst paths of each timing group, and the pass-through against its budgets, from a sign-off folder |
 | `make signoff` | the whole sign-off from a clean checkout, with the project's own checks |
+
+## Releasing
+
+A release commit must pass `make signoff` as it is checked out, so its
+`runs/signoff.csv` must already hold the figures that its layout gives.
+
+1. On the candidate, run `make signoff THREADS=8 SIGNOFF_ARGS=--record`,
+   which writes the run's figures to `runs/signoff.csv`, and commit that
+   file with the run's record in `runs/`.
+2. Check that commit out into an empty folder and run `make signoff
+   THREADS=8` there, without `--record`, and then `signoff run
+   signoff/ame.toml --release --out build/signoff_release`. Both must end
+   SIGNOFF PASS.
+3. Name that commit as the release in the README and in its run record, in
+   a later commit that changes no other file, and tag it.
