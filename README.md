@@ -21,15 +21,17 @@ along the north edge and the pins outside each edge.
 
 ## Status
 
-**Release 1.1 is commit `f37763c` (tag `v1.1`).** In a clean checkout of
-it, `make signoff THREADS=8 SIGNOFF_ARGS=--record` ended **SIGNOFF PASS**
-with 28 checks passed and every own check passed, and `signoff run
-signoff/ame.toml --release` on the same layout then ended **SIGNOFF PASS**
-with 29 checks passed, the release bars and the recorded figures included
-(run r09, `runs/r09_release.rst`). The block is signed off at the
-specification's targets inside the fixed outline (229.45 x 164.43 um).
-`runs/signoff.csv` holds the figures, and `signoff/pending` does not exist,
-because nothing is open in the sign-off.
+**Release 1.1 is commit `56fd4a4` (tag `v1.1`).** In a clean checkout of
+it, `make signoff THREADS=8`, without `--record`, ended **SIGNOFF PASS**
+with 29 checks passed, the recorded figures included, and every own check
+passed, and `signoff run signoff/ame.toml --release` on the same layout then
+ended **SIGNOFF PASS** with 29 checks passed (run r10,
+`runs/r10_release11.rst`). The block is signed off at the specification's
+targets inside the fixed outline (229.45 x 164.43 um). `runs/signoff.csv`
+holds the figures, and `signoff/pending` does not exist, because nothing is
+open in the sign-off. Commit `f37763c`, first named as release 1.1, is not
+a release: its `runs/signoff.csv` still held release 1.0's figures, so it
+passes only with `--record` (run r09).
 
 Release 1.1 stores the window six words a row at a stride of 13 samples
 (specification, section 3.1), so every warped block takes two reads and the
@@ -42,8 +44,8 @@ its own RTL, whose rate depends on content (`test=worst` took 9,236 cycles
 per CTU, above the 8,800 limit). It is rebuilt by checking that commit out
 into an empty folder and running `make signoff` there, as its README says.
 
-Table 1 gives each target against its measured figure from run r09 at
-commit `f37763c`, whose layout and figures equal those of run r08.
+Table 1 gives each target against its measured figure from run r10 at
+commit `56fd4a4`, whose layout and figures equal those of runs r08 and r09.
 Figures that rest on the SRAMs' typical-only views (IR drop, power, paths
 through the SRAMs) are estimates.
 
