@@ -274,9 +274,43 @@ model (``model/ame_model.py``) follows it bit for bit.
 For subblock (bx, by) of the CTU and candidate (dx, dy), with dx and dy in
 -8 to 7, the SAD is the sum over i, j in 0 to 3 of
 ``|src(4bx + i, 4by + j) - win(4bx + dx + 8 + i, 4by + dy + 8 + j)|``. The best
-vector is the candidate of least SAD. Among candidates of equal SAD the one
-with the smaller dy wins, and then the one with the smaller dx. Every
-subblock is searched, valid or not.
+vector is the first candidate in this order, which is total:
+
+1. the least SAD,
+2. among equal SADs, the least cost ``|dx| + |dy|``, the distance from the
+   predictor in pel, which is the cheapest vector for the encoder to code,
+3. among equal SADs and costs, the smaller dy,
+4. and then the smaller dx.
+
+Every subblock is searched, valid or not. Table 4 gives an example of each
+class of tie.
+
+============================================  ==========  ===========  =================
+Tied candidates (dx, dy)                      Decided by  Winner       Release 1.1's
+============================================  ==========  ===========  =================
+all 256 (flat content)                        cost        (0, 0)       (-8, -8)
+(3, -2) cost 5 and (1, 1) cost 2              cost        (1, 1)       (3, -2)
+(1, 0), (0, 1), (-1, 0), (0, -1), cost 1      dy          (0, -1)      (0, -1)
+(-1, 0) and (1, 0), cost 1                    dx          (-1, 0)      (-1, 0)
+(-8, 7) and (7, -8), cost 15                  dy          (7, -8)      (7, -8)
+============================================  ==========  ===========  =================
+
+Release 1.1 gave every tie to the smaller dy and then the smaller dx, so on
+flat content every subblock reported (-8, -8), every CU fitted a pure
+translation 8 pel off the predictor with zero residual, and the CU passed
+its warped check with control-point vectors of (-128, -128) in 1/16 pel
+(with a zero predictor). Release 1.2 reports (0, 0) there, and such CUs
+leave with the predictor as both control-point vectors, where SAD_MUL is
+16 or more or the summed SAD is zero. The top sees the change in the motion
+field, in the records' vectors and cost of CUs that hold tied subblocks, in
+which CUs pass where a tie moves a subblock into or out of the inliers, and
+in which CUs pass the warped check with the same inliers, because their
+vectors now fetch other samples. Ports, record formats and the cycles per
+CTU are unchanged. Ties also occur in ordinary content: of the generated
+cases, ``directed``, ``config`` and ``workload`` give other records, and
+``outliers``, ``short`` and ``hold`` other field words. Every case, and the
+search unit bench's vectors, are generated from the model of the release
+under test.
 
 4.2 Fit
 -------
@@ -381,7 +415,7 @@ record.
 5.1 Units
 ---------
 
-Table 4 lists the units and their rates.
+Table 5 lists the units and their rates.
 
 ===========  ======================================================  ====================
 Unit         Function                                                Cycles per CTU
@@ -457,7 +491,7 @@ cycles later.
 
 The rate is stated for a top that offers window, source and command words
 whenever the block is ready for them and holds ``res_ready`` high. Three of
-the unit rates of Table 4 are bounds that hold for any content. The search
+the unit rates of Table 5 are bounds that hold for any content. The search
 takes 5,653 cycles a CTU at LANES = 12 (section 5.6), whatever the samples.
 The warp takes two read cycles for each warped block (section 3.3), and a
 CTU has at most 2,304 of them, one for each subblock of each of its 196 CUs
@@ -521,7 +555,7 @@ cases ``win_ready`` is low for at most 5,176 cycles at a time,
 The register file holds one quadrant, 64 entries of 10 bits at address
 8 row + column. Each of the eight sum lanes has its own read port, a 64:1
 multiplexer from the lane's 6-bit address register to its lane register, so
-any lane reads any entry and a read takes one cycle. Table 5 lists the two
+any lane reads any entry and a read takes one cycle. Table 6 lists the two
 write ports.
 
 =====  ==========================================  ==================  ===========
@@ -568,7 +602,7 @@ The solver takes the sums of a CU at most every other cycle, so the last
 chunk of a stream waits a cycle when another stream ended in the cycle
 before.
 
-Table 6 gives the cycle budget of the refit loop, from a CU's last pass-1
+Table 7 gives the cycle budget of the refit loop, from a CU's last pass-1
 address register to its model terms at the residual lanes' input register.
 For a CU that fails after pass 1 the loop ends at its failing model. The
 limit is 20, and an assertion checks every CU. The class rule acts at
@@ -618,7 +652,62 @@ sequencer starts in slot 12 of a partial pass that fills the row buffer
 before the first pass, and after the last pass the lanes, the sums and the
 minimum drain. The search takes 256 x 22 = 5,632 cycles of passes and
 21 of fill and drain, 5,653 cycles a CTU. At LANES = 16 a pass takes 16
-cycles, the partial pass starts in phase 4, and the search takes 4,117.
+cycles, the partial pass starts in phase 5, and the search takes 4,117.
+
+5.7 Search minimum
+------------------
+
+The minimum takes the SADs of one cycle's lanes through a tree over dx,
+then keeps a running best for each of the 16 subblocks of a row across the
+16 passes of dy. Each candidate carries its index dx + 8. Within one pass dy
+is fixed, so the order of section 4.1 reduces to the least SAD, then the
+least ``|dx|``, then the smaller dx. A node of the tree whose two inputs lie
+on one side of dx = 0 needs no cost: on equal SAD it keeps the input nearer
+dx = 0, the higher index for dx < 0 and the lower for dx >= 0. A node whose
+inputs can lie on both sides compares ``|dx|`` of the two indices on equal
+SAD, and keeps the negative dx when they are equal. ``|dx|`` runs from 0 to
+8 and takes 4 bits, and the cost ``|dx| + |dy|`` runs from 0 to 16 and
+takes 5 bits.
+
+At LANES = 12 the quads take the quarters of section 5.6 (dx -8 to -5, -4
+to -1, 0 to 3 and 4 to 7). Table 8 gives the tie rule of each node by the
+phase of its data. Quad A always holds a negative quarter and quad C a
+non-negative one. Quad B holds quarter 1 in phases 0 and 1 and quarter 2 in
+phases 2 and 3, so its nodes take the direction from the phase of the slot
+whose SADs they hold: the first level from the phase that arrives with the
+lanes' SADs, and the quad level from that phase one cycle later.
+
+Table 8 lists the nodes of the split minimum at LANES = 12 whose outputs
+are used, and how each decides a tie. The A-B pair of phase 2 and the B-C
+pair of phases 0, 1 and 3 are not read.
+
+==============================  ==================  ============================================
+Node                            Quarters compared   On equal SAD
+==============================  ==================  ============================================
+pairs and quad of A             0, or 1             the higher index
+pairs and quad of B             1 (phases 0, 1)     the higher index
+pairs and quad of B             2 (phases 2, 3)     the lower index
+pairs and quad of C             2, or 3             the lower index
+A with B, phases 0 and 1        0 with 1            the higher index (B)
+A with B, phase 3               1 with 2            the smaller ``|dx|``, then the negative dx
+B with C, phase 2               2 with 3            the lower index (B)
+tail, phase 0: C with A and B   2 with 0 and 1      the smaller ``|dx|``, then the negative dx
+head, phase 3: C with A and B   3 with 1 and 2      A and B, whose ``|dx|`` is at most 4
+final: head with earlier tail   any                 the smaller ``|dx|``, then the negative dx
+==============================  ==================  ============================================
+
+At LANES = 16 every node of the first three levels lies on one side of
+dx = 0, and only the last compares ``|dx|``.
+
+The running best holds the SAD, dy and dx of each subblock, as before, with
+dy and dx in the field word's two's complement. A later pass has a larger
+dy, so its candidate replaces the best only if its SAD is smaller, or its
+SAD is equal and its cost ``|dx| + |dy|`` is smaller. The cost term is
+formed there, combinationally: for the candidate from the tree's index
+(dx + 8) and the pass counter (dy + 8), and for the best from its stored
+two's complement vector. No register is added, and the field word and the
+cycles per CTU are unchanged. Section 6.6 gives the cells that the change
+adds.
 
 6 Floorplan
 ===========
@@ -719,6 +808,32 @@ run r07 could not trace a scan chain past it, and ``cba6584`` gave the
 warp's table a fourth CU, after the warp unit bench measured 20 idle read
 cycles a CTU with three.
 
+6.6 Release 1.2 ECO
+-------------------
+
+Release 1.2 brings the tie order of section 4.1 into release 1.1's routed
+layout as a functional ECO, and keeps its ports, pins, outline, placement
+and clock tree. The patched RTL is synthesized as release 1.1's was, and
+its netlist has 62,173 cells (release 1.1: 59,581), because synthesis of
+the flat design takes other choices everywhere. The ECO therefore takes
+only what the change needs. Of the 627 registers of the search minimum,
+the equivalence of each register input in the two netlists is proved, and
+40 inputs differ: the four index bits of each node that decides a tie
+(level1_index, quad_index, pair_ab_index, pair_bc_index, tail_index,
+final_index) and the eight dx and dy bits of the running best
+(``best[15]`` and ``write_word``). Every SAD register keeps its function,
+because a tie picks the same SAD either way.
+
+The logic in front of those 40 inputs has 680 cells in the patched netlist
+and 320 in release 1.1's. The ECO adds the 680 as new cells and removes
+the released cells that then drive nothing. The budget of the frozen
+layout is therefore at most 750 cells added (the 680 and 10% for timing
+repair), at most 400 removed (the 320 and the repair buffers that the
+released layout holds on those nets), 1,150 in all, within the 1,434 (2%
+of release 1.1's 71,740 placed cells) that the change is allowed, and no
+released cell moved. Registers are not added, so the scan chains and the
+clock tree stay as they are.
+
 7 Power, clock and test
 =======================
 
@@ -741,7 +856,7 @@ synchronizer's first stage.
 8 Targets
 =========
 
-Table 7 lists each target and where it is measured.
+Table 9 lists each target and where it is measured.
 
 ===========================  =======================  ================================
 Target                       Limit                    Measured by
