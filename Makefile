@@ -13,6 +13,10 @@ BUILD        := build
 SYNTH_DIR    := $(BUILD)/synth
 FLOW_DIR     := $(BUILD)/flow
 VIEWS_DIR    := $(BUILD)/views
+ECO_DIR      := $(BUILD)/eco
+ECO_SRC      := $(ECO_DIR)/src
+ECO_SYNTH    := $(ECO_DIR)/synth
+ECO_FLOW     := $(ECO_DIR)/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 PYTHON       := python3
@@ -130,6 +134,9 @@ finish:    $(FLOW_DIR)/6_final.odb
 
 CORNERS := SS TT FF
 
+# The views describe release 1.2, the ECO's layout of the ECO section below
+VIEW_FINAL = $(ECO_FLOW)/8_final
+
 MODES   := func shift
 
 .PHONY: views
@@ -138,25 +145,25 @@ views: $(VIEWS_DIR)/ame.gds $(VIEWS_DIR)/ame.lef $(VIEWS_DIR)/ame.v $(VIEWS_DIR)
        $(foreach mode,$(MODES),$(VIEWS_DIR)/ame_$(mode).sdc) $(VIEWS_DIR)/sdc_check.txt \
        $(VIEWS_DIR)/port_budgets.txt
 
-$(VIEWS_DIR)/ame.gds: $(FLOW_DIR)/6_final.odb
+$(VIEWS_DIR)/ame.gds: $(VIEW_FINAL).odb
 	@mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_DIR)/6_final.gds $@
+	cp $(VIEW_FINAL).gds $@
 
-$(VIEWS_DIR)/ame.spef: $(FLOW_DIR)/6_final.odb
+$(VIEWS_DIR)/ame.spef: $(VIEW_FINAL).odb
 	@mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_DIR)/6_final.spef $@
+	cp $(VIEW_FINAL).spef $@
 
 # Each mode's SDC in one file that reads alone, with the register that the
 # port budgets count from written in. Each corner is timed in its own
 # session first, then a session with every corner picks the register and
 # writes the file.
 define handoff_sdc
-$(VIEWS_DIR)/arrival_$(1)_%.txt: $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/ame.spef $(SDC_FILES) \
+$(VIEWS_DIR)/arrival_$(1)_%.txt: $(VIEW_FINAL).odb $(VIEWS_DIR)/ame.spef $(SDC_FILES) \
                                  flow/7_sdc.tcl flow/settings.tcl
-	$$(call pnr_run,flow/7_sdc.tcl,$(VIEWS_DIR)/sdc_$(1)_$$*.log,AME_VIEWS=$(VIEWS_DIR) AME_MODE=$(1) AME_CORNERS=$$*)
+	$$(call pnr_run,flow/7_sdc.tcl,$(VIEWS_DIR)/sdc_$(1)_$$*.log,AME_VIEWS=$(VIEWS_DIR) AME_MODE=$(1) AME_CORNERS=$$* AME_DB=$(VIEW_FINAL).odb)
 
 $(VIEWS_DIR)/ame_$(1).sdc: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/arrival_$(1)_$(corner).txt)
-	$$(call pnr_run,flow/7_sdc.tcl,$(VIEWS_DIR)/sdc_$(1).log,AME_VIEWS=$(VIEWS_DIR) AME_MODE=$(1) AME_CORNERS="$(CORNERS)")
+	$$(call pnr_run,flow/7_sdc.tcl,$(VIEWS_DIR)/sdc_$(1).log,AME_VIEWS=$(VIEWS_DIR) AME_MODE=$(1) AME_CORNERS="$(CORNERS)" AME_DB=$(VIEW_FINAL).odb)
 	@grep '^sdc: .* written' $(VIEWS_DIR)/sdc_$(1).log
 endef
 $(foreach mode,$(MODES),$(eval $(call handoff_sdc,$(mode))))
@@ -183,16 +190,16 @@ $(VIEWS_DIR)/sdc_check.txt: $(foreach mode,$(MODES),$(VIEWS_DIR)/ame_$(mode).sdc
 $(VIEWS_DIR)/ame_model.sdc: $(VIEWS_DIR)/ame_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/ame.lef $(VIEWS_DIR)/ame.v &: $(FLOW_DIR)/6_final.odb flow/7_views.tcl
+$(VIEWS_DIR)/ame.lef $(VIEWS_DIR)/ame.v &: $(VIEW_FINAL).odb flow/7_views.tcl
 	@mkdir -p $(VIEWS_DIR)
-	$(call pnr_run,flow/7_views.tcl,$(VIEWS_DIR)/layout.log,AME_VIEWS=$(VIEWS_DIR) AME_VIEW=layout)
+	$(call pnr_run,flow/7_views.tcl,$(VIEWS_DIR)/layout.log,AME_VIEWS=$(VIEWS_DIR) AME_VIEW=layout AME_DB=$(VIEW_FINAL).odb)
 
 # One session a corner, with the cells of every flavour from the flow's
 # settings, not the synthesis list, which holds the LVT flops alone
-$(VIEWS_DIR)/ame_%.lib: $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/ame.spef $(VIEWS_DIR)/ame_model.sdc \
+$(VIEWS_DIR)/ame_%.lib: $(VIEW_FINAL).odb $(VIEWS_DIR)/ame.spef $(VIEWS_DIR)/ame_model.sdc \
                         flow/7_views.tcl flow/settings.tcl
 	$(call pnr_run,flow/7_views.tcl,$(VIEWS_DIR)/timing_$*.log,\
-	    AME_VIEWS=$(VIEWS_DIR) AME_VIEW=$* AME_SDC=$(VIEWS_DIR)/ame_model.sdc)
+	    AME_VIEWS=$(VIEWS_DIR) AME_VIEW=$* AME_SDC=$(VIEWS_DIR)/ame_model.sdc AME_DB=$(VIEW_FINAL).odb)
 
 # Port budgets against the SS and FF models, with the budgets' own driver.
 # scan_en is held at 0 in the functional mode, so no model has an arc for it.
@@ -347,6 +354,113 @@ CI_CHECKS := lock,design,bench,mutants
 ci: model-test cases sim-unit mutants-unit bench-worst ci-signoff ci-flow
 ci-signoff:
 	signoff run signoff/ame.toml --only $(CI_CHECKS)
+
+# --------------------------------------------------------------------------
+# Release 1.2: functional ECO on release 1.1's routed database
+# --------------------------------------------------------------------------
+
+# Release 1.1's sources stay as they are. The patches of eco/ apply to a
+# copy, whose cases are generated again from the patched model, and the
+# patched RTL's netlist gives the logic that the ECO takes into the
+# routed database of release 1.1.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED  := rtl model tests tb design.json
+ECO_INPUTS   = $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*' | sort)
+
+# ame_search_min is the one module that the patches change
+ECO_SCOPE   := u_search.u_min
+
+$(ECO_DIR)/src.stamp: FORCE
+	$(call stamp,$@,$(ECO_INPUTS) $(ECO_PATCHES) scripts/eco_design.py,)
+
+$(ECO_SRC)/design.json: $(ECO_DIR)/src.stamp
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@test -n "$(ECO_PATCHES)" || { echo "no patch in eco/"; exit 1; }
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	cd $(ECO_SRC) && $(PYTHON) tests/gen_cases.py > gen_cases.log || { tail -20 gen_cases.log; exit 1; }
+	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f > $(ECO_SRC)/files.f
+	$(PYTHON) scripts/eco_design.py design.json --root $(ECO_SRC) -o $@.new && mv $@.new $@
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_SYNTH)/1_synth.stamp: $(ECO_SRC)/design.json FORCE
+	$(call stamp,$@,$(ECO_DIR)/src.stamp tools/synth.tcl $(SDC_FILES),\
+	    THREADS=$(THREADS) "$(TOOL_VERSIONS)" syn_run=$(call recipe_sum,syn_run) \
+	    SYNTH_EFFORT=$(SYNTH_EFFORT) $(notdir $(SYNTH_LIBS)))
+
+$(ECO_SYNTH)/1_synth.v: $(ECO_SYNTH)/1_synth.stamp
+	@mkdir -p $(ECO_SYNTH)
+	rm -rf $(ECO_SYNTH)/stages
+	$(call syn_run,$(ECO_SRC)/files.f,$(FUNC_SDC),$@,$(ECO_SYNTH))
+	@cat $(ECO_SYNTH)/units.txt
+
+# The registers of the scope whose next state differs, and the new logic
+$(ECO_FLOW)/patch.stamp: $(FLOW_DIR)/1_synth.v $(ECO_SYNTH)/1_synth.v FORCE
+	$(call stamp,$@,$(FLOW_DIR)/1_synth.v $(ECO_SYNTH)/1_synth.v flow/8_patch.py scripts/netlist.py scripts/liberty.py,\
+	    ECO_SCOPE=$(ECO_SCOPE))
+
+$(ECO_FLOW)/patch.txt: $(ECO_FLOW)/patch.stamp
+	$(PYTHON) flow/8_patch.py --old $(FLOW_DIR)/1_synth.v --new $(ECO_SYNTH)/1_synth.v \
+	    $(foreach scope,$(ECO_SCOPE),--scope $(scope)) --work $(ECO_FLOW)/prove -o $(ECO_FLOW)/patch.json
+
+# Patch, placement and routing; repair; fill, extraction and GDS
+eco_pnr = $(call pnr_run,$(1),$(2),AME_BUILD=$(ECO_FLOW) AME_ECO_START=$(FLOW_DIR)/6_final.odb AME_ECO_PATCH=$(ECO_FLOW)/patch.txt $(3))
+
+$(ECO_FLOW)/8_patch.stamp: $(ECO_FLOW)/patch.txt $(FLOW_DIR)/6_final.odb FORCE
+	$(call stamp,$@,$(ECO_FLOW)/patch.txt $(FLOW_DIR)/6_final.def $(call stage_files,8),$(STAGE_SETTINGS))
+
+$(ECO_FLOW)/8_3_route.odb: $(ECO_FLOW)/8_patch.stamp
+	$(call eco_pnr,flow/8_patch.tcl,$(ECO_FLOW)/8_patch.log)
+	@grep '^eco patch: .* cells added' $(ECO_FLOW)/8_patch.log
+
+$(ECO_FLOW)/8_repair.stamp: $(ECO_FLOW)/8_3_route.odb FORCE
+	$(call stamp,$@,$(ECO_FLOW)/8_patch.stamp $(call stage_files,8),$(STAGE_SETTINGS))
+
+$(ECO_FLOW)/8_4_repair.odb: $(ECO_FLOW)/8_repair.stamp
+	$(call eco_pnr,flow/8_repair.tcl,$(ECO_FLOW)/8_repair.log)
+	@grep '^eco repair' $(ECO_FLOW)/8_repair.log | tail -2
+
+$(ECO_FLOW)/8_final.odb: $(ECO_FLOW)/8_4_repair.odb
+	$(call eco_pnr,flow/8_finish.tcl,$(ECO_FLOW)/8_finish.log)
+	@test -s $(ECO_FLOW)/8_final.def && test -s $(ECO_FLOW)/8_final.gds
+
+$(ECO_FLOW)/8_final.cells.v: $(ECO_FLOW)/8_final.odb flow/7_netlist.tcl
+	$(call eco_pnr,flow/7_netlist.tcl,$(ECO_FLOW)/8_final.cells.log,AME_DB=$< AME_VERILOG=$@)
+
+# The committed list of removed cells of the ECO's frozen table must be the
+# one that the patch wrote
+ECO_EXCEPT := signoff/ame_eco_frozen.toml
+
+.PHONY: eco eco-except
+eco: $(ECO_FLOW)/8_final.odb eco-except
+eco-except: $(ECO_FLOW)/8_3_route.odb
+	diff $(ECO_FLOW)/frozen_except.toml $(ECO_EXCEPT)
+
+# Design and bench checks of the patched copy, and its worst-case rate
+.PHONY: eco-ci eco-bench-worst
+eco-ci: eco-src
+	signoff run signoff/ame_eco.toml --only design,bench --out $(BUILD)/signoff/ame_eco_ci
+
+eco-bench-worst: eco-src
+	$(PYTHON) scripts/check_bench.py --design $(ECO_SRC)/design.json --build $(ECO_FLOW)/bench_worst \
+	    --threads $(THREADS) \
+	    $(foreach case,$(WORST_CASES),--plusargs "+test=worst +case=$(case) +case_root=$(ECO_SRC)/tests/cases/") \
+	    --figure-max cycles_per_ctu_worst=$(RATE_LIMIT)
+
+# The project's own checks on the patched layout and RTL
+ECO_NETLIST := $(ECO_FLOW)/8_final.cells.v
+
+.PHONY: eco-own-checks
+eco-own-checks: $(ECO_NETLIST) eco-bench-worst
+	$(PYTHON) scripts/check_slvt.py $(ECO_NETLIST)
+	$(PYTHON) scripts/check_floorplan.py $(ECO_FLOW)/8_final.def --stage placed
+	$(PYTHON) scripts/check_rf_read.py $(ECO_NETLIST)
+	$(PYTHON) scripts/scan_shift.py $(ECO_NETLIST) --build $(BUILD)/checks/scan_eco
+	$(PYTHON) scripts/check_xprop.py --sources $(ECO_SRC)/files.f --build $(BUILD)/checks/xprop_eco_rtl
+	$(PYTHON) scripts/check_xprop.py --sources $(ECO_SRC)/files.f --netlist $(ECO_NETLIST) \
+	    --build $(BUILD)/checks/xprop_eco_netlist
 
 # --------------------------------------------------------------------------
 # Sign-off

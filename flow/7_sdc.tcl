@@ -5,6 +5,12 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# The routed database of the release that the views describe
+set database $build_dir/6_final.odb
+if {[info exists ::env(AME_DB)] && $::env(AME_DB) ne ""} {
+    set database $::env(AME_DB)
+}
+
 set views    $::env(AME_VIEWS)
 set mode     $::env(AME_MODE)
 set corners  $::env(AME_CORNERS)
@@ -30,7 +36,7 @@ if {![llength $corners]} {
 # --------------------------------------------------------------------------
 
 read_libraries $corners
-read_db $build_dir/6_final.odb
+read_db $database
 if {[llength $corners] == 1} {
     read_spef $views/ame.spef
 } else {
@@ -348,7 +354,7 @@ puts $out "# $title for hand-off"
 puts $out $rule
 puts $out ""
 puts $out "# Written by flow/7_sdc.tcl from $sdc_file, on the routed database"
-puts $out "# $build_dir/6_final.odb and $views/ame.spef at [join [lrange $corners 0 end-1] {, }] and [lindex $corners end]."
+puts $out "# $database and $views/ame.spef at [join [lrange $corners 0 end-1] {, }] and [lindex $corners end]."
 puts $out "# Times are in ps and loads in fF, the units of the cell libraries."
 set blank 0
 foreach item $items {

@@ -5,6 +5,12 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# The routed database of the release that the views describe
+set database $build_dir/6_final.odb
+if {[info exists ::env(AME_DB)] && $::env(AME_DB) ne ""} {
+    set database $::env(AME_DB)
+}
+
 set views $::env(AME_VIEWS)
 set view  $::env(AME_VIEW)
 
@@ -18,7 +24,7 @@ proc stop {message} {
 # --------------------------------------------------------------------------
 
 if {$view eq "layout"} {
-    read_db $build_dir/6_final.odb
+    read_db $database
     write_abstract_lef -bloat_occupied_layers $views/ame.lef
     write_verilog -remove_cells {TAPCELL_* FILLER* DECAP*} $views/ame.v
     exit
@@ -34,7 +40,7 @@ if {$view ni {SS TT FF}} {
     stop "AME_VIEW must be layout, SS, TT or FF, not '$view'"
 }
 read_libraries [list $view]
-read_db $build_dir/6_final.odb
+read_db $database
 
 # Every flavour of flop must be loaded. A cell without Liberty has no arcs,
 # and the ports that reach it silently drop out of the model.

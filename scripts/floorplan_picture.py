@@ -111,6 +111,7 @@ def main():
     parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
                         help="draw only this part of the die, in um, with the legend beside it")
     parser.add_argument("--width", type=int, default=1000, help="image width in pixels")
+    parser.add_argument("--changed", help="pattern of the cell names that an ECO added, drawn in a colour of their own")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -126,6 +127,8 @@ def main():
     layout = db.Layout()
     layout.dbu = 1.0 / units
     top = layout.create_cell("ame")
+    if args.changed:
+        UNITS.insert(0, ("added by the ECO", 0xff00ff, args.changed))
     layers = {label: layout.layer(index + 1, 0) for index, (label, _, _) in enumerate(UNITS)}
     macro_layer = layout.layer(100, 0)
     frame_layer = layout.layer(101, 0)

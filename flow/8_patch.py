@@ -1,0 +1,325 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# 8_patch.py
+# Functional patch from the old and new synthesized netlists
+# ==========================================================================
+"""Find the registers whose next state the patched RTL changes, and write
+the logic that the routed database needs to take from the new netlist,
+as JSON and as lines of words for the layout script.
+
+Only the registers of the patched instances (--scope) are candidates. For
+each of them the data cone of the old and of the new synthesized netlist
+is written as a combinational module, with every register output, port
+and macro pin that the cone starts from as an input of the same name, and
+Yosys proves each register input equal or not. The cones of the registers
+that differ are then copied from the new netlist, with new names, and
+written as a JSON patch: the cells to add, each pin's net, and each
+register input to move to its new cone. A register that one netlist has
+and the other lacks stops the script, because scan and the clock tree
+would have to take it."""
+
+import argparse
+import gzip
+import json
+import pathlib
+import re
+import subprocess
+import sys
+import tempfile
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "scripts"))
+
+import liberty  # noqa: E402
+import netlist as netlist_reader  # noqa: E402
+
+UNSAFE = re.compile(r"[^A-Za-z0-9_]")
+CLOCK_PINS = {"CLK"}
+
+
+def safe(name):
+    return UNSAFE.sub("_", name)
+
+
+def data_pins(design, instance):
+    cell = design.cells[instance.cell]
+    return sorted(pin.name for pin in cell.inputs
+                  if pin.name not in CLOCK_PINS and pin.name in instance.pins)
+
+
+def leaf_name(design, net):
+    """Name of the start point that drives a net outside any cone."""
+    if netlist_reader.is_constant(net):
+        return net
+    source = design.driver.get(net)
+    if source is None:
+        raise RuntimeError(f"net {net} has no driver")
+    name, pin = source
+    if name is None:
+        return f"port_{safe(pin)}"
+    return f"leaf_{safe(name)}__{pin}"
+
+
+def cone(design, nets):
+    """Combinational instances behind the nets, and the nets where the cone
+    starts (register and macro outputs, ports and constants)."""
+    logic = []
+    seen_logic = set()
+    starts = set()
+    seen = set()
+    stack = list(nets)
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if netlist_reader.is_constant(net):
+            continue
+        source = design.driver.get(net)
+        if source is None or source[0] is None:
+            starts.add(net)
+            continue
+        instance = design.instances[source[0]]
+        if netlist_reader.is_sequential(design, instance):
+            starts.add(net)
+            continue
+        if instance.name in seen_logic:
+            continue
+        seen_logic.add(instance.name)
+        logic.append(instance)
+        stack.extend(instance.pins[pin] for pin in netlist_reader.input_pins(design, instance))
+    return logic, starts
+
+
+def cone_module(design, module, targets):
+    """Verilog of the cones of (output name, net) targets, with the start
+    points as inputs named by leaf_name."""
+    logic, starts = cone(design, [net for _, net in targets])
+    names = {net: leaf_name(design, net) for net in starts}
+    inputs = sorted(set(names.values()))
+
+    def net_name(net):
+        if netlist_reader.is_constant(net):
+            return net
+        if net in names:
+            return names[net]
+        return f"{module}_n_{safe(net)}"
+
+    lines = [f"module {module} ("]
+    ports = [f"  input {name}" for name in inputs] + [f"  output {name}" for name, _ in targets]
+    lines.append(",\n".join(ports))
+    lines.append(");")
+    wires = sorted({net for instance in logic for net in instance.pins.values()
+                    if not netlist_reader.is_constant(net) and net not in names})
+    lines += [f"  wire {module}_n_{safe(net)};" for net in wires]
+    for instance in logic:
+        if instance.cell is None:
+            lines.append(f"  assign {net_name(instance.pins['Y'])} = {net_name(instance.pins['A'])};")
+            continue
+        connections = ", ".join(f".{pin}({net_name(net)})" for pin, net in sorted(instance.pins.items()))
+        lines.append(f"  {instance.cell} {module}_c_{safe(instance.name)} ({connections});")
+    for name, net in targets:
+        lines.append(f"  assign {name} = {net_name(net)};")
+    lines.append("endmodule")
+    return "\n".join(lines), inputs
+
+
+def register_targets(design, registers):
+    targets = []
+    for name in registers:
+        instance = design.instances[name]
+        for pin in data_pins(design, instance):
+            targets.append((f"d_{safe(name)}__{pin}", instance.pins[pin]))
+    return targets
+
+
+def run_yosys(work, name, script):
+    (work / f"{name}.ys").write_text("\n".join(script) + "\n")
+    result = subprocess.run(["yosys", "-q", "-l", f"{name}.log", "-s", f"{name}.ys"], cwd=work,
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise RuntimeError(f"yosys stopped in {name}.ys (exit {result.returncode}): {result.stderr[-2000:]}")
+    return (work / f"{name}.log").read_text()
+
+
+def prove(old, new, registers, libraries, work):
+    """Register inputs that Yosys does not prove equal."""
+    old_text, old_inputs = cone_module(old, "cone_old", register_targets(old, registers))
+    new_text, new_inputs = cone_module(new, "cone_new", register_targets(new, registers))
+    inputs = sorted(set(old_inputs) | set(new_inputs))
+
+    # both modules take every start point, so that equiv_make pairs them
+    def widen(text, have, module):
+        extra = [name for name in inputs if name not in have]
+        if not extra:
+            return text
+        return text.replace(f"module {module} (\n", f"module {module} (\n" + "".join(f"  input {name},\n" for name in extra), 1)
+
+    (work / "cone_old.v").write_text(widen(old_text, old_inputs, "cone_old") + "\n")
+    (work / "cone_new.v").write_text(widen(new_text, new_inputs, "cone_new") + "\n")
+    liberty_files = []
+    for index, path in enumerate(libraries):
+        path = pathlib.Path(path)
+        if path.suffix == ".gz":
+            plain = work / f"lib{index}.lib"
+            plain.write_bytes(gzip.decompress(path.read_bytes()))
+            path = plain
+        liberty_files.append(str(path))
+    script = [f"read_liberty -ignore_miss_func -ignore_miss_dir -setattr liberty_cell {path}" for path in liberty_files
+              if "fakeram" not in path]
+    targets = [name for name, _ in register_targets(new, registers)]
+    read = script + ["read_verilog cone_old.v cone_new.v", "hierarchy -check", "flatten"]
+
+    # equiv_simple proves most inputs equal quickly; it leaves some equal
+    # ones unproven, which a SAT proof of their own miter output settles
+    quick = read + ["equiv_make cone_old cone_new equiv", "hierarchy -top equiv", "equiv_simple", "equiv_status"]
+    log = run_yosys(work, "quick", quick)
+    if not re.search(r"Found \d+ \$equiv cells", log):
+        raise RuntimeError("no equivalence status in quick.log")
+    open_targets = set()
+    for line in log.splitlines():
+        match = re.search(r"Unproven \$equiv \S+: \\?(\S+)_gold ", line)
+        if match:
+            open_targets.add(match.group(1))
+    unknown = open_targets - set(targets)
+    if unknown:
+        raise RuntimeError(f"unproven signals that are no register input: {sorted(unknown)[:5]}")
+
+    full = read + ["miter -equiv -flatten -make_outcmp cone_old cone_new miter", "hierarchy -top miter"]
+    for target in sorted(open_targets):
+        full += [f"log PROVE {target}", f"sat -prove cmp_{target} 1 miter"]
+    log = run_yosys(work, "full", full)
+
+    # each proof must end in one verdict, or the script stops
+    verdicts = {}
+    current = None
+    for line in log.splitlines():
+        if line.startswith("PROVE "):
+            current = line.split()[1]
+        elif "SAT proof finished" in line and current is not None:
+            verdicts[current] = "SUCCESS" in line
+            current = None
+    missing = [target for target in open_targets if target not in verdicts]
+    if missing:
+        raise RuntimeError(f"no verdict for {len(missing)} register inputs, first {missing[0]}")
+    unproven = {target for target, equal in verdicts.items() if not equal}
+    return unproven, (len(targets), len(targets) - len(unproven), len(unproven))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--old", required=True, help="synthesized netlist of the released RTL")
+    parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--scope", action="append", required=True, help="instance prefix of the patched modules")
+    parser.add_argument("--work", required=True, type=pathlib.Path)
+    parser.add_argument("-o", "--output", required=True, type=pathlib.Path)
+    args = parser.parse_args()
+    args.work = args.work.resolve()
+    args.work.mkdir(parents=True, exist_ok=True)
+
+    try:
+        paths = liberty.default_paths()
+        cells = liberty.read(paths)
+        old = netlist_reader.read(args.old, cells)
+        new = netlist_reader.read(args.new, cells)
+    except (netlist_reader.NetlistError, RuntimeError, ValueError, OSError) as error:
+        print(f"FAIL eco patch: {error}")
+        return 1
+
+    def registers(design):
+        return {name for name, instance in design.instances.items()
+                if instance.cell is not None and netlist_reader.is_sequential(design, instance)
+                and not design.cells[instance.cell].macro
+                and any(name.lstrip("\\").startswith(prefix + ".") for prefix in args.scope)}
+
+    old_registers = registers(old)
+    new_registers = registers(new)
+    if old_registers != new_registers:
+        only_old = sorted(old_registers - new_registers)[:10]
+        only_new = sorted(new_registers - old_registers)[:10]
+        print(f"FAIL eco patch: registers differ in scope: only old {only_old}, only new {only_new}")
+        return 1
+    if not new_registers:
+        print(f"FAIL eco patch: no register in scope {args.scope}")
+        return 1
+    for name in sorted(new_registers):
+        if old.instances[name].cell != new.instances[name].cell:
+            print(f"FAIL eco patch: {name} is {old.instances[name].cell} in the old netlist, "
+                  f"{new.instances[name].cell} in the new")
+            return 1
+
+    try:
+        unproven, (found, proven, left) = prove(old, new, sorted(new_registers), paths, args.work)
+    except (RuntimeError, OSError) as error:
+        print(f"FAIL eco patch: {error}")
+        return 1
+    by_target = {f"d_{safe(name)}__{pin}": (name, pin)
+                 for name in new_registers for pin in data_pins(new, new.instances[name])}
+    unknown = unproven - set(by_target)
+    if unknown:
+        print(f"FAIL eco patch: unproven signals that are no register input: {sorted(unknown)[:5]}")
+        return 1
+    changed = sorted({by_target[target] for target in unproven})
+
+    # new cone of every changed register input, with new names
+    logic, starts = cone(new, [new.instances[name].pins[pin] for name, pin in changed])
+    logic.sort(key=lambda instance: instance.name)
+
+    def reference(net):
+        if netlist_reader.is_constant(net):
+            value = net[-1]
+            if value not in "01":
+                raise RuntimeError(f"constant {net} in a cone")
+            return {"tie": int(value)}
+        if net in starts:
+            source = new.driver[net]
+            if source[0] is None:
+                return {"port": source[1]}
+            return {"pin": [source[0].lstrip("\\"), source[1]]}
+        return {"net": f"eco_{safe(net)}"}
+
+    cells_out = []
+    buffers = 0
+    for instance in logic:
+        if instance.cell is None:
+            # an assign joins two nets; the copy keeps a buffer in its place
+            buffers += 1
+            cells_out.append({"name": f"eco_{safe(instance.name)}", "master": "BUFx2_ASAP7_75t_R",
+                              "pins": {"A": reference(instance.pins["A"]), "Y": reference(instance.pins["Y"])}})
+            continue
+        cells_out.append({"name": f"eco_{safe(instance.name)}", "master": instance.cell,
+                          "pins": {pin: reference(net) for pin, net in sorted(instance.pins.items())}})
+    sinks = [{"instance": name.lstrip("\\"), "pin": pin, "to": reference(new.instances[name].pins[pin])}
+             for name, pin in changed]
+
+    patch = {
+        "scope": args.scope,
+        "candidates": len(new_registers),
+        "inputs_compared": int(found),
+        "inputs_equal": int(proven),
+        "registers_changed": sorted({name.lstrip("\\") for name, _ in changed}),
+        "sinks": sinks,
+        "cells": cells_out,
+    }
+    args.output.write_text(json.dumps(patch, indent=1) + "\n")
+
+    # the same patch as lines of words for the layout script: a cell with
+    # its master and each pin's reference, then each register input
+    def words(reference):
+        kind, value = next(iter(reference.items()))
+        return f"{kind} {'/'.join(value) if kind == 'pin' else value}"
+
+    lines = []
+    for cell in cells_out:
+        lines.append(" ".join([f"cell {cell['name']} {cell['master']}"]
+                              + [f"{pin} {words(reference)}" for pin, reference in cell["pins"].items()]))
+    for sink in sinks:
+        lines.append(f"sink {sink['instance']} {sink['pin']} {words(sink['to'])}")
+    args.output.with_suffix(".txt").write_text("\n".join(lines) + "\n")
+    print(f"eco patch: {len(new_registers)} registers in scope, {found} inputs compared, {proven} equal, "
+          f"{left} differ: {len(patch['registers_changed'])} registers, {len(cells_out)} cells to add "
+          f"({buffers} for joined nets)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
