@@ -351,7 +351,7 @@ ci-flow: synth place early equiv
 CI_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci ci-signoff
-ci: model-test cases sim-unit mutants-unit bench-worst ci-signoff ci-flow
+ci: model-test cases sim-unit mutants-unit bench-worst ci-signoff ci-flow eco-ci
 ci-signoff:
 	signoff run signoff/ame.toml --only $(CI_CHECKS)
 
@@ -403,7 +403,8 @@ $(ECO_FLOW)/patch.stamp: $(FLOW_DIR)/1_synth.v $(ECO_SYNTH)/1_synth.v FORCE
 
 $(ECO_FLOW)/patch.txt: $(ECO_FLOW)/patch.stamp
 	$(PYTHON) flow/8_patch.py --old $(FLOW_DIR)/1_synth.v --new $(ECO_SYNTH)/1_synth.v \
-	    $(foreach scope,$(ECO_SCOPE),--scope $(scope)) --work $(ECO_FLOW)/prove -o $(ECO_FLOW)/patch.json
+	    $(foreach scope,$(ECO_SCOPE),--scope $(scope)) --work $(ECO_FLOW)/prove -o $(ECO_FLOW)/patch.json \
+	    --netlist-out $(ECO_FLOW)/ame_patched.v
 
 # Patch, placement and routing; repair; fill, extraction and GDS
 eco_pnr = $(call pnr_run,$(1),$(2),AME_BUILD=$(ECO_FLOW) AME_ECO_START=$(FLOW_DIR)/6_final.odb AME_ECO_PATCH=$(ECO_FLOW)/patch.txt $(3))
@@ -438,9 +439,27 @@ eco: $(ECO_FLOW)/8_final.odb eco-except
 eco-except: $(ECO_FLOW)/8_3_route.odb
 	diff $(ECO_FLOW)/frozen_except.toml $(ECO_EXCEPT)
 
+# Model tests and the search unit bench of the patched copy, whose list
+# names the copy's RTL from its own folder
+.PHONY: eco-model-test eco-sim-unit
+define eco_unit_run
+$(call sim_run,-F $(ECO_SRC)/tests/unit/search/files.f +vectors=$(ECO_DIR)/unit_search/vectors,$(1),1,$(ECO_DIR)/unit_search/$(1).log)
+@echo "$(1): $$(tail -1 $(ECO_DIR)/unit_search/$(1).log)"
+
+endef
+
+eco-model-test: eco-src
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/model
+
+eco-sim-unit: eco-src
+	@mkdir -p $(ECO_DIR)/unit_search
+	$(PYTHON) $(ECO_SRC)/tests/unit/search/gen_search_vectors.py $(ECO_DIR)/unit_search/vectors \
+	    > $(ECO_DIR)/unit_search/vectors.log || { cat $(ECO_DIR)/unit_search/vectors.log; exit 1; }
+	$(foreach top,$(UNIT_TOPS_search),$(call eco_unit_run,$(top)))
+
 # Design and bench checks of the patched copy, and its worst-case rate
 .PHONY: eco-ci eco-bench-worst
-eco-ci: eco-src
+eco-ci: eco-model-test eco-sim-unit
 	signoff run signoff/ame_eco.toml --only design,bench --out $(BUILD)/signoff/ame_eco_ci
 
 eco-bench-worst: eco-src
@@ -504,10 +523,16 @@ signoff/ame_power.toml: $(FLOW_DIR)/6_final.odb scripts/power_sources.py
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-signoff: synth finish views signoff/ame_power.toml
+# Release 1.1's layout and its sign-off, then the ECO of release 1.2 on it,
+# its views and its sign-off; any failure fails, after both have run.
+signoff: synth finish signoff/ame_power.toml
 	signoff run signoff/ame.toml $(SIGNOFF_ARGS); echo $$? > $(FLOW_DIR)/signoff.status
-	$(MAKE) -k own-checks
-	@exit $$(cat $(FLOW_DIR)/signoff.status)
+	$(MAKE) -k own-checks; echo $$? > $(FLOW_DIR)/own_checks.status
+	$(MAKE) eco views && signoff run signoff/ame_eco.toml $(SIGNOFF_ARGS); echo $$? > $(ECO_FLOW)/signoff.status
+	$(MAKE) -k eco-own-checks; echo $$? > $(ECO_FLOW)/own_checks.status
+	@grep -H . $(FLOW_DIR)/signoff.status $(FLOW_DIR)/own_checks.status $(ECO_FLOW)/signoff.status $(ECO_FLOW)/own_checks.status
+	@exit $$(cat $(FLOW_DIR)/signoff.status $(FLOW_DIR)/own_checks.status $(ECO_FLOW)/signoff.status \
+	    $(ECO_FLOW)/own_checks.status | sort -n | tail -1)
 
 .PHONY: clean
 clean:

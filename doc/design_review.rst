@@ -456,3 +456,121 @@ has a unit test that runs the case on the RTL.
        stored-word and aligned-word boundaries
      - search unit bench at 12 and 16 lanes, case ``boundary_ties`` (178
        tied subblocks whose candidates differ only at boundary columns)
+
+
+5 Tie order review
+==================
+
+Release 1.2 gives a tie among equal SADs to the candidate nearest the
+predictor (section 4.1 of the specification) and implements it in the
+search minimum at 12 lanes (section 5.7). Those sections were read against
+the change request by a reader who had no part in them, before the RTL
+patch was settled, working the cases of Table 7 through the rule and the
+node-by-node description with a scratch model of the split minimum (every
+pair of tied candidates at every phase position). Table 6 lists what was
+shown and what covers it. Row T8 was found while the unit tests were
+written.
+
+.. list-table:: Table 6. Tie order review findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - Section 5.7 named the added cells of a section 6.6 that did not
+       exist, and the outline is fixed
+     - minor
+     - Section 6.6 gives the changed register inputs, the cells of the
+       patch and the ECO's budget from the patched netlist
+     - ECO sign-off goals (run r11)
+   * - T2
+     - Quad B's tree reading the phase of the previous slot: a tie at
+       (0, 0) and (1, 0) reports (1, 0) in subblocks 1, 4, 7, 10 and 13
+     - minor
+     - Section 5.7 names the phase that each level of B reads
+     - search unit bench at 12 lanes, cases ``split_phase0`` to
+       ``split_phase3`` and ``quarter_ties``
+   * - T3
+     - No widths or codes for the cost: a 4-bit cost wraps (-8, -8) to 0,
+       a 3-bit ``|dx|`` takes ``|-8|`` as 0, and decoding the stored two's
+       complement vector as an index gives (3, 0) for a tie of (1, -1) and
+       (3, 0)
+     - minor
+     - Section 5.7 gives 4 bits for ``|dx|``, 5 for the cost, and the codes
+       of the candidate and of the stored vector
+     - search unit bench, cases ``range_ends``, ``passes_cost`` and
+       ``passes_equal``
+   * - T4
+     - Table 8 listed a B-C node in phase 0 whose output is never read, and
+       gave no phases for the A-B node
+     - minor
+     - Table 8 lists only the nodes that are read, with their phases
+     - no test needed; the phase-0 tail is covered by ``split_phase0``
+   * - T5
+     - Section 4.1 said only cases with repeated content change; with the
+       new order ``config`` and ``workload`` give other records, and
+       ``outliers``, ``short`` and ``hold`` other field words
+     - minor
+     - Section 4.1 lists them, and every case is generated from the model
+       of the release under test
+     - ``make eco-src`` (cases of the patched copy), ECO sign-off bench
+   * - T6
+     - Section 4.1 left out CUs whose warped check changes with the same
+       inliers (one flat half: 146 records in release 1.1, 188 in 1.2), and
+       flat CUs pass only where SAD_MUL is 16 or more or the SAD is zero
+     - minor
+     - Section 4.1 says both
+     - case ``flat`` of the testbench (ECO sign-off extra bench)
+   * - T7
+     - Section 5.6 gave phase 4 for the start of the partial pass at 16
+       lanes, where the RTL starts in phase 5
+     - minor
+     - Section 5.6 corrected
+     - search unit bench at 16 lanes (4,117 cycles)
+   * - T8
+     - The first patch also compared ``|dx|`` on a tie of the B-C pair,
+       which is read only in phase 2, where B always lies nearer; removing
+       the term changed no output of any test
+     - minor
+     - The term is removed, so the B-C pair keeps release 1.1's logic and
+       the ECO does not touch it
+     - equivalence of the pair's registers in ``flow/8_patch.py`` (proved
+       equal to release 1.1's)
+
+Table 7 lists the cases that the review worked and the tests that now
+cover each. Every test named here fails on release 1.1's RTL and passes on
+release 1.2's.
+
+.. list-table:: Table 7. Tie cases and their tests
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Test
+   * - A flat CTU, all 256 candidates tied
+     - search unit bench, cases ``flat_zero``, ``flat_mid``, ``flat_max``;
+       model test of flat pictures; case ``flat`` of the testbench
+   * - A tie between two quads in each phase of the split
+     - search unit bench, cases ``split_phase0`` to ``split_phase3`` and
+       ``quarter_ties`` (every quad at every phase)
+   * - A tie between the head and the tail of a subblock
+     - search unit bench, case ``head_tail``
+   * - A tie across passes, where a later dy has a smaller cost, and where
+       it has an equal cost
+     - search unit bench, cases ``passes_cost`` and ``passes_equal``
+   * - Equal SAD and equal cost: (1, 0), (0, 1), (-1, 0), (0, -1)
+     - search unit bench, case ``cost_one``; model test of Table 4
+   * - Candidates at dx or dy = -8 and 7
+     - search unit bench, case ``range_ends``
+   * - The largest SAD (4080)
+     - search unit bench, case ``flat_max``; model test of extreme SADs
+   * - The fit and warp outcome on a flat CTU and on a CTU with one flat
+       half
+     - case ``flat`` of the testbench (five CTUs: flat with three
+       predictors, left half and top half flat), with the generator's check
+       that every flat subblock reports (0, 0) and every CU inside a flat
+       area leaves at 16 x predictor with SAD 0

@@ -815,21 +815,22 @@ Release 1.2 brings the tie order of section 4.1 into release 1.1's routed
 layout as a functional ECO, and keeps its ports, pins, outline, placement
 and clock tree. The patched RTL is synthesized as release 1.1's was, and
 its netlist has 62,173 cells (release 1.1: 59,581), because synthesis of
-the flat design takes other choices everywhere. The ECO therefore takes
-only what the change needs. Of the 627 registers of the search minimum,
-the equivalence of each register input in the two netlists is proved, and
-40 inputs differ: the four index bits of each node that decides a tie
-(level1_index, quad_index, pair_ab_index, pair_bc_index, tail_index,
+the flat design takes other choices in every unit. The ECO therefore takes
+only what the change needs. For each of the 627 registers of the search
+minimum, the inputs of the two netlists are proved equal or different, and
+35 inputs differ: the index bits of the nodes that decide a tie
+(level1_index and quad_index of quads A and B, pair_ab_index, tail_index,
 final_index) and the eight dx and dy bits of the running best
 (``best[15]`` and ``write_word``). Every SAD register keeps its function,
-because a tie picks the same SAD either way.
+because a tie picks the same SAD either way, and so does the B-C pair,
+which is read only in phase 2.
 
-The logic in front of those 40 inputs has 680 cells in the patched netlist
-and 320 in release 1.1's. The ECO adds the 680 as new cells and removes
+The logic in front of those 35 inputs has 612 cells in the patched netlist
+and 298 in release 1.1's. The ECO adds the 612 as new cells and removes
 the released cells that then drive nothing. The budget of the frozen
-layout is therefore at most 750 cells added (the 680 and 10% for timing
-repair), at most 400 removed (the 320 and the repair buffers that the
-released layout holds on those nets), 1,150 in all, within the 1,434 (2%
+layout is therefore at most 680 cells added (the 612 and 10% for timing
+repair), at most 350 removed (the 298 and the repair buffers that the
+released layout holds on those nets), 1,030 in all, within the 1,434 (2%
 of release 1.1's 71,740 placed cells) that the change is allowed, and no
 released cell moved. Registers are not added, so the scan chains and the
 clock tree stay as they are.

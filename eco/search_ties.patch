@@ -18,7 +18,7 @@ index f5fba50..404c047 100644
      for index in range(256):
          candidate = int(best[index])
 diff --git a/rtl/ame_search_min.sv b/rtl/ame_search_min.sv
-index d9a3c1d..52c83ff 100644
+index d9a3c1d..93408e0 100644
 --- a/rtl/ame_search_min.sv
 +++ b/rtl/ame_search_min.sv
 @@ -33,6 +33,19 @@ module ame_search_min #(
@@ -118,7 +118,7 @@ index d9a3c1d..52c83ff 100644
          quad_index[k] <= pick ? {1'b1, level1_index[2*k+1]} : {1'b0, level1_index[2*k]};
          quad_sad[k]   <= pick ? level1_sad[2*k+1] : level1_sad[2*k];
        end
-@@ -184,14 +211,16 @@ module ame_search_min #(
+@@ -184,13 +211,15 @@ module ame_search_min #(
  
      // pairs of quads
      always_ff @(posedge gclk_tree) begin
@@ -131,12 +131,10 @@ index d9a3c1d..52c83ff 100644
          pair_ab_sad   <= quad_sad[0];
          pair_ab_index <= {quarter_a, quad_index[0]};
        end
--      if (quad_sad[2] < quad_sad[1]) begin
-+      if (quad_sad[2] < quad_sad[1]
-+          || (quad_sad[2] == quad_sad[1] && nearer({quarter_b, quad_index[1]}, {quarter_c, quad_index[2]}))) begin
++      // B and C are joined in phase 2 only, where B is the nearer on a tie
+       if (quad_sad[2] < quad_sad[1]) begin
          pair_bc_sad   <= quad_sad[2];
          pair_bc_index <= {quarter_c, quad_index[2]};
-       end else begin
 @@ -212,7 +241,8 @@ module ame_search_min #(
        tail_index <= pair_ab_index;
        case (phase_delay[2])
@@ -428,11 +426,193 @@ index 78d5c40..cc6d764 100755
          rows = write_case(name, ctus)
          totals = {key: sum(row[key] for row in rows) for key in rows[0]}
          print(("{:<10}" + "{:>9}" * (len(header) - 1)).format(
+diff --git a/tests/model/test_search.py b/tests/model/test_search.py
+index 5ff8b90..a8707a3 100644
+--- a/tests/model/test_search.py
++++ b/tests/model/test_search.py
+@@ -6,12 +6,13 @@
+ import time
+ 
+ import numpy as np
++import pytest
+ 
+ from model import ame_model as m
+ 
+ 
+ def reference_best(window, source, bx, by):
+-    """Plain loop over candidates in dy, dx order; a later equal SAD never wins."""
++    """Plain loop over candidates in dy, dx order; an equal SAD wins only at a smaller cost."""
+     best = None
+     for dy in range(-8, 8):
+         for dx in range(-8, 8):
+@@ -21,7 +22,7 @@ def reference_best(window, source, bx, by):
+                     s = int(source[4 * by + j, 4 * bx + i])
+                     w = int(window[4 * by + dy + 8 + j, 4 * bx + dx + 8 + i])
+                     sad += abs(s - w)
+-            if best is None or sad < best[2]:
++            if best is None or sad < best[2] or (sad == best[2] and abs(dx) + abs(dy) < abs(best[0]) + abs(best[1])):
+                 best = (dx, dy, sad)
+     return best
+ 
+@@ -46,7 +47,7 @@ def test_extreme_sad_fits_field_word():
+     window = np.zeros((80, 80), dtype=np.uint8)
+     source = np.full((64, 64), 255, dtype=np.uint8)
+     field = m.search(window, source)
+-    assert field[0] == (-8, -8, 4080)
++    assert field == [(0, 0, 4080)] * 256
+     m.pack_field(field)
+ 
+ 
+@@ -74,10 +75,12 @@ def test_sad_table_orientation():
+ # Tie rule
+ # --------------------------------------------------------------------------
+ 
+-def test_flat_picture_ties_to_first_candidate():
+-    window = np.full((80, 80), 77, dtype=np.uint8)
+-    source = np.full((64, 64), 77, dtype=np.uint8)
+-    assert m.search(window, source) == [(-8, -8, 0)] * 256
++@pytest.mark.parametrize("window_value, source_value", ((77, 77), (0, 0), (255, 0), (100, 137)))
++def test_flat_picture_gives_zero_vector(window_value, source_value):
++    window = np.full((80, 80), window_value, dtype=np.uint8)
++    source = np.full((64, 64), source_value, dtype=np.uint8)
++    sad = 16 * abs(window_value - source_value)
++    assert m.search(window, source) == [(0, 0, sad)] * 256
+ 
+ 
+ def test_ties_on_low_contrast_noise():
+@@ -104,17 +107,37 @@ def test_smaller_dy_wins_over_smaller_dx():
+     window = rng.integers(0, 256, (80, 80), dtype=np.uint8)
+     source = rng.integers(0, 256, (64, 64), dtype=np.uint8)
+     bx, by = 6, 6
+-    block = place_duplicate(window, bx, by, (5, -2), (-6, 3))
++    block = place_duplicate(window, bx, by, (5, -2), (-4, 3))
+     source[4 * by:4 * by + 4, 4 * bx:4 * bx + 4] = block
+     assert m.search(window, source)[16 * by + bx] == (5, -2, 0)
+ 
+     # same pair, the other way round
+     window = rng.integers(0, 256, (80, 80), dtype=np.uint8)
+-    block = place_duplicate(window, bx, by, (-6, 3), (5, -2))
++    block = place_duplicate(window, bx, by, (-4, 3), (5, -2))
+     source[4 * by:4 * by + 4, 4 * bx:4 * bx + 4] = block
+     assert m.search(window, source)[16 * by + bx] == (5, -2, 0)
+ 
+ 
++def test_smaller_cost_wins_over_smaller_dy():
++    rng = np.random.default_rng(17)
++    window = rng.integers(0, 256, (80, 80), dtype=np.uint8)
++    source = rng.integers(0, 256, (64, 64), dtype=np.uint8)
++    bx, by = 3, 10
++    block = place_duplicate(window, bx, by, (-6, -5), (2, 3))
++    source[4 * by:4 * by + 4, 4 * bx:4 * bx + 4] = block
++    assert m.search(window, source)[16 * by + bx] == (2, 3, 0)
++
++
++def test_smaller_cost_wins_over_smaller_dx():
++    rng = np.random.default_rng(18)
++    window = rng.integers(0, 256, (80, 80), dtype=np.uint8)
++    source = rng.integers(0, 256, (64, 64), dtype=np.uint8)
++    bx, by = 12, 2
++    block = place_duplicate(window, bx, by, (-6, 4), (3, 4))
++    source[4 * by:4 * by + 4, 4 * bx:4 * bx + 4] = block
++    assert m.search(window, source)[16 * by + bx] == (3, 4, 0)
++
++
+ def test_smaller_dx_wins_within_a_row():
+     rng = np.random.default_rng(15)
+     window = rng.integers(0, 256, (80, 80), dtype=np.uint8)
+@@ -125,6 +148,74 @@ def test_smaller_dx_wins_within_a_row():
+     assert m.search(window, source)[16 * by + bx] == (-7, 1, 0)
+ 
+ 
++def plant_tie(rng, bx, by, tied):
++    """Window and source in which exactly the tied candidates of subblock
++    (bx, by) share the least SAD. Samples that must be equal are joined, so
++    overlapping blocks become periodic."""
++    window = rng.integers(0, 256, (80, 80)).astype(np.uint8)
++    source = rng.integers(0, 256, (64, 64)).astype(np.uint8)
++    parent = {}
++
++    def find(node):
++        while parent.setdefault(node, node) != node:
++            node = parent[node]
++        return node
++
++    for dx, dy in tied:
++        for j in range(4):
++            for i in range(4):
++                parent[find(("w", 4 * by + dy + 8 + j, 4 * bx + dx + 8 + i))] = find(("s", j, i))
++    roots = sorted({find(("s", j, i)) for j in range(4) for i in range(4)})
++    values = dict(zip(roots, rng.permutation(np.arange(12, 244, 8))))
++    for node in list(parent):
++        kind, y, x = node
++        if kind == "w":
++            window[y, x] = values[find(node)]
++        else:
++            source[4 * by + y, 4 * bx + x] = values[find(node)]
++    sads = m.search_sads(window, source)[:, :, by, bx]
++    least = {(dx - 8, dy - 8) for dy, dx in zip(*np.nonzero(sads == sads.min()))}
++    assert least == set(tied)
++    return window, source
++
++
++# Table 4 of the specification: tied candidates and the winner
++TABLE_4 = (
++    (((3, -2), (1, 1)), (1, 1)),
++    (((1, 0), (0, 1), (-1, 0), (0, -1)), (0, -1)),
++    (((-1, 0), (1, 0)), (-1, 0)),
++    (((-8, 7), (7, -8)), (7, -8)),
++)
++
++
++@pytest.mark.parametrize("tied, winner", TABLE_4)
++@pytest.mark.parametrize("bx, by", ((0, 0), (7, 5), (13, 15)))
++def test_table_4_ties(tied, winner, bx, by):
++    rng = np.random.default_rng(19 + bx + 16 * by)
++    window, source = plant_tie(rng, bx, by, tied)
++    assert m.search(window, source)[16 * by + bx] == (*winner, 0)
++    assert reference_best(window, source, bx, by) == (*winner, 0)
++
++
++def test_cost_then_dy_then_dx_over_all_pairs():
++    """Every pair of candidates at least a block apart, in both places of the window."""
++    rng = np.random.default_rng(20)
++    window = rng.integers(0, 256, (80, 80), dtype=np.uint8)
++    source = rng.integers(0, 256, (64, 64), dtype=np.uint8)
++    vectors = [(dx, dy) for dy in range(-8, 8) for dx in range(-8, 8)]
++    bx, by = 8, 8
++    for k in range(400):
++        first, second = (vectors[int(n)] for n in rng.choice(256, 2, replace=False))
++        if abs(first[0] - second[0]) < 4 and abs(first[1] - second[1]) < 4:
++            continue
++        trial = window.copy()
++        block = place_duplicate(trial, bx, by, first, second)
++        trial_source = source.copy()
++        trial_source[4 * by:4 * by + 4, 4 * bx:4 * bx + 4] = block
++        winner = min((first, second), key=lambda v: (abs(v[0]) + abs(v[1]), v[1], v[0]))
++        assert m.search(trial, trial_source)[16 * by + bx] == (*winner, 0), (first, second)
++
++
+ # --------------------------------------------------------------------------
+ # Speed
+ # --------------------------------------------------------------------------
+diff --git a/tests/unit/search/ame_search_tb.sv b/tests/unit/search/ame_search_tb.sv
+index 23843c5..286d497 100644
+--- a/tests/unit/search/ame_search_tb.sv
++++ b/tests/unit/search/ame_search_tb.sv
+@@ -7,7 +7,7 @@ module ame_search_tb #(
+   parameter int LANES = 16
+ );
+ 
+-  localparam int MAX_CASES = 16;
++  localparam int MAX_CASES = 32;
+   localparam int TIMEOUT   = 10000;
+   localparam int CYCLES    = (LANES == 12) ? 5653 : 4117;
+ 
 diff --git a/tests/unit/search/gen_search_vectors.py b/tests/unit/search/gen_search_vectors.py
-index b7c8979..93afd1d 100755
+index b7c8979..5275158 100755
 --- a/tests/unit/search/gen_search_vectors.py
 +++ b/tests/unit/search/gen_search_vectors.py
-@@ -125,6 +125,282 @@ def case_flat(window_value, source_value):
+@@ -125,6 +125,284 @@ def case_flat(window_value, source_value):
      return make
  
  
@@ -634,10 +814,12 @@ index b7c8979..93afd1d 100755
 +    planter = TiePlanter(rng)
 +    for subblock_class, (tail, head) in groups.items():
 +        placed = 0
-+        while placed < 8:
++        for _ in range(10000):
++            if placed == 8:
++                break
 +            dy = random_in(rng, -8, 7)
 +            quarters = [int(rng.choice(tail)), int(rng.choice(head))]
-+            if placed % 2:
++            if rng.random() < 0.3:
 +                quarters = list(tail + head)
 +            tied = [(quarter_dx(rng, quarter), dy) for quarter in quarters]
 +            if not all(apart(a, b) for k, a in enumerate(tied) for b in tied[k + 1:]):
@@ -715,7 +897,7 @@ index b7c8979..93afd1d 100755
  CASES = [
      ("random", case_random),
      ("planted", case_planted),
-@@ -137,6 +413,16 @@ CASES = [
+@@ -137,6 +415,16 @@ CASES = [
      ("random", case_random),
      ("boundary_ties", case_boundary_ties),
      ("last_rows", case_last_rows),
@@ -732,7 +914,7 @@ index b7c8979..93afd1d 100755
  ]
  
  
-@@ -148,19 +434,20 @@ def winning_blocks(window, source):
+@@ -148,19 +436,20 @@ def winning_blocks(window, source):
      """Columns and rows of each subblock's best block, and the columns of
      every block that shares its SAD."""
      sads = ame_model.search_sads(window, source).reshape(256, 256)
@@ -755,7 +937,7 @@ index b7c8979..93afd1d 100755
      boundary = set(BOUNDARY_COLUMNS)
      blocks = winning_blocks(window, source)
      columns = set().union(*(block["columns"] & boundary for block in blocks))
-@@ -171,7 +458,7 @@ def boundary_reach(window, source):
+@@ -171,7 +460,7 @@ def boundary_reach(window, source):
      return text, not missing and ties >= 64
  
  
@@ -764,7 +946,7 @@ index b7c8979..93afd1d 100755
      blocks = winning_blocks(window, source)
      rows = sum(max(block["rows"]) >= 75 for block in blocks)
      word_five = sum(max(block["columns"]) >= 65 for block in blocks)
-@@ -179,7 +466,130 @@ def last_reach(window, source):
+@@ -179,7 +468,130 @@ def last_reach(window, source):
      return text, rows >= 16 and word_five >= 16
  
  
@@ -896,7 +1078,7 @@ index b7c8979..93afd1d 100755
  
  
  # --------------------------------------------------------------------------
-@@ -196,7 +606,9 @@ def main():
+@@ -196,7 +608,9 @@ def main():
      failed = False
      even, odd, src, fld, names = [], [], [], [], []
      for name, make in CASES:
@@ -907,7 +1089,7 @@ index b7c8979..93afd1d 100755
          window = np.asarray(window, dtype=np.uint8)
          source = np.asarray(source, dtype=np.uint8)
          bank_even, bank_odd = ame_model.window_banks(window)
-@@ -206,7 +618,7 @@ def main():
+@@ -206,7 +620,7 @@ def main():
          fld += ame_model.pack_field(ame_model.search(window, source))
          names.append(name)
          if name in REACH:

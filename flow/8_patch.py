@@ -205,6 +205,82 @@ def prove(old, new, registers, libraries, work):
     return unproven, (len(targets), len(targets) - len(unproven), len(unproven))
 
 
+def verilog_net(name):
+    return f"{name} " if name.startswith("\\") else name
+
+
+def patched_netlist(old, text, sinks, cells_out):
+    """Release 1.1's synthesized netlist with the patch applied: the changed
+    register inputs moved to the new cells, and the cells that then drive
+    nothing removed, as the layout script does."""
+    def instance_key(name):
+        return name if name in old.instances else "\\" + name
+
+    changed = [(instance_key(sink["instance"]), sink["pin"]) for sink in sinks]
+    loads = {net: set(pins) for net, pins in old.loads.items()}
+    work = []
+    for name, pin in changed:
+        net = old.instances[name].pins[pin]
+        loads[net].discard((name, pin))
+        work.append(net)
+    dead = set()
+    while work:
+        net = work.pop()
+        if loads.get(net):
+            continue
+        source = old.driver.get(net)
+        if source is None or source[0] is None or source[0] in dead:
+            continue
+        instance = old.instances[source[0]]
+        if instance.cell is None or netlist_reader.is_sequential(old, instance):
+            continue
+        cell = old.cells[instance.cell]
+        if any(loads.get(instance.pins[pin.name]) for pin in cell.outputs if pin.name in instance.pins):
+            continue
+        dead.add(instance.name)
+        for pin in netlist_reader.input_pins(old, instance):
+            input_net = instance.pins[pin]
+            loads.get(input_net, set()).discard((instance.name, pin))
+            work.append(input_net)
+
+    def net_of(reference):
+        kind, value = next(iter(reference.items()))
+        if kind == "net":
+            return value
+        if kind == "port":
+            return value
+        if kind == "tie":
+            return f"1'b{value}"
+        return verilog_net(old.instances[instance_key(value[0])].pins[value[1]])
+
+    moved = {name: pin for name, pin in changed}
+    targets = {instance_key(sink["instance"]): net_of(sink["to"]) for sink in sinks}
+    header = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
+    body, end = text.rsplit("endmodule", 1)
+    statements = body.split(";")
+    kept = []
+    for statement in statements:
+        match = header.match(statement)
+        name = match.group(2) if match else None
+        if name in dead:
+            continue
+        if name in moved:
+            pin = moved[name]
+            old_net = old.instances[name].pins[pin]
+            statement, count = re.subn(r"\." + pin + r"\(\s*" + re.escape(old_net) + r"\s*\)",
+                                       f".{pin}({targets[name]})", statement)
+            if count != 1:
+                raise RuntimeError(f"{name}.{pin} not found once in the netlist text")
+        kept.append(statement)
+    lines = [";".join(kept).rstrip(), "", "  // ECO logic"]
+    nets = sorted({reference["net"] for cell in cells_out for reference in cell["pins"].values() if "net" in reference})
+    lines += [f"  wire {net};" for net in nets]
+    for cell in cells_out:
+        connections = ", ".join(f".{pin}({net_of(reference)})" for pin, reference in cell["pins"].items())
+        lines.append(f"  {cell['master']} {cell['name']} ({connections});")
+    return "\n".join(lines) + "\nendmodule" + end, len(dead)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--old", required=True, help="synthesized netlist of the released RTL")
@@ -212,6 +288,8 @@ def main():
     parser.add_argument("--scope", action="append", required=True, help="instance prefix of the patched modules")
     parser.add_argument("--work", required=True, type=pathlib.Path)
     parser.add_argument("-o", "--output", required=True, type=pathlib.Path)
+    parser.add_argument("--netlist-out", type=pathlib.Path,
+                        help="the old netlist with the patch applied, the reference of the layout's equivalence")
     args = parser.parse_args()
     args.work = args.work.resolve()
     args.work.mkdir(parents=True, exist_ok=True)
@@ -301,6 +379,15 @@ def main():
         "cells": cells_out,
     }
     args.output.write_text(json.dumps(patch, indent=1) + "\n")
+
+    if args.netlist_out:
+        try:
+            text, removed = patched_netlist(old, pathlib.Path(args.old).read_text(), sinks, cells_out)
+        except (RuntimeError, KeyError) as error:
+            print(f"FAIL eco patch: patched netlist: {error}")
+            return 1
+        args.netlist_out.write_text(text)
+        print(f"eco patch: {args.netlist_out} written, {len(cells_out)} cells added and {removed} removed")
 
     # the same patch as lines of words for the layout script: a cell with
     # its master and each pin's reference, then each register input

@@ -9,6 +9,7 @@ BENCH FAIL or %Error and its last line is BENCH PASS."""
 
 import argparse
 import json
+import re
 import pathlib
 import subprocess
 import sys
@@ -110,7 +111,7 @@ def main():
     runs = args.plusargs or bench["plusargs"]
     for plusargs in runs:
         name = ",".join(word.lstrip("+") for word in plusargs.split())
-        log = build_dir / f"{name.replace('=', '_').replace(',', '_')}.log"
+        log = build_dir / f"{re.sub(r'[^A-Za-z0-9.-]+', '_', name)}.log"
         passed, code, elapsed, last = run(binary, plusargs, period_ns, seconds, log)
         total += elapsed
         failures += not passed

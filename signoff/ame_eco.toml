@@ -6,9 +6,14 @@
 include = ["signoff/ame.limits.toml", "signoff/ame_power.toml", "signoff/ame_eco_frozen.toml"]
 design  = "build/eco/src/design.json"
 
-# The patched copy of the sources, its netlist and the ECO's layout
+# The patched copy of the sources, the netlist that the ECO gives, and
+# its layout. The patched RTL's own netlist differs from release 1.1's in
+# every unit, and the equivalence check leaves 35 of the fit's product
+# registers undecided against it (run r11), so the reference is release
+# 1.1's netlist with the proven patch of flow/8_patch.py applied. The rtl
+# check proves the final netlist against the patched RTL.
 [files]
-synth = "build/eco/synth/1_synth.v"
+synth = "build/eco/flow/ame_patched.v"
 def   = "build/eco/flow/8_final.def"
 gds   = "build/eco/flow/8_final.gds"
 
@@ -22,16 +27,16 @@ gds   = "build/eco/flow/8_final.gds"
 [frozen]
 start  = "build/flow/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the patch replaces the logic in front of 40 register inputs of the search minimum, and removes the released cells that then drive nothing"
+reason = "the patch replaces the logic in front of 35 register inputs of the search minimum, and removes the released cells that then drive nothing"
 
 # Budget of section 6.6 of the specification
 [[goal]]
 figure = "cells_added"
-max    = 750
+max    = 680
 
 [[goal]]
 figure = "cells_removed"
-max    = 400
+max    = 350
 
 [[goal]]
 figure = "cells_moved"
@@ -40,7 +45,7 @@ max    = 0
 [[goal]]
 figure = "cells_changed"
 value  = "cells_added + cells_removed"
-max    = 1150
+max    = 1030
 
 # --------------------------------------------------------------------------
 # Modes
@@ -156,7 +161,7 @@ reason = "scan flops and their chains are inserted and stitched after the first 
 # Each rail is fed where the top's M8 straps cross the block's M7 straps of
 # the same net; signoff/ame_power.toml lists the points for the final layout.
 [power]
-workload = "test=workload"
+workload = "+test=workload +case_root=build/eco/src/tests/cases/"
 
 # --------------------------------------------------------------------------
 # Worst-case rate
@@ -179,3 +184,12 @@ files    = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_256x32.sv",
             "tb/models/ICGx1_ASAP7_75t_L.sv", "build/eco/src/tb/ame_tb_pkg.sv",
             "build/eco/src/tb/ame_tb_passthru.sv", "build/eco/src/tb/ame_tb_ring.sv", "build/eco/src/tb/ame_tb.sv"]
 plusargs = ["+test=worst +case=stress +case_root=build/eco/src/tests/cases/"]
+
+# Flat CTUs and CTUs with one flat half, whose vectors lie nearest the
+# predictor
+[[extra_bench]]
+top      = "ame_tb"
+files    = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_256x32.sv",
+            "tb/models/ICGx1_ASAP7_75t_L.sv", "build/eco/src/tb/ame_tb_pkg.sv",
+            "build/eco/src/tb/ame_tb_passthru.sv", "build/eco/src/tb/ame_tb_ring.sv", "build/eco/src/tb/ame_tb.sv"]
+plusargs = ["+test=directed +case=flat +case_root=build/eco/src/tests/cases/"]
