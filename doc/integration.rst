@@ -10,10 +10,11 @@ Ortler-AME affine motion estimator: integration
 1 Views
 =======
 
-``make views`` builds the hand-off views from the routed database into
-``build/views``. Table 1 lists them. The views described here were built by
-run r08 from the RTL at commit ``cba6584``, on the layout that the sign-off
-of run r08 read. That layout is the one of the coming release, whose run
+``make views`` builds the hand-off views from the routed database of
+release 1.2, the ECO's layout (section 1.4), into ``build/views``. Table 1
+lists them. The figures of sections 1.1 to 1.3 were taken from the views of
+release 1.1, built by run r08 from the RTL at commit ``cba6584``, on the
+layout that the sign-off of run r08 read. That layout is the one of the coming release, whose run
 repeats the same flow from a clean checkout.
 
 =====================  ==========================================================
@@ -251,6 +252,27 @@ the block's common constraints, and with them the helper, and on one with
 a misspelled reference pin. A fixed tolerance of 1 ps in place of the
 references' difference would fail these files, because the hold slacks of
 the ``ring_clk`` ports shift by 1.77 ps. That case was not run on r08.
+
+1.4 Release 1.2
+---------------
+
+Release 1.2 changes one function: a tie among equal SADs in the integer
+search goes to the candidate nearest the predictor (specification, section
+4.1). The top sees it in the records. On flat or clipped content, CUs now
+leave with the predictor as their control-point vectors, where release 1.1
+gave vectors 8 pel off it, and some CUs pass or fail the warped check
+differently. Ports, pins and their order, the outline, the record format,
+the cycles per CTU and the clock structure are those of release 1.1.
+
+The views of release 1.2 come from the ECO's routed database (run r11).
+The ECO adds 615 cells in the west of the search array and removes 32, all
+inside the block, so the abstract, the pin shapes and the constraints are
+unchanged. ``make views`` on that layout passed the check of both modes'
+SDC and the port budgets against the SS and FF models. Its reference
+arrivals lie within 0.1 ps of release 1.1's views of run r10 (``clk`` at
+353.2 and 408.9 ps at SS, early and late, against 353.3 and 408.8), and so
+does every port group's margin. A top that was closed with release 1.1's views needs no change of
+its constraints or floorplan.
 
 2 Outline and pins
 ==================

@@ -818,18 +818,18 @@ its netlist has 62,173 cells (release 1.1: 59,581), because synthesis of
 the flat design takes other choices in every unit. The ECO therefore takes
 only what the change needs. For each of the 627 registers of the search
 minimum, the inputs of the two netlists are proved equal or different, and
-35 inputs differ: the index bits of the nodes that decide a tie
+36 inputs differ: the index bits of the nodes that decide a tie
 (level1_index and quad_index of quads A and B, pair_ab_index, tail_index,
 final_index) and the eight dx and dy bits of the running best
 (``best[15]`` and ``write_word``). Every SAD register keeps its function,
 because a tie picks the same SAD either way, and so does the B-C pair,
 which is read only in phase 2.
 
-The logic in front of those 35 inputs has 612 cells in the patched netlist
-and 298 in release 1.1's. The ECO adds the 612 as new cells and removes
+The logic in front of those 36 inputs has 615 cells in the patched netlist
+and 301 in release 1.1's. The ECO adds the 615 as new cells and removes
 the released cells that then drive nothing. The budget of the frozen
-layout is therefore at most 680 cells added (the 612 and 10% for timing
-repair), at most 350 removed (the 298 and the repair buffers that the
+layout is therefore at most 680 cells added (the 615 and 10% for timing
+repair), at most 350 removed (the 301 and the repair buffers that the
 released layout holds on those nets), 1,030 in all, within the 1,434 (2%
 of release 1.1's 71,740 placed cells) that the change is allowed, and no
 released cell moved. Registers are not added, so the scan chains and the

@@ -11,7 +11,9 @@ Only the registers of the patched instances (--scope) are candidates. For
 each of them the data cone of the old and of the new synthesized netlist
 is written as a combinational module, with every register output, port
 and macro pin that the cone starts from as an input of the same name, and
-Yosys proves each register input equal or not. The cones of the registers
+Yosys proves each register input equal or not by SAT on a miter of its two
+cones alone. equiv_simple was not used: on these cones it reported an input
+equal that a miter shows to differ. The cones of the registers
 that differ are then copied from the new netlist, with new names, and
 written as a JSON patch: the cells to add, each pin's net, and each
 register input to move to its new cone. A register that one netlist has
@@ -142,20 +144,25 @@ def run_yosys(work, name, script):
 
 
 def prove(old, new, registers, libraries, work):
-    """Register inputs that Yosys does not prove equal."""
-    old_text, old_inputs = cone_module(old, "cone_old", register_targets(old, registers))
-    new_text, new_inputs = cone_module(new, "cone_new", register_targets(new, registers))
-    inputs = sorted(set(old_inputs) | set(new_inputs))
+    """Register inputs whose cones Yosys does not prove equal, each input
+    in a miter of its own two cones."""
+    old_targets = dict(register_targets(old, registers))
+    new_targets = register_targets(new, registers)
+    modules = []
+    for index, (target, new_net) in enumerate(new_targets):
+        old_text, old_inputs = cone_module(old, f"old_{index}", [(target, old_targets[target])])
+        new_text, new_inputs = cone_module(new, f"new_{index}", [(target, new_net)])
+        inputs = sorted(set(old_inputs) | set(new_inputs))
 
-    # both modules take every start point, so that equiv_make pairs them
-    def widen(text, have, module):
-        extra = [name for name in inputs if name not in have]
-        if not extra:
-            return text
-        return text.replace(f"module {module} (\n", f"module {module} (\n" + "".join(f"  input {name},\n" for name in extra), 1)
+        # both cones take every start point of either, so that the miter
+        # pairs them
+        def widen(text, have, module):
+            extra = "".join(f"  input {name},\n" for name in inputs if name not in have)
+            return text.replace(f"module {module} (\n", f"module {module} (\n" + extra, 1)
 
-    (work / "cone_old.v").write_text(widen(old_text, old_inputs, "cone_old") + "\n")
-    (work / "cone_new.v").write_text(widen(new_text, new_inputs, "cone_new") + "\n")
+        modules += [widen(old_text, old_inputs, f"old_{index}"), widen(new_text, new_inputs, f"new_{index}")]
+    (work / "cones.v").write_text("\n".join(modules) + "\n")
+
     liberty_files = []
     for index, path in enumerate(libraries):
         path = pathlib.Path(path)
@@ -166,28 +173,11 @@ def prove(old, new, registers, libraries, work):
         liberty_files.append(str(path))
     script = [f"read_liberty -ignore_miss_func -ignore_miss_dir -setattr liberty_cell {path}" for path in liberty_files
               if "fakeram" not in path]
-    targets = [name for name, _ in register_targets(new, registers)]
-    read = script + ["read_verilog cone_old.v cone_new.v", "hierarchy -check", "flatten"]
-
-    # equiv_simple proves most inputs equal quickly; it leaves some equal
-    # ones unproven, which a SAT proof of their own miter output settles
-    quick = read + ["equiv_make cone_old cone_new equiv", "hierarchy -top equiv", "equiv_simple", "equiv_status"]
-    log = run_yosys(work, "quick", quick)
-    if not re.search(r"Found \d+ \$equiv cells", log):
-        raise RuntimeError("no equivalence status in quick.log")
-    open_targets = set()
-    for line in log.splitlines():
-        match = re.search(r"Unproven \$equiv \S+: \\?(\S+)_gold ", line)
-        if match:
-            open_targets.add(match.group(1))
-    unknown = open_targets - set(targets)
-    if unknown:
-        raise RuntimeError(f"unproven signals that are no register input: {sorted(unknown)[:5]}")
-
-    full = read + ["miter -equiv -flatten -make_outcmp cone_old cone_new miter", "hierarchy -top miter"]
-    for target in sorted(open_targets):
-        full += [f"log PROVE {target}", f"sat -prove cmp_{target} 1 miter"]
-    log = run_yosys(work, "full", full)
+    script += ["read_verilog cones.v", "hierarchy -check", "flatten"]
+    for index, (target, _) in enumerate(new_targets):
+        script += [f"miter -equiv -flatten old_{index} new_{index} miter_{index}",
+                   f"log PROVE {target}", f"sat -prove trigger 0 miter_{index}"]
+    log = run_yosys(work, "prove", script)
 
     # each proof must end in one verdict, or the script stops
     verdicts = {}
@@ -198,11 +188,11 @@ def prove(old, new, registers, libraries, work):
         elif "SAT proof finished" in line and current is not None:
             verdicts[current] = "SUCCESS" in line
             current = None
-    missing = [target for target in open_targets if target not in verdicts]
+    missing = [target for target, _ in new_targets if target not in verdicts]
     if missing:
         raise RuntimeError(f"no verdict for {len(missing)} register inputs, first {missing[0]}")
     unproven = {target for target, equal in verdicts.items() if not equal}
-    return unproven, (len(targets), len(targets) - len(unproven), len(unproven))
+    return unproven, (len(new_targets), len(new_targets) - len(unproven), len(unproven))
 
 
 def verilog_net(name):

@@ -13,3 +13,18 @@ ame,setup_slack_ns,0.025154
 ame,synth_cells,59581
 ame,timed_endpoints,56076
 ame,wire_length_um,778118
+ame_eco,bench_cycles_per_ctu,5675
+ame_eco,cell_area_um2,11338
+ame_eco,cells_changed,647
+ame_eco,core_area_um2,36881.7
+ame_eco,die_area_um2,37727.8
+ame_eco,excepted_endpoints,48
+ame_eco,exceptions,6
+ame_eco,hold_slack_ns,0.006061
+ame_eco,max_delays_ns,0.909
+ame_eco,period_ns,0.909
+ame_eco,power_mw,79.6037
+ame_eco,setup_slack_ns,0.025154
+ame_eco,synth_cells,60165
+ame_eco,timed_endpoints,56076
+ame_eco,wire_length_um,781253

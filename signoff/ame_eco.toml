@@ -27,7 +27,7 @@ gds   = "build/eco/flow/8_final.gds"
 [frozen]
 start  = "build/flow/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the patch replaces the logic in front of 35 register inputs of the search minimum, and removes the released cells that then drive nothing"
+reason = "the patch replaces the logic in front of 36 register inputs of the search minimum, and removes the released cells that then drive nothing"
 
 # Budget of section 6.6 of the specification
 [[goal]]
