@@ -45,8 +45,8 @@ take 615 new cells, 32 released cells are removed, and no released cell
 moves. `make signoff` at HEAD rebuilds release 1.1's layout and signs it
 off, then runs the ECO, the views of release 1.2 and the sign-off of
 `signoff/ame_eco.toml`. Run r11 (`runs/r11_eco.rst`) made the ECO's
-sign-off with `--record` in the working build at the commit that follows
-`8818fd5` on this branch, where it ended **SIGNOFF PASS** with 29 checks
+sign-off with `--record` in the working build at commit `524862b`, where it
+ended **SIGNOFF PASS** with 29 checks
 passed, and every own check on the ECO's layout passed. Table 1 gives its
 figures. The release steps below, a clean checkout of the release commit
 through `make signoff` and the `--release` run on the ECO's configuration,
