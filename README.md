@@ -13,7 +13,7 @@ block takes two reads and the CTU rate holds for any content. The top's
 reference-pixel bus crosses the block through two register stages, and
 configuration arrives on a register ring.
 
-![Release 1.2 (run r11): placed cells by unit, the ECO's cells in magenta, SRAMs and pins](runs/r11_eco.png)
+![Release 1.2 (run r11, equal to r12): placed cells by unit, the ECO's cells in magenta, SRAMs and pins](runs/r11_eco.png)
 
 The picture shows the routed block of release 1.2 (run r11) by unit, with
 the search array (blue) in the west, the register file (red) and its eight
@@ -24,40 +24,42 @@ search array.
 
 ## Status
 
-**Release 1.1 is commit `56fd4a4` (tag `v1.1`), and it stands.** In a
-clean checkout of it, `make signoff THREADS=8`, without `--record`, ended
-**SIGNOFF PASS** with 29 checks passed, the recorded figures included, and
-every own check passed, and `signoff run signoff/ame.toml --release` on the
-same layout then ended **SIGNOFF PASS** with 29 checks passed (run r10,
-`runs/r10_release11.rst`). Commit `f37763c`, first named as release 1.1,
-is not a release: its `runs/signoff.csv` still held release 1.0's figures,
-so it passes only with `--record` (run r09). Release 1.1 is rebuilt by
-checking out `56fd4a4` into an empty folder and running `make signoff`
-there. Release 1.0 (`b255981`, run r06) is rebuilt the same way.
+**Release 1.2 is commit `8f6e65c` (tag `v1.2`).** In a clean checkout of
+it, `make signoff THREADS=8`, without `--record`, ended **SIGNOFF PASS**
+for both configurations, release 1.1's `signoff/ame.toml` with 29 checks
+passed and the ECO's `signoff/ame_eco.toml` with 30 checks passed, the
+recorded figures included, and every own check on both layouts passed.
+`signoff run signoff/ame_eco.toml --release` on the same layout then ended
+**SIGNOFF PASS** with 30 checks passed (run r12, `runs/r12_release12.rst`).
+Release 1.2 changes one function: a tie among equal SADs goes to the
+candidate nearest the predictor (specification, section 4.1), so flat
+content no longer reports vectors 8 pel off the predictor. It is a
+functional ECO on release 1.1's routed database (specification, section
+6.6): the patch in `eco/` applies to a copy of the sources under
+`build/eco/src`, 36 register inputs of the search minimum take 615 new
+cells, 32 released cells are removed, and no released cell moves. Release
+1.2 is rebuilt by checking out `8f6e65c` into an empty folder and running
+`make signoff` there, which rebuilds release 1.1's layout and signs it off,
+then runs the ECO, the views of release 1.2 and the ECO's sign-off.
 
-**Release 1.2 is not released yet.** It changes one function: a tie among
-equal SADs goes to the candidate nearest the predictor (specification,
-section 4.1), so flat content no longer reports vectors 8 pel off the
-predictor. It is a functional ECO on release 1.1's routed database
-(specification, section 6.6): the patch in `eco/` applies to a copy of the
-sources under `build/eco/src`, 36 register inputs of the search minimum
-take 615 new cells, 32 released cells are removed, and no released cell
-moves. `make signoff` at HEAD rebuilds release 1.1's layout and signs it
-off, then runs the ECO, the views of release 1.2 and the sign-off of
-`signoff/ame_eco.toml`. Run r11 (`runs/r11_eco.rst`) made the ECO's
-sign-off with `--record` in the working build at commit `524862b`, where it
-ended **SIGNOFF PASS** with 29 checks
-passed, and every own check on the ECO's layout passed. Table 1 gives its
-figures. The release steps below, a clean checkout of the release commit
-through `make signoff` and the `--release` run on the ECO's configuration,
-have not been run for release 1.2, so release 1.1 stands until they pass.
+**Release 1.1 is commit `56fd4a4` (tag `v1.1`).** It keeps the earlier tie
+rule (smaller dy, then smaller dx). In a clean checkout of it, `make
+signoff THREADS=8`, without `--record`, and `signoff run signoff/ame.toml
+--release` both ended **SIGNOFF PASS** with 29 checks passed (run r10,
+`runs/r10_release11.rst`), and run r12 signed off the same layout again
+from `8f6e65c`. Commit `f37763c`, first named as release 1.1, is not a
+release: its `runs/signoff.csv` still held release 1.0's figures, so it
+passes only with `--record` (run r09). Release 1.1 is rebuilt by checking
+out `56fd4a4` into an empty folder and running `make signoff` there.
+Release 1.0 (`b255981`, run r06) is rebuilt the same way.
 
 Table 1 gives each target against its measured figure for release 1.2 from
-run r11, and for release 1.1 from run r10 (commit `56fd4a4`). Figures that
+run r12 (commit `8f6e65c`; the layout and figures equal run r11's at
+`524862b`), and for release 1.1 from run r10 (commit `56fd4a4`). Figures that
 rest on the SRAMs' typical-only views (IR drop, power, paths through the
 SRAMs) are estimates.
 
-| Target | Limit | Release 1.2 (r11) | Release 1.1 (r10) | Measured by |
+| Target | Limit | Release 1.2 (r12) | Release 1.1 (r10) | Measured by |
 |---|---|---|---|---|
 | Setup at SS, 5% OCV | 0 ps or better | +25.2 ps | +25.2 ps | sign-off, both modes |
 | Hold at SS and FF | 0 ps or better | +23.2 ps (SS), +6.1 ps (FF) | +23.2 ps (SS), +6.0 ps (FF) | sign-off, both modes |
@@ -86,8 +88,6 @@ through all 16 chains of the ECO's netlist.
 
 What stays open or thin:
 
-- Release 1.2 has not had its clean-checkout `make signoff` and its
-  `--release` run, so it is not released.
 - The ECO's equivalence reference is release 1.1's netlist with the proven
   patch (`build/eco/flow/ame_patched.v`), not the patched RTL's own
   netlist, against which the check left 35 of the fit's registers
@@ -109,6 +109,12 @@ What stays open or thin:
   exercised.
 - The kit gives no antenna rules and no device-level LVS deck, so those
   checks judged little.
+- What the sign-off itself states as partial, in both releases: its rtl
+  check leaves 1,157 of 41,212 compare points, in the fit's residual
+  unit, on 20,000 random cycles rather than a proof; its DRC deck runs on
+  79 of the die's 391 windows and does not judge the 13 rules that stock
+  cells break too; equivalence is compared with `scan_en` at 0 only; and
+  power leaves glitch power out (run r12).
 
 The run records in `runs/` list the rest, and `doc/design_review.rst` lists
 every review finding with what covers it.
