@@ -14,8 +14,9 @@ Ortler-AME affine motion estimator: integration
 release 1.2, the ECO's layout (section 1.4), into ``build/views``. Table 1
 lists them. The figures of sections 1.1 to 1.3 were taken from the views of
 release 1.1, built by run r08 from the RTL at commit ``cba6584``, on the
-layout that the sign-off of run r08 read. That layout is the one of the coming release, whose run
-repeats the same flow from a clean checkout.
+layout that the sign-off of run r08 read. Release 1.1's run r10 rebuilt
+that layout unchanged from a clean checkout. Section 1.4 gives the views
+of release 1.2 against them.
 
 =====================  ==========================================================
 View                   Contents
@@ -264,7 +265,9 @@ gave vectors 8 pel off it, and some CUs pass or fail the warped check
 differently. Ports, pins and their order, the outline, the record format,
 the cycles per CTU and the clock structure are those of release 1.1.
 
-The views of release 1.2 come from the ECO's routed database (run r11).
+The views of release 1.2 come from the ECO's routed database (run r11;
+run r12 rebuilt the same layout from a clean checkout of release 1.2's
+commit ``8f6e65c``).
 The ECO adds 615 cells in the west of the search array and removes 32, all
 inside the block, so the abstract, the pin shapes and the constraints are
 unchanged. ``make views`` on that layout passed the check of both modes'
@@ -273,6 +276,16 @@ arrivals lie within 0.1 ps of release 1.1's views of run r10 (``clk`` at
 353.2 and 408.9 ps at SS, early and late, against 353.3 and 408.8), and so
 does every port group's margin. A top that was closed with release 1.1's views needs no change of
 its constraints or floorplan.
+
+The block's worst hold slack is thin at FF: +6.1 ps in release 1.2 and
++6.0 ps in release 1.1 (runs r12 and r10), with 5% OCV and 10 ps of hold
+uncertainty counted. The timing models carry only the port arcs, so a top
+that times with them does not see the block's own register paths. A top
+that times the block flat, from ``ame.v`` and ``ame.spef``, reads those
+paths with its own clock tree, derates and extraction, and may find them
+a few picoseconds worse than the block's sign-off did. A hold miss that
+such a run finds inside the block is repaired by an ECO on the block's
+routed database, not at the top.
 
 2 Outline and pins
 ==================
