@@ -21,7 +21,7 @@ signed off from an empty folder by the release steps of the README.
 ==============
 
 In a clean checkout of ``8f6e65c``, with an empty build folder and the
-locked limits beside it, two runs were made one after the other:
+locked limits beside it, three runs were made one after the other:
 
 1. ``make signoff THREADS=8``, without ``--record`` (57 minutes): release
    1.1's synthesis, every layout stage and its sign-off on
@@ -31,6 +31,9 @@ locked limits beside it, two runs were made one after the other:
    on ``signoff/ame_eco.toml`` and the own checks on the ECO's layout.
 2. ``signoff run signoff/ame_eco.toml --release --out
    build/signoff_release`` on the same layout (16 minutes).
+3. ``signoff run signoff/ame.toml --release --out
+   build/signoff_release11`` on release 1.1's layout of the same checkout
+   (21 minutes).
 
 3 Results
 =========
@@ -80,6 +83,18 @@ Closing lines of the release run:
    power_mw=79.604 period_ns=0.909 setup_slack_ns=0.025154
    hold_slack_ns=0.006061 timed_endpoints=56076
    SIGNOFF PASS ame_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The third run, on release 1.1's configuration, closed with:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_cycles_per_ctu=5675 synth_cells=59581 die_area_um2=37728
+   core_area_um2=36882 cell_area_um2=11287 power_mw=79.419 period_ns=0.909
+   setup_slack_ns=0.025154 hold_slack_ns=0.006041 timed_endpoints=56076
+   SIGNOFF PASS ame: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 4 Notes of the sign-off
 =======================

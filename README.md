@@ -30,7 +30,9 @@ for both configurations, release 1.1's `signoff/ame.toml` with 29 checks
 passed and the ECO's `signoff/ame_eco.toml` with 30 checks passed, the
 recorded figures included, and every own check on both layouts passed.
 `signoff run signoff/ame_eco.toml --release` on the same layout then ended
-**SIGNOFF PASS** with 30 checks passed (run r12, `runs/r12_release12.rst`).
+**SIGNOFF PASS** with 30 checks passed, and `signoff run signoff/ame.toml
+--release` on release 1.1's layout of that checkout with 29 (run r12,
+`runs/r12_release12.rst`).
 Release 1.2 changes one function: a tie among equal SADs goes to the
 candidate nearest the predictor (specification, section 4.1), so flat
 content no longer reports vectors 8 pel off the predictor. It is a
