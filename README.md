@@ -93,8 +93,9 @@ What stays open or thin:
 - The ECO's equivalence reference is release 1.1's netlist with the proven
   patch (`build/eco/flow/ame_patched.v`), not the patched RTL's own
   netlist, against which the check left 35 of the fit's registers
-  undecided (run r11). The rtl check proves the final netlist against the
-  patched RTL.
+  undecided (run r11). The sign-off's rtl check compares the final
+  netlist with the patched RTL, proving all but the compare points named
+  in the last item.
 - Yosys's equiv_simple reported one changed register input equal that a
   SAT miter shows to differ, so the patch script proves every input by a
   miter of its own cones; that takes about 8 minutes.
