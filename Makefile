@@ -271,8 +271,9 @@ sim-unit: $(addprefix sim-unit-,$(UNITS))
 
 # A unit's generator, if it has one, writes its vectors first, and every
 # run of the bench is given their folder. The bench is the *_tb.sv file of
-# the unit's folder, run at each top that UNIT_TOPS_unit lists, and the
-# paths of its list count from the root or from the list's folder.
+# the unit's folder, run at each top that UNIT_TOPS_unit lists with the
+# plusargs of UNIT_ARGS_unit, and the paths of its list count from the
+# root or from the list's folder.
 unit_list = $(if $(wildcard $(firstword $(shell grep -v '^\s*\(\#\|//\|$$\)' $(1)))),-f,-F) $(1)
 unit_top  = $(basename $(notdir $(firstword $(wildcard tests/unit/$(1)/*_tb.sv))))
 unit_tops = $(or $(UNIT_TOPS_$(1)),$(call unit_top,$(1)))
@@ -281,7 +282,7 @@ unit_tops = $(or $(UNIT_TOPS_$(1)),$(call unit_top,$(1)))
 UNIT_TOPS_search := ame_search_tb ame_search_tb_12
 
 define unit_run
-$(call sim_run,$(call unit_list,tests/unit/$(1)/files.f) +vectors=$(BUILD)/unit_$(1)/vectors,$(2),1,$(BUILD)/unit_$(1)/$(2).log)
+$(call sim_run,$(call unit_list,tests/unit/$(1)/files.f) +vectors=$(BUILD)/unit_$(1)/vectors $(UNIT_ARGS_$(1)),$(2),1,$(BUILD)/unit_$(1)/$(2).log)
 @echo "$(2): $$(tail -1 $(BUILD)/unit_$(1)/$(2).log)"
 
 endef
@@ -351,7 +352,7 @@ ci-flow: synth place early equiv
 CI_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci ci-signoff
-ci: model-test cases sim-unit mutants-unit bench-worst ci-signoff ci-flow eco-ci
+ci: model-test cases sim-unit mutants-unit bench-worst ci-signoff ci-flow eco-ci fit-bound-check fit-bound
 ci-signoff:
 	signoff run signoff/ame.toml --only $(CI_CHECKS)
 
@@ -537,3 +538,42 @@ signoff: synth finish signoff/ame_power.toml
 .PHONY: clean
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)
+
+# --------------------------------------------------------------------------
+# Fit cycle bound
+# --------------------------------------------------------------------------
+
+# Worst cycles per CTU of the fit unit over every pass/fail outcome of its
+# CUs, from the cycle model. The unit bench fails on a CTU above it. The
+# search takes about 2.5 minutes on one thread.
+FIT_BOUND      := 3407
+FIT_BOUND_DIR   = $(BUILD)/fit_bound
+FIT_CHECK_DIR   = $(BUILD)/fit_bound_check
+FIT_CHECK_RUNS := 16
+UNIT_ARGS_fit   = +max_ctu_cycles=$(FIT_BOUND)
+
+$(FIT_BOUND_DIR)/fit_explore: scripts/fit_bound/fit_explore.cpp
+	@mkdir -p $(dir $@)
+	g++ -O2 -std=c++17 -Wall -o $@ $<
+
+.PHONY: fit-bound fit-bound-check
+fit-bound: $(FIT_BOUND_DIR)/fit_explore
+	$< --bound $(FIT_BOUND) | tee $(FIT_BOUND_DIR)/fit_explore.log
+
+# The model against the RTL on forced outcomes: the bench, the Python model
+# and the explorer's own clock must give the same cycles for every CTU.
+define fit_check_run
+$(call sim_run,$(call unit_list,tests/unit/fit/files.f) +vectors=$(FIT_CHECK_DIR)/vectors +pattern=$(FIT_CHECK_DIR)/pattern_$(1).hex,ame_fit_tb,1,$(FIT_CHECK_DIR)/pattern_$(1).log)
+$(PYTHON) scripts/fit_bound/fit_model.py $(FIT_CHECK_DIR)/pattern_$(1).hex > $(FIT_CHECK_DIR)/pattern_$(1).model
+$(FIT_BOUND_DIR)/fit_explore pattern $(FIT_CHECK_DIR)/pattern_$(1).hex > $(FIT_CHECK_DIR)/pattern_$(1).explore
+$(PYTHON) scripts/fit_bound/fit_compare.py $(FIT_CHECK_DIR)/pattern_$(1).log \
+    $(FIT_CHECK_DIR)/pattern_$(1).model $(FIT_CHECK_DIR)/pattern_$(1).explore
+
+endef
+
+fit-bound-check: $(FIT_BOUND_DIR)/fit_explore
+	rm -rf $(FIT_CHECK_DIR) && mkdir -p $(FIT_CHECK_DIR)
+	$(PYTHON) tests/unit/fit/gen_vectors.py $(FIT_CHECK_DIR)/vectors > $(FIT_CHECK_DIR)/vectors.log
+	$(PYTHON) scripts/fit_bound/fit_patterns.py $(FIT_CHECK_DIR) --vectors $(FIT_CHECK_DIR)/vectors \
+	    --files $(FIT_CHECK_RUNS)
+	$(foreach run,$(shell seq 0 $$(($(FIT_CHECK_RUNS) - 1))),$(call fit_check_run,$(run)))

@@ -20,6 +20,8 @@ module ame_fit_tb;
   string                 dir;
   int                    ctus;
   int                    ready_percent;
+  int                    max_ctu_cycles;
+  bit                    limit_given;
 
   // --------------------------------------------------------------------------
   // Clock, reset and unit
@@ -146,6 +148,7 @@ module ame_fit_tb;
     if (!$value$plusargs("ready=%d", ready_percent)) begin
       ready_percent = 100;
     end
+    limit_given = $value$plusargs("max_ctu_cycles=%d", max_ctu_cycles);
     $readmemh({dir, "/meta.hex"}, meta);
     $readmemh({dir, "/count.hex"}, count_mem);
     $readmemh({dir, "/context.hex"}, context_mem);
@@ -222,6 +225,71 @@ module ame_fit_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Forced pass/fail pattern
+  // --------------------------------------------------------------------------
+
+  // +pattern=FILE holds one code per CU in record order, 196 a CTU: 0 pass,
+  // 1 fail after pass 1, 3 fail after pass 3. The code replaces the model's
+  // result, so that the timing of any outcome can be measured on the RTL.
+  // The queue words then no longer follow the vectors and are not checked.
+  localparam int CTU_CUS = 196;
+
+  logic [1:0] pattern_mem [MAX_CTUS * CTU_CUS];
+  string      pattern_file;
+  bit         forcing = 1'b0;
+  int         unchecked = 0;
+  int         pattern_errors = 0;
+  int         ctu_serial = -1;
+  int         cu_serial = 0;
+  int         ctx_cu [4] = '{default: 0};
+  logic [1:0] ctx_code;
+  logic       forced_fail;
+
+  initial begin
+    if ($value$plusargs("pattern=%s", pattern_file)) begin
+      forcing = 1'b1;
+      $readmemh(pattern_file, pattern_mem);
+      @(negedge rst);
+      for (int i = 0; i < CTU_CUS * ctus; i++) begin
+        if ($isunknown(pattern_mem[i]) || (pattern_mem[i] == 2'd2)) begin
+          $fatal(1, "pattern %s: bad or missing code at CU %0d", pattern_file, i);
+        end
+      end
+      $display("PATTERN %s forces the pass/fail result, queue entries are not checked",
+               pattern_file);
+    end
+  end
+
+  // CU serial number of each context, counted from the accept
+  always @(posedge clk) begin
+    if (!rst && dut.accept) begin
+      if (forcing && (ctu_serial >= 0) && (cu_serial != CTU_CUS)) begin
+        $display("PATTERN CTU %0d allocated %0d CUs", ctu_serial, cu_serial);
+        pattern_errors = pattern_errors + 1;
+      end
+      ctu_serial = ctu_serial + 1;
+      cu_serial  = 0;
+    end
+    if (!rst && dut.u_sched.alloc_fire) begin
+      ctx_cu[dut.u_sched.alloc_ptr] = CTU_CUS * ctu_serial + cu_serial;
+      cu_serial = cu_serial + 1;
+    end
+  end
+
+  // Context states 2 and 6 are the waits for the model after pass 1 and
+  // pass 3 (CTX_WAIT1, CTX_WAIT3 of the scheduler).
+  assign ctx_code    = pattern_mem[ctx_cu[dut.u_sched.mdl_ctx]];
+  assign forced_fail = ((ctx_code == 2'd1) && (dut.u_sched.ctx_state[dut.u_sched.mdl_ctx] == 3'd2)) ||
+                       ((ctx_code == 2'd3) && (dut.u_sched.ctx_state[dut.u_sched.mdl_ctx] == 3'd6));
+
+  initial begin
+    #1;
+    if (forcing) begin
+      force dut.mdl_fail = forced_fail;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Queue check
   // --------------------------------------------------------------------------
 
@@ -242,7 +310,9 @@ module ame_fit_tb;
 
   always @(posedge clk) begin
     if (!rst && cu_valid && cu_ready) begin
-      if (taken >= int'(meta[1])) begin
+      if (forcing) begin
+        unchecked <= unchecked + 1;
+      end else if (taken >= int'(meta[1])) begin
         failed <= failed + 1;
         $display("MISMATCH entry %0d beyond the expected %0d", taken, meta[1]);
       end else if (observed !== expected_mem[taken]) begin
@@ -291,7 +361,7 @@ module ame_fit_tb;
     longint total;
     @(negedge rst);
     limit = 12000 * ctus + 2000;
-    while ((finished < ctus || taken < int'(meta[1])) && cycle < limit) begin
+    while ((finished < ctus || (!forcing && (taken < int'(meta[1])))) && cycle < limit) begin
       @(posedge clk);
     end
     repeat (20) @(posedge clk);
@@ -304,21 +374,34 @@ module ame_fit_tb;
       $display("UNEXPECTED entry left in the queue");
       failed = failed + 1;
     end
-    failed = failed + busy_errors;
+    failed = failed + busy_errors + pattern_errors;
     worst = 0;
     total = 0;
     for (int k = 0; k < finished; k++) begin
+      $display("CTU %0d cycles %0d", k, ctu_cycles[k]);
       total = total + longint'(ctu_cycles[k]);
       if (ctu_cycles[k] > worst) begin
         worst = ctu_cycles[k];
+      end
+      if (limit_given && (ctu_cycles[k] > max_ctu_cycles)) begin
+        $display("LIMIT CTU %0d took %0d cycles, above +max_ctu_cycles=%0d", k, ctu_cycles[k],
+                 max_ctu_cycles);
+        failed = failed + 1;
       end
     end
     $display("FIGURE cycles_per_ctu_max %0d", worst);
     $display("FIGURE cycles_per_ctu_mean %0d", (finished > 0) ? int'(total / longint'(finished)) : 0);
     $display("FIGURE refit_loop_cycles %0d", loop_max);
     $display("FIGURE refit_loops %0d", loop_count);
+    if (forcing && (cu_serial != CTU_CUS)) begin
+      $display("PATTERN CTU %0d allocated %0d CUs", ctu_serial, cu_serial);
+      failed = failed + 1;
+    end
+    if (forcing) begin
+      $display("PATTERN %0d CTUs timed, %0d entries not checked", finished, unchecked);
+    end
     $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0 || passed == 0) begin
+    if (failed != 0 || (!forcing && (passed == 0)) || (forcing && (finished == 0))) begin
       $fatal(1, "fit unit bench failed");
     end
     $finish;
