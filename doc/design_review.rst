@@ -33,7 +33,8 @@ function fails, and minor otherwise.
        a queue of eight CUs to the warp, and no divide in the refit loop.
      - bench runs ``test=workload`` (5,776 cycles per CTU in run r05) and
        ``test=outliers`` (cycles per CTU printed); the fit alone takes at
-       most 3,391 cycles per CTU in its unit bench
+       most 3,399 cycles per CTU in its unit bench and 3,407 by its cycle
+       model (section 6)
    * - R2
      - One clk copy of the configuration swapped at a CTU boundary gives a
        CTU the old threshold and the new multiple, because fit and warp spans
@@ -163,8 +164,8 @@ ports. The changed sections of the specification (sections 3 and 5.5) were
 read against the requirements by a reader who had no part in them, working
 concrete cases, before the RTL was changed. Table 2 lists what was shown and
 what covers it. The reader's cycle estimate for the fit under the class rule
-was about 3,400 cycles per CTU, and the fit unit bench measures at most
-3,391.
+was about 3,400 cycles per CTU, and the fit unit bench then measured at
+most 3,391 (3,399 once the field of section 6 was added).
 
 .. list-table:: Table 2. Register-file review findings
    :header-rows: 1
@@ -365,7 +366,9 @@ covers it.
      - The rate section bounds the period by the largest of the search
        (5,656), the fit and warp in series (8,022) and the two sets
        (7,083), states the top's behaviour that it assumes, and names the
-       fit's figure as measured (open item in section 8.1).
+       fit's figure as measured (open item in section 8.1). Section 6
+       replaces that figure with the cycle model's bound, 3,407, and the
+       bounds with 8,038 and 7,091.
      - ``make bench-worst`` (``test=worst`` on the cases ``worst`` and
        ``stress``), which fails above 8,800 cycles per CTU
    * - E5
@@ -574,3 +577,50 @@ release 1.2's.
        predictors, left half and top half flat), with the generator's check
        that every flat subblock reports (0, 0) and every CU inside a flat
        area leaves at 16 x predictor with SAD 0
+
+
+6 Fit cycle bound
+=================
+
+The rate bound of the specification (section 5.4) used the fit's 3,391
+cycles per CTU, the largest that its unit bench measured, as a stand-in for
+a bound. The fit's RTL was read phase by phase to find what its time
+depends on, and a cycle model of its scheduler was written from it and
+explored over every outcome of every CU. Table 8 lists what was shown and
+what covers it. The RTL of both releases is the same in the fit, so the
+finding holds for both.
+
+.. list-table:: Table 8. Fit cycle bound findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - 3,391 is not the fit's largest: when the fifth 8x16 CU of a
+       quadrant fails, its context frees 13 cycles early, two 16x16 CUs
+       start in consecutive cycles, and the younger one's pass-2 reads take
+       the register file ahead of the older one's pass-3 reads. A field of
+       zero motion with subblock columns 0 and 1 of each quadrant moved,
+       (-4, 3) in rows 4 and 5 and (2, -8) in rows 6 and 7, takes 3,399
+       cycles.
+     - minor
+     - No RTL change: the rate bound keeps 762 cycles of margin. Section
+       5.4 states the fit's bound as 3,407 from the cycle model, the rate
+       bound as 8,038, and what the bound rests on (open item in section
+       8.1)
+     - fit unit bench, CTUs of that field (3,399), failing above 3,407;
+       ``make fit-bound`` (3,407 over every outcome); ``make
+       fit-bound-check`` (model against the RTL with forced outcomes)
+   * - B2
+     - The bound is not proved on the RTL: the cycle model is compared
+       with the RTL on the CTUs run, and the bound counted by hand from the
+       RTL, which charges every other CU's reads to each CU, is 4,299, so
+       the rate bound by hand would be 8,930, above 8,800.
+     - minor
+     - None; listed as open (specification, section 8.1; README)
+     - ``make fit-bound-check``; ``make bench-worst`` and the workload
+       measure the block's rate (5,655 and 5,675 cycles per CTU)

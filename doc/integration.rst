@@ -427,7 +427,7 @@ testbench (RTL at commit ``cba6584``), against the limit of 8,800 and the 8,986 
 needs. The window is stored six words a row at a stride of 13 samples
 (specification, section 3.1), so every warped block takes two reads
 whatever its vector, and the rate no longer depends on content. The
-specification (section 5.4) bounds the period at 8,022 cycles for any
+specification (section 5.4) bounds the period at 8,038 cycles for any
 content, and in practice the search sets it. The two cases that give the
 warp its most work, ``worst`` (every CU passes and every block would have
 spanned two words of the release 1.0 layout) and ``stress`` (every CU

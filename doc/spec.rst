@@ -425,7 +425,7 @@ input        2-entry command queue with the configuration at         480 or more
              set, set states and context per set                     for the source
 search       realigners, row buffer, LANES SAD lanes, per-subblock   5,653 (LANES = 12)
              minimum, field write                                    4,117 (LANES = 16)
-fit          register-file loader, register file, 8 sum lanes,       at most 3,391
+fit          register-file loader, register file, 8 sum lanes,       at most 3,407
              2 residual lanes, solver, control-point dividers,
              queue of 8 CUs
 warp         VVC subblock vectors, window and source reads, SAD,     at most 4,628
@@ -500,9 +500,29 @@ of pipeline, W = 4,628. A CU holds its entry of the warp's table for about
 25 cycles beyond its reads, until its record leaves, so the table holds four
 CUs: with three, a run of 8x8 CUs (eight read cycles each) left one read
 cycle idle in every three CUs. The window takes L = 481 cycles from its first beat
-to the set's first loaded cycle, and the source, in its own macro, 257. The
-fit's figure, F = 3,391, is the largest that its unit bench measures over
-its cases (section 5.5), not a derived bound.
+to the set's first loaded cycle, and the source, in its own macro, 257.
+
+The fit's time depends on content only through the outcome of each CU: it
+passes (or fails on range or overflow in the vector dividers, which takes
+as long), it fails on its inliers after pass 3, or it fails on the valid
+area after pass 1 and skips pass 3. Samples, thresholds and predictors
+change no other timing of the pipeline of section 5.5. When every CU passes, the fit takes
+3,391 cycles a CTU: the vector dividers take a CU every 13 cycles and wait
+only at class and quadrant boundaries. A CU that fails frees its context
+early, so two CUs of the next class can start in consecutive cycles, and
+the younger one's pass-2 reads then take the register file ahead of the
+older one's pass-3 reads while the dividers wait on the older one. That
+costs 2 cycles in a quadrant when the freed CU failed after pass 3, and 4
+when it failed after pass 1. A field of real content, zero motion with
+two subblock columns of each quadrant moved so that the fifth 8x16 CU of
+each quadrant fails on its inliers, takes 3,399 cycles in the fit unit
+bench. A cycle model of the fit's scheduler, register-file port, pipelines
+and dividers, explored over every outcome of every CU with states merged
+cycle by cycle, gives at most F = 3,407 (``make fit-bound``). The model
+gives the RTL's cycle count on each of the 432 CTUs of ``make
+fit-bound-check``, whose forced outcomes include the pattern that takes
+3,407 on the RTL too, but it is not proven equal to the RTL. A bound counted by hand from the RTL alone, which charges
+every other CU's reads to each CU as contention, comes to 4,299.
 
 A CTU holds its buffer set from the first beat of its load until the warp
 sends its end record. In that time the set is loaded, waits for the search
@@ -511,7 +531,7 @@ of a CTU before the previous CTU's end record, and the fit runs at most a
 queue of eight CUs ahead of it, so in the worst case the fit and the warp of
 consecutive CTUs run one after the other. In every cycle of a CTU's post
 phase the fit or the warp is at work on it, so the phase lasts at most
-F + W = 8,019 cycles. The hand-over between the set states adds h = 12
+F + W = 8,035 cycles. The hand-over between the set states adds h = 12
 cycles (set free to ``win_ready``, loaded to search start, search end to
 post, end record to free).
 
@@ -519,15 +539,16 @@ The period P between CTUs is the largest of the periods that each part
 allows on its own:
 
 - the search unit and its start, S + 3 = 5,656
-- the fit and the warp in series, F + W + 3 = 8,022
+- the fit and the warp in series, F + W + 3 = 8,038
 - the two buffer sets, each held for L + S + F + W + h cycles at most,
-  (481 + 5,653 + 8,019 + 12) / 2 = 7,083
+  (481 + 5,653 + 8,035 + 12) / 2 = 7,091 (rounded up)
 
-so P is at most 8,022 cycles for any content, against the limit of 8,800
-and the 8,986 that 4K60 needs. The bound is loose, because the warp waits
-on the fit only at the start of a CTU and the fit and warp overlap. In
-practice the search sets the period, which is then close to S for any
-content.
+so P is at most 8,038 cycles for any content, against the limit of 8,800
+and the 8,986 that 4K60 needs. The bound rests on the cycle model's F: with
+the hand-counted 4,299, the fit and the warp in series would allow 8,930.
+The bound is loose, because the warp waits on the fit only at the start of
+a CTU and the fit and warp overlap. In practice the search sets the period,
+which is then close to S for any content.
 
 The content that is worst under this layout is a CTU in which every CU
 passes its fit, because that gives the warp the most blocks, and the
@@ -880,7 +901,9 @@ utilization                  53%                      own script
 LANES = 20 and 24 are accepted by the requirements but not built, and the
 search unit stops elaboration for them.
 
-The fit's cycles per CTU (3,391) are measured by its unit bench over its
-cases and are not derived as a bound, so the rate bound of section 5.4 rests
-on that figure. The bound leaves 778 cycles of margin to the limit, which
-the fit could take before the bound fails.
+The fit's bound of 3,407 cycles per CTU (section 5.4) comes from a cycle
+model explored over every outcome of every CU. The model gives the RTL's
+count on every CTU compared, but it is not proven equal to the RTL, and the
+bound that the RTL gives by hand, 4,299, would leave the rate bound at
+8,930, above the limit. The fit unit bench fails above 3,407 on its cases,
+and real content reaches 3,399 there.

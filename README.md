@@ -101,8 +101,12 @@ What stays open or thin:
   miter of its own cones; that takes about 8 minutes.
 - Hold at FF keeps about 6 ps and the clock-pin slew 3.4 ps below its
   limit, both thinner than in release 1.0.
-- The rate bound of 8,022 cycles rests on the fit's 3,391 cycles per CTU,
-  which its unit bench measures and which is not derived.
+- The rate bound of 8,038 cycles per CTU rests on the fit's 3,407, which
+  a cycle model gives over every outcome of every CU. The model matches
+  the RTL on every CTU compared but is not proven equal to it; counted by
+  hand from the RTL, the fit's bound is 4,299 and the rate bound 8,930,
+  above the limit. Real content reaches 3,399 in the fit unit bench, above
+  the 3,391 that release 1.1's specification gave as the fit's largest.
 - `ring_clk` arrives 34.0 ps after `clk` at SS in shift mode, where the
   tree stage matched it within 17.6 ps; shift hold is met.
 - The sign-off's mutant check counts survivors within its bars, because
@@ -145,13 +149,14 @@ The tools that the flow needs are described in `tools/README.rst`; the
 
 | Command | Result |
 |---|---|
-| `make ci` | model tests, case check, unit benches, mutant kills, sign-off of lock, design, bench and mutants, the flow through global placement with its checks, equivalence |
+| `make ci` | model tests, case check, unit benches, mutant kills, sign-off of lock, design, bench and mutants, the flow through global placement with its checks, equivalence, the ECO's checks on the patched copy, the fit's cycle bound |
 | `make finish` | routed, merged GDS in `build/flow` |
 | `make picture`, `make clock-report` | routed and floorplan pictures; clock insertion and skew by group |
 | `make views` | the views of release 1.2, from the ECO's layout: GDS, abstract LEF, Liberty per corner, netlist, SPEF, an SDC per mode that reads alone and its check against the sign-off SDC, and the port budgets against the models |
 | `make pins RUN=name` | the pin table `doc/pins.rst`, once the layout's pin order agrees with the integration notes |
 | `make bench-worst` | the worst-case CTU rate on the cases `worst` and `stress`, failing above 8,800 cycles |
 | `make path-groups`, `make passthru-report` | worst paths of each timing group, and the pass-through against its budgets, from a sign-off folder |
+| `make fit-bound`, `make fit-bound-check` | the fit's worst cycles per CTU over every outcome of its CUs from its cycle model, failing above 3,407; the model against the fit unit bench with forced outcomes |
 | `make eco` | release 1.2: the patched copy in `build/eco/src`, its synthesis, the patch, and the ECO's layout in `build/eco/flow` |
 | `make eco-ci`, `make eco-bench-worst`, `make eco-own-checks` | model tests, search unit bench, design and bench sign-off of the patched copy; its worst-case rate; the own checks on the ECO's layout |
 | `make signoff` | release 1.1's layout and sign-off, then the ECO, the views of release 1.2 and the ECO's sign-off, each with the project's own checks |
