@@ -586,8 +586,8 @@ The rate bound of the specification (section 5.4) used the fit's 3,391
 cycles per CTU, the largest that its unit bench measured, as a stand-in for
 a bound. The fit's RTL was read phase by phase to find what its time
 depends on, and a cycle model of its scheduler was written from it and
-explored over every outcome of every CU. Table 8 lists what was shown and
-what covers it. The RTL of both releases is the same in the fit, so the
+explored over every outcome of every CU (commit ``b44dfeb``). Table 8 lists
+what was shown and what covers it. The RTL of both releases is the same in the fit, so the
 finding holds for both.
 
 .. list-table:: Table 8. Fit cycle bound findings

@@ -43,6 +43,11 @@ cells, 32 released cells are removed, and no released cell moves. Release
 1.2 is rebuilt by checking out `8f6e65c` into an empty folder and running
 `make signoff` there, which rebuilds release 1.1's layout and signs it off,
 then runs the ECO, the views of release 1.2 and the ECO's sign-off.
+After the release, the specification's rate bound was corrected at commit
+`d4eb166`: the fit can take up to 3,407 cycles per CTU by its cycle model,
+not the 3,391 that release 1.2's text gives, so the bound for any content
+is 8,038 cycles, not 8,022 (`doc/design_review.rst`, section 6). The RTL,
+the layout and the release's figures are unchanged by it.
 
 **Release 1.1 is commit `56fd4a4` (tag `v1.1`).** It keeps the earlier tie
 rule (smaller dy, then smaller dx). In a clean checkout of it, `make
