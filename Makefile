@@ -557,8 +557,13 @@ $(FIT_BOUND_DIR)/fit_explore: scripts/fit_bound/fit_explore.cpp
 	g++ -O2 -std=c++17 -Wall -o $@ $<
 
 .PHONY: fit-bound fit-bound-check
+# The bound counted from the RTL's terms alone must keep the rate bound
+# within the limit: 8,800 - 4,628 (warp) - 3 = 4,169.
+FIT_HAND_LIMIT := 4169
+
 fit-bound: $(FIT_BOUND_DIR)/fit_explore
 	$< --bound $(FIT_BOUND) | tee $(FIT_BOUND_DIR)/fit_explore.log
+	$(PYTHON) scripts/fit_bound/fit_hand_bound.py --limit $(FIT_HAND_LIMIT) | tee $(FIT_BOUND_DIR)/fit_hand_bound.log
 
 # The model against the RTL on forced outcomes: the bench, the Python model
 # and the explorer's own clock must give the same cycles for every CTU.
