@@ -617,10 +617,18 @@ finding holds for both.
        fit-bound-check`` (model against the RTL with forced outcomes)
    * - B2
      - The bound is not proved on the RTL: the cycle model is compared
-       with the RTL on the CTUs run, and the bound counted by hand from the
-       RTL, which charges every other CU's reads to each CU, is 4,299, so
-       the rate bound by hand would be 8,930, above 8,800.
+       with the RTL on the CTUs run, and a first count from the RTL alone,
+       which charged every other CU's reads and the port's lock and bubble
+       to every CU, gave 4,299, so the rate bound by hand would be 8,930,
+       above 8,800.
      - minor
-     - None; listed as open (specification, section 8.1; README)
-     - ``make fit-bound-check``; ``make bench-worst`` and the workload
-       measure the block's rate (5,655 and 5,675 cycles per CTU)
+     - A max-plus recurrence from the RTL's terms that charges a CU only
+       the reads that the port's priority lets three older and three
+       younger CUs of its class take, and bubbles only in classes of one
+       chunk, gives 3,987 and a rate bound of 8,618 (specification,
+       section 5.4). Its count of other CUs' reads rests on a reading of
+       the priority and lock that no assertion checks; listed as open
+       (section 8.1; README)
+     - ``make fit-bound`` (fails above 4,169); its inequalities were
+       compared with the RTL's event times on 29 traced CTUs of the unit
+       bench outside the repository, with no violation

@@ -521,8 +521,16 @@ and dividers, explored over every outcome of every CU with states merged
 cycle by cycle, gives at most F = 3,407 (``make fit-bound``). The model
 gives the RTL's cycle count on each of the 432 CTUs of ``make
 fit-bound-check``, whose forced outcomes include the pattern that takes
-3,407 on the RTL too, but it is not proven equal to the RTL. A bound counted by hand from the RTL alone, which charges
-every other CU's reads to each CU as contention, comes to 4,299.
+3,407 on the RTL too, but it is not proven equal to the RTL. Without the
+model, a max-plus recurrence over each CU's allocation, last read and
+retirement, whose terms are the RTL's fixed latencies, its four contexts in
+order, the class barrier and the read port's priority, bounds the fit at
+3,987 cycles (``scripts/fit_bound/fit_hand_bound.py``, run by ``make
+fit-bound``). A CU waits on at most three older CUs of its class for all
+their reads, on at most three younger ones for their pass-2 reads (and the
+rest of one locked pass-1 stream), and, in the classes of one chunk, on
+the read port's spacing bubbles. That count rests on a reading of the
+port's priority and lock, which no RTL assertion checks.
 
 A CTU holds its buffer set from the first beat of its load until the warp
 sends its end record. In that time the set is loaded, waits for the search
@@ -544,8 +552,8 @@ allows on its own:
   (481 + 5,653 + 8,035 + 12) / 2 = 7,091 (rounded up)
 
 so P is at most 8,038 cycles for any content, against the limit of 8,800
-and the 8,986 that 4K60 needs. The bound rests on the cycle model's F: with
-the hand-counted 4,299, the fit and the warp in series would allow 8,930.
+and the 8,986 that 4K60 needs. With the fit's bound from the RTL alone,
+3,987, the fit and the warp in series allow 8,618, also within the limit.
 The bound is loose, because the warp waits on the fit only at the start of
 a CTU and the fit and warp overlap. In practice the search sets the period,
 which is then close to S for any content.
@@ -903,7 +911,9 @@ search unit stops elaboration for them.
 
 The fit's bound of 3,407 cycles per CTU (section 5.4) comes from a cycle
 model explored over every outcome of every CU. The model gives the RTL's
-count on every CTU compared, but it is not proven equal to the RTL, and the
-bound that the RTL gives by hand, 4,299, would leave the rate bound at
-8,930, above the limit. The fit unit bench fails above 3,407 on its cases,
-and real content reaches 3,399 there.
+count on every CTU compared, but it is not proven equal to the RTL. The
+bound from the RTL's terms alone, 3,987, keeps the rate bound at 8,618,
+within the limit, but its count of the reads that other CUs take rests on
+a reading of the read port's priority and lock that no RTL assertion
+checks. The fit unit bench fails above 3,407 on its cases, and real content
+reaches 3,399 there.

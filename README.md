@@ -43,11 +43,13 @@ cells, 32 released cells are removed, and no released cell moves. Release
 1.2 is rebuilt by checking out `8f6e65c` into an empty folder and running
 `make signoff` there, which rebuilds release 1.1's layout and signs it off,
 then runs the ECO, the views of release 1.2 and the ECO's sign-off.
-After the release, the specification's rate bound was corrected at commit
-`d4eb166`: the fit can take up to 3,407 cycles per CTU by its cycle model,
-not the 3,391 that release 1.2's text gives, so the bound for any content
-is 8,038 cycles, not 8,022 (`doc/design_review.rst`, section 6). The RTL,
-the layout and the release's figures are unchanged by it.
+After the release, from commit `d4eb166`, the specification's rate bound
+is corrected: the fit can take up to 3,407 cycles per CTU by its cycle
+model, not the 3,391 that release 1.2's text gives, so the bound for any
+content is 8,038 cycles, not 8,022. Counted from the RTL's terms alone, the
+fit's bound is 3,987 and the rate bound 8,618 (`doc/design_review.rst`,
+section 6). The RTL, the layout and the release's figures are unchanged by
+either.
 
 **Release 1.1 is commit `56fd4a4` (tag `v1.1`).** It keeps the earlier tie
 rule (smaller dy, then smaller dx). In a clean checkout of it, `make
@@ -108,10 +110,12 @@ What stays open or thin:
   limit, both thinner than in release 1.0.
 - The rate bound of 8,038 cycles per CTU rests on the fit's 3,407, which
   a cycle model gives over every outcome of every CU. The model matches
-  the RTL on every CTU compared but is not proven equal to it; counted by
-  hand from the RTL, the fit's bound is 4,299 and the rate bound 8,930,
-  above the limit. Real content reaches 3,399 in the fit unit bench, above
-  the 3,391 that release 1.1's specification gave as the fit's largest.
+  the RTL on every CTU compared but is not proven equal to it. From the
+  RTL's terms alone the fit's bound is 3,987 and the rate bound 8,618,
+  within the limit, but that count rests on a reading of the read port's
+  priority that no assertion checks. Real content reaches 3,399 in the fit
+  unit bench, above the 3,391 that release 1.1's specification gave as the
+  fit's largest.
 - `ring_clk` arrives 34.0 ps after `clk` at SS in shift mode, where the
   tree stage matched it within 17.6 ps; shift hold is met.
 - The sign-off's mutant check counts survivors within its bars, because
