@@ -17,8 +17,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import liberty  # noqa: E402
 import netlist as netlist_reader  # noqa: E402
 from path_groups import (ReportError, classify, decompose, endpoint_worst, heading, instance_of,  # noqa: E402
-                         limited_by, literal, paragraph, parse_report, read_facts, read_session,
-                         read_text, slack_ps, table, tcl_list, TOLERANCE_NS)
+                         limited_by, literal, paragraph, parse_report, project_path, read_facts,
+                         read_session, read_text, slack_ps, table, tcl_list, TOLERANCE_NS)
 
 STAGES = {"west": "u_pt_west.", "east": "u_pt_east."}
 DIRECTIONS = {
@@ -1068,6 +1068,7 @@ def main():
                 raise ReportError(f"{name} is missing")
         own_def = os.path.isfile(folder_def) and os.path.realpath(folder_def) == os.path.realpath(def_path)
         reference_path = folder_def if os.path.isfile(folder_def) and not own_def else None
+        shown = {name: project_path(name) for name in (folder, def_path, reference_path, netlist_path) if name}
         try:
             version = subprocess.run([options.sta, "-version"], capture_output=True, text=True,
                                      check=True).stdout.strip()
@@ -1105,8 +1106,8 @@ def main():
                 raise ReportError(f"{result['corner']}: budgets {result['budgets']}, SS {budget_ps}")
 
         with open(options.output + ".new", "w") as out:
-            write_rst(out, folder, def_path, reference_path, own_def, run, bits, segments, results, wiring,
-                      options, version, netlist_path)
+            write_rst(out, shown[folder], shown[def_path], shown.get(reference_path), own_def, run, bits,
+                      segments, results, wiring, options, version, shown[netlist_path])
         os.replace(options.output + ".new", options.output)
         short = [f"{key} {check} {result['corner']} {slack_ps(result['signoff'][(key, side)][0][0])} ps"
                  for result in results for key in segments for check, side in (("setup", "max"), ("hold", "min"))

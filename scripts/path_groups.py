@@ -38,6 +38,27 @@ class ReportError(Exception):
     pass
 
 
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+def project_path(name):
+    """Name as a record gives it, relative to the project's root."""
+    absolute = os.path.abspath(name)
+    real = os.path.realpath(absolute)
+    places = [(ROOT, absolute, ""), (os.path.realpath(ROOT), real, "")]
+
+    # A name reached through a link at the top, such as build/, keeps the link's name, so that a
+    # record does not carry the machine's own cache folder.
+    for entry in sorted(os.listdir(ROOT)):
+        link = os.path.join(ROOT, entry)
+        if os.path.islink(link):
+            places.append((os.path.realpath(link), real, entry))
+    for base, path, prefix in places:
+        if os.path.commonpath([base, path]) == base:
+            return os.path.normpath(os.path.join(prefix, os.path.relpath(path, base)))
+    raise ReportError(f"{name} lies outside the project ({ROOT})")
+
+
 def read_text(path):
     try:
         with open(path) as handle:
@@ -1221,6 +1242,7 @@ def main():
         stem = os.path.splitext(os.path.abspath(options.output))[0]
         options.work = stem + "_sta"
     try:
+        shown = project_path(folder)
         report = os.path.join(folder, "report.json")
         try:
             summary = json.loads(read_text(report))
@@ -1248,7 +1270,7 @@ def main():
                 print(f"path_groups: {mode} {corner}", file=sys.stderr, flush=True)
                 results.append(analyse_corner(folder, mode, corner, options, figures, top))
         with open(options.output + ".new", "w") as out:
-            write_rst(out, folder, results, options, version)
+            write_rst(out, shown, results, options, version)
         os.replace(options.output + ".new", options.output)
     except ReportError as error:
         print(f"path_groups: {error}", file=sys.stderr)
