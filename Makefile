@@ -17,6 +17,9 @@ ECO_DIR      := $(BUILD)/eco
 ECO_SRC      := $(ECO_DIR)/src
 ECO_SYNTH    := $(ECO_DIR)/synth
 ECO_FLOW     := $(ECO_DIR)/flow
+SPARE_DIR    := $(BUILD)/spare
+SPARE_SRC    := $(SPARE_DIR)/src
+SPARE_FLOW   := $(SPARE_DIR)/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 PYTHON       := python3
@@ -352,7 +355,8 @@ ci-flow: synth place early equiv
 CI_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci ci-signoff
-ci: model-test cases sim-unit mutants-unit bench-worst ci-signoff ci-flow eco-ci fit-bound-check fit-bound
+ci: model-test cases sim-unit mutants-unit bench-worst ci-signoff ci-flow eco-ci fit-bound-check fit-bound \
+    fit-assert-check fit-assert-bench
 ci-signoff:
 	signoff run signoff/ame.toml --only $(CI_CHECKS)
 
@@ -374,14 +378,20 @@ ECO_SCOPE   := u_search.u_min
 $(ECO_DIR)/src.stamp: FORCE
 	$(call stamp,$@,$(ECO_INPUTS) $(ECO_PATCHES) scripts/eco_design.py,)
 
+# $(call source_copy,FOLDER,PATCHES): the copy, its cases and design file
+define source_copy
+rm -rf $(1) && mkdir -p $(1)
+cp -r $(ECO_COPIED) $(1)/
+@test -n "$(2)" || { echo "no patch for $(1)"; exit 1; }
+for patch in $(2); do patch -p1 -s -d $(1) < $$patch || exit 1; done
+cd $(1) && $(PYTHON) tests/gen_cases.py > gen_cases.log || { tail -20 gen_cases.log; exit 1; }
+sed 's:^\(rtl\|tests\)/:$(1)/\1/:' $(1)/rtl/files.f > $(1)/files.f
+$(PYTHON) scripts/eco_design.py $(1)/design.json --root $(1) -o $(1)/design.json.new
+mv $(1)/design.json.new $(1)/design.json
+endef
+
 $(ECO_SRC)/design.json: $(ECO_DIR)/src.stamp
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	@test -n "$(ECO_PATCHES)" || { echo "no patch in eco/"; exit 1; }
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	cd $(ECO_SRC) && $(PYTHON) tests/gen_cases.py > gen_cases.log || { tail -20 gen_cases.log; exit 1; }
-	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f > $(ECO_SRC)/files.f
-	$(PYTHON) scripts/eco_design.py design.json --root $(ECO_SRC) -o $@.new && mv $@.new $@
+	$(call source_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/design.json
@@ -483,6 +493,23 @@ eco-own-checks: $(ECO_NETLIST) eco-bench-worst
 	    --build $(BUILD)/checks/xprop_eco_netlist
 
 # --------------------------------------------------------------------------
+# Release 1.3 sources
+# --------------------------------------------------------------------------
+
+# Release 1.2's sources with the patches of eco/release13, which add the
+# fit's read-port checker
+SPARE_PATCHES := $(sort $(wildcard eco/release13/*.patch))
+
+$(SPARE_DIR)/src.stamp: FORCE
+	$(call stamp,$@,$(ECO_INPUTS) $(ECO_PATCHES) $(SPARE_PATCHES) scripts/eco_design.py,)
+
+$(SPARE_SRC)/design.json: $(SPARE_DIR)/src.stamp
+	$(call source_copy,$(SPARE_SRC),$(ECO_PATCHES) $(SPARE_PATCHES))
+
+.PHONY: spare-src
+spare-src: $(SPARE_SRC)/design.json
+
+# --------------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------------
 
@@ -582,3 +609,52 @@ fit-bound-check: $(FIT_BOUND_DIR)/fit_explore
 	$(PYTHON) scripts/fit_bound/fit_patterns.py $(FIT_CHECK_DIR) --vectors $(FIT_CHECK_DIR)/vectors \
 	    --files $(FIT_CHECK_RUNS)
 	$(foreach run,$(shell seq 0 $$(($(FIT_CHECK_RUNS) - 1))),$(call fit_check_run,$(run)))
+
+# --------------------------------------------------------------------------
+# Fit read-port assertions
+# --------------------------------------------------------------------------
+
+# The checker's assertions hold the read port to what the fit's bound from
+# the RTL counts, and the bind file places it in the scheduler. Each label
+# names a deliberate mutant of the list: the unit bench must pass on the
+# RTL, and fail on each mutant with the label of its assertion in the
+# $error text of the log.
+FIT_ASSERT_FILE    := tests/assert/ame_fit_port_assert.sv
+FIT_ASSERT_FILES   := $(FIT_ASSERT_FILE) tests/assert/ame_fit_port_bind.sv
+FIT_ASSERT_MUTANTS := tests/assert/fit_port_mutants.toml
+FIT_ASSERT_DIR      = $(BUILD)/fit_assert
+FIT_ASSERT_LABELS  := $(shell sed -n 's/^ *\(port_[a-z0-9_]*\): *assert property.*/\1/p' $(FIT_ASSERT_FILE))
+
+.PHONY: fit-assert-check fit-assert-bench
+fit-assert-check:
+	@test -n "$(FIT_ASSERT_LABELS)" || { echo "FAIL no assertion label in $(FIT_ASSERT_FILE)"; exit 1; }
+	$(PYTHON) scripts/check_mutants.py $(FIT_ASSERT_MUTANTS) --build $(FIT_ASSERT_DIR) --jobs 4 --timeout 120
+	@for label in $(FIT_ASSERT_LABELS); do \
+	    log=$(FIT_ASSERT_DIR)/$$label/run/sim.log; \
+	    if grep -q "$$label:" $$log 2>/dev/null; then echo "PASS $$label fails on its mutant"; \
+	    else echo "FAIL $$label: not in the log of its mutant, $$log"; exit 1; fi; \
+	done
+
+# The sign-off's bench check refuses a bench that binds into the design, so
+# releases 1.1 and 1.2, whose sources stay as released, carry the bind in
+# their top-level bench only here: a copy of each design file adds the
+# checker and its bind to the bench, and the worst-case runs to the list.
+# Release 1.3's sources instantiate the checker, so its sign-off runs it.
+# $(call assert_design,DESIGN,FILES,OUTPUT,MORE_PLUSARGS)
+assert_design = $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+    design["bench"]["files"] += sys.argv[2].split(); design["bench"]["plusargs"] += sys.argv[4:]; \
+    json.dump(design, open(sys.argv[3], "w"), indent=2)' $(1) "$(2)" $(3) $(4)
+
+ECO_CASE_ROOT := +case_root=$(ECO_SRC)/tests/cases/
+
+fit-assert-bench: eco-src
+	@mkdir -p $(FIT_ASSERT_DIR)
+	$(call assert_design,design.json,$(FIT_ASSERT_FILES),$(FIT_ASSERT_DIR)/design.json,\
+	    $(foreach case,$(WORST_CASES),"+test=worst +case=$(case)"))
+	$(PYTHON) scripts/check_bench.py --design $(FIT_ASSERT_DIR)/design.json --build $(FIT_ASSERT_DIR)/bench \
+	    --threads $(THREADS)
+	$(call assert_design,$(ECO_SRC)/design.json,$(addprefix $(ECO_SRC)/,$(FIT_ASSERT_FILES)),$(FIT_ASSERT_DIR)/eco_design.json,\
+	    $(foreach case,$(WORST_CASES),"+test=worst +case=$(case) $(ECO_CASE_ROOT)") \
+	    "+test=directed +case=flat $(ECO_CASE_ROOT)")
+	$(PYTHON) scripts/check_bench.py --design $(FIT_ASSERT_DIR)/eco_design.json --build $(FIT_ASSERT_DIR)/eco_bench \
+	    --threads $(THREADS)

@@ -627,8 +627,30 @@ finding holds for both.
        younger CUs of its class take, and bubbles only in classes of one
        chunk, gives 3,987 and a rate bound of 8,618 (specification,
        section 5.4). Its count of other CUs' reads rests on a reading of
-       the priority and lock that no assertion checks; listed as open
-       (section 8.1; README)
+       the priority and lock that assertions bound to the scheduler now
+       check in simulation, with the pass lengths, the class rule and the
+       two waits of its port delay. The recurrence's other latencies are
+       read from the RTL and not asserted, and nothing is proved; listed
+       as open (section 8.1; README)
      - ``make fit-bound`` (fails above 4,169); its inequalities were
        compared with the RTL's event times on 29 traced CTUs of the unit
-       bench outside the repository, with no violation
+       bench outside the repository, with no violation; the port
+       assertions in every fit unit bench run (``make sim-unit-fit``,
+       ``make fit-bound-check``), in release 1.3's sign-off bench runs
+       and in the top-level bench of releases 1.1 and 1.2 (``make
+       fit-assert-bench``), each seen to fail on its own deliberate mutant
+       (``make fit-assert-check``)
+   * - B3
+     - The sign-off's bench check refuses a top-level bench that binds
+       into the design (its item ``bench/inside``), so the port assertions
+       of B2 cannot join the bench files of a design file or the
+       sign-off's extra runs. No run on the netlist carries them either.
+     - minor
+     - Release 1.3's sources instantiate the checker in the scheduler by
+       the patch of ``eco/release13``, so its sign-off bench runs carry
+       it. Releases 1.1 and 1.2 keep their sources, and their top-level
+       bench runs with the bind file under ``make fit-assert-bench``, from
+       a copy of each design file that adds it, with the worst-case runs.
+     - release 1.3's sign-off (bench, 12 runs and 3 extra); ``make
+       fit-assert-bench`` (29 runs, releases 1.1 and 1.2), seen to fail
+       once with an assertion made too tight

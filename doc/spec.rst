@@ -529,8 +529,39 @@ order, the class barrier and the read port's priority, bounds the fit at
 fit-bound``). A CU waits on at most three older CUs of its class for all
 their reads, on at most three younger ones for their pass-2 reads (and the
 rest of one locked pass-1 stream), and, in the classes of one chunk, on
-the read port's spacing bubbles. That count rests on a reading of the
-port's priority and lock, which no RTL assertion checks.
+the read port's spacing bubbles. Assertions bound to the scheduler
+(``tests/assert/ame_fit_port_assert.sv``) check that reading of the port
+on every simulated cycle:
+
+- the four rules of section 5.5, oldest CU first, with the port idle only
+  for a spacing bubble and never two stream ends in consecutive cycles
+- the lock, which only pass-2 reads interrupt, never an idle cycle or
+  another stream
+- one pass of one CU a cycle, and the class's count of chunks in passes 1
+  and 3 (1 to 8) and of pairs in pass 2 (2 to 32)
+- ahead of a CU, a younger CU reads only its first pass-2 pair while the
+  CU is in pass 2, and pass-2 pairs or the rest of a locked pass-1 stream
+  while it is in pass 3, in all at most one pass 2 for each of up to three
+  younger CUs and one chunk less than a stream for the lock
+- while a CU could read, the port idle for at most two cycles for each
+  older CU with reads left at its allocation, and one more, in the classes
+  of one chunk, and never in the others
+- one shape class among the CUs with reads left
+- at most 9 cycles waiting for the model and 5 for the marks
+
+They run in every fit unit bench run, the forced outcomes of ``make
+fit-bound-check`` included, where a bind places the checker in the
+scheduler. The sign-off's bench check refuses a bench that binds into the
+design, so release 1.3's sources instantiate the checker in the scheduler
+by a patch of ``eco/release13``, and every top-level bench run of release
+1.3's sign-off carries it. Releases 1.1 and 1.2 keep their sources, and
+their top-level bench runs with the bind under ``make fit-assert-bench``.
+``make fit-assert-check`` sees each assertion fail on a deliberate mutant
+of the scheduler. No run on the flat netlist carries them, since the
+scheduler is not a module there. The assertions cover only the cycles
+simulated, and the other terms of the recurrence (the loads, the last read
+to retirement, the vector unit and the tail) are read from the RTL and not
+asserted.
 
 A CTU holds its buffer set from the first beat of its load until the warp
 sends its end record. In that time the set is loaded, waits for the search
@@ -913,7 +944,11 @@ The fit's bound of 3,407 cycles per CTU (section 5.4) comes from a cycle
 model explored over every outcome of every CU. The model gives the RTL's
 count on every CTU compared, but it is not proven equal to the RTL. The
 bound from the RTL's terms alone, 3,987, keeps the rate bound at 8,618,
-within the limit, but its count of the reads that other CUs take rests on
-a reading of the read port's priority and lock that no RTL assertion
-checks. The fit unit bench fails above 3,407 on its cases, and real content
-reaches 3,399 there.
+within the limit. Its count of the reads that other CUs take rests on a
+reading of the read port's priority and lock that assertions now check,
+but only on the cycles simulated: in the fit unit bench, in release 1.3's
+top-level bench runs and in ``make fit-assert-bench``. Runs on the netlist
+carry none of them, and the recurrence's latencies outside the port are
+read from the RTL and not asserted. The cycle model is still not proven
+equal to the RTL. The fit unit bench fails above 3,407 on
+its cases, and real content reaches 3,399 there.

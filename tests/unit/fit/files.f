@@ -13,4 +13,6 @@ rtl/ame_fit_divider.sv
 rtl/ame_fit_vectors.sv
 rtl/ame_fit_queue.sv
 rtl/ame_fit.sv
+tests/assert/ame_fit_port_assert.sv
+tests/assert/ame_fit_port_bind.sv
 tests/unit/fit/ame_fit_tb.sv
