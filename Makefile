@@ -20,6 +20,7 @@ ECO_FLOW     := $(ECO_DIR)/flow
 SPARE_DIR    := $(BUILD)/spare
 SPARE_SRC    := $(SPARE_DIR)/src
 SPARE_FLOW   := $(SPARE_DIR)/flow
+SPARE_PATTERN := ^spare_
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 PYTHON       := python3
@@ -137,8 +138,9 @@ finish:    $(FLOW_DIR)/6_final.odb
 
 CORNERS := SS TT FF
 
-# The views describe release 1.2, the ECO's layout of the ECO section below
-VIEW_FINAL = $(ECO_FLOW)/8_final
+# The views describe release 1.3, the spare cells' layout of the section
+# below
+VIEW_FINAL = $(SPARE_FLOW)/9_final
 
 MODES   := func shift
 
@@ -146,7 +148,7 @@ MODES   := func shift
 views: $(VIEWS_DIR)/ame.gds $(VIEWS_DIR)/ame.lef $(VIEWS_DIR)/ame.v $(VIEWS_DIR)/ame.spef \
        $(foreach corner,$(CORNERS),$(VIEWS_DIR)/ame_$(corner).lib) \
        $(foreach mode,$(MODES),$(VIEWS_DIR)/ame_$(mode).sdc) $(VIEWS_DIR)/sdc_check.txt \
-       $(VIEWS_DIR)/port_budgets.txt
+       $(VIEWS_DIR)/port_budgets.txt $(VIEWS_DIR)/ame_spares.csv
 
 $(VIEWS_DIR)/ame.gds: $(VIEW_FINAL).odb
 	@mkdir -p $(VIEWS_DIR)
@@ -155,6 +157,17 @@ $(VIEWS_DIR)/ame.gds: $(VIEW_FINAL).odb
 $(VIEWS_DIR)/ame.spef: $(VIEW_FINAL).odb
 	@mkdir -p $(VIEWS_DIR)
 	cp $(VIEW_FINAL).spef $@
+
+# Spare cells by instance, master, place and cluster, and each cell's reach
+# to the nearest cluster
+SPARE_REACH := $(shell sed -n 's/^set spare_reach *//p' flow/9_settings.tcl)
+SPARE_COUNT := 165
+
+$(VIEWS_DIR)/ame_spares.csv: $(VIEW_FINAL).odb scripts/spare_table.py
+	@mkdir -p $(VIEWS_DIR)
+	$(PYTHON) scripts/spare_table.py $(VIEW_FINAL).def --exclusions $(SPARE_FLOW)/reports/9_spares.txt \
+	    --max-distance $(SPARE_REACH) --cells-max $(SPARE_COUNT) --csv $@.new | tee $(VIEWS_DIR)/spares.txt
+	@mv $@.new $@
 
 # Each mode's SDC in one file that reads alone, with the register that the
 # port budgets count from written in. Each corner is timed in its own
@@ -493,8 +506,12 @@ eco-own-checks: $(ECO_NETLIST) eco-bench-worst
 	    --build $(BUILD)/checks/xprop_eco_netlist
 
 # --------------------------------------------------------------------------
-# Release 1.3 sources
+# Release 1.3: spare cells on release 1.2's routed database
 # --------------------------------------------------------------------------
+
+# Fill out, clusters placed in free sites with every released cell held,
+# inputs tied, tie nets routed, fill and extraction again. Each step saves
+# its database.
 
 # Release 1.2's sources with the patches of eco/release13, which add the
 # fit's read-port checker
@@ -508,6 +525,75 @@ $(SPARE_SRC)/design.json: $(SPARE_DIR)/src.stamp
 
 .PHONY: spare-src
 spare-src: $(SPARE_SRC)/design.json
+
+spare_pnr = $(call pnr_run,$(1),$(2),AME_BUILD=$(SPARE_FLOW) AME_SPARE_START=$(ECO_FLOW)/8_final.odb $(3))
+
+$(SPARE_FLOW)/9.stamp: $(ECO_FLOW)/8_final.odb FORCE
+	$(call stamp,$@,$(ECO_FLOW)/8_final.def $(call stage_files,9),$(STAGE_SETTINGS))
+
+$(SPARE_FLOW)/9_1_unfill.odb: $(SPARE_FLOW)/9.stamp
+	$(call spare_pnr,flow/9_1_unfill.tcl,$(SPARE_FLOW)/9_1_unfill.log)
+
+$(SPARE_FLOW)/9_2_place.odb: $(SPARE_FLOW)/9_1_unfill.odb
+	$(call spare_pnr,flow/9_2_place.tcl,$(SPARE_FLOW)/9_2_place.log)
+	@grep '^spare place:' $(SPARE_FLOW)/9_2_place.log
+
+$(SPARE_FLOW)/9_3_tie.odb: $(SPARE_FLOW)/9_2_place.odb
+	$(call spare_pnr,flow/9_3_tie.tcl,$(SPARE_FLOW)/9_3_tie.log)
+
+$(SPARE_FLOW)/9_4_route.odb: $(SPARE_FLOW)/9_3_tie.odb
+	$(call spare_pnr,flow/9_4_route.tcl,$(SPARE_FLOW)/9_4_route.log)
+
+$(SPARE_FLOW)/9_final.odb: $(SPARE_FLOW)/9_4_route.odb
+	$(call spare_pnr,flow/9_5_finish.tcl,$(SPARE_FLOW)/9_5_finish.log)
+	@test -s $(SPARE_FLOW)/9_final.def && test -s $(SPARE_FLOW)/9_final.gds
+
+$(SPARE_FLOW)/9_final.cells.v: $(SPARE_FLOW)/9_final.odb flow/7_netlist.tcl
+	$(call spare_pnr,flow/7_netlist.tcl,$(SPARE_FLOW)/9_final.cells.log,AME_DB=$< AME_VERILOG=$@)
+
+.PHONY: spares
+spares: $(SPARE_FLOW)/9_final.odb
+
+# Room, cell use and register slack of release 1.2 for the spare plan
+.PHONY: spare-budget
+spare-budget: $(ECO_FLOW)/8_final.odb scripts/spare_budget.tcl
+	@mkdir -p $(SPARE_DIR)
+	$(call pnr_run,scripts/spare_budget.tcl,$(SPARE_DIR)/spare_budget.log,\
+	    AME_DB=$(ECO_FLOW)/8_final.odb AME_SPEF=$(ECO_FLOW)/8_final.spef AME_SPARE_BUDGET=$(SPARE_DIR)/spare_budget.txt)
+	@cat $(SPARE_DIR)/spare_budget.txt
+
+# Placed cells by unit with the spares in a colour of their own, each
+# drawn 1 um larger so that it shows. RUN names the run in the legend.
+.PHONY: spare-picture
+spare-picture: $(SPARE_FLOW)/9_final.odb scripts/floorplan_picture.py
+	$(PYTHON) scripts/floorplan_picture.py $(SPARE_FLOW)/9_final.def --lef $(PICTURE_LEFS) $(if $(RUN),--run $(RUN)) \
+	    --changed '$(SPARE_PATTERN)' --changed-label 'spare cells' --grow 1.0 -o $(SPARE_FLOW)/9_final_units.png
+
+# Worst register endpoints within 10 um of each cluster, on release 1.2's
+# layout and on release 1.3's, each with the flow's own parasitics
+# $(call spare_paths,DATABASE,OUTPUT)
+spare_paths = $(call pnr_run,scripts/spare_paths.tcl,$(2).log,AME_DB=$(1).odb AME_SPEF=$(1).spef \
+    AME_SPARE_TABLE=$(VIEWS_DIR)/ame_spares.csv AME_SPARE_RADIUS=10 AME_SPARE_PATHS=$(2).txt)
+
+.PHONY: spare-paths
+spare-paths: $(VIEWS_DIR)/ame_spares.csv scripts/spare_paths.tcl
+	$(call spare_paths,$(ECO_FLOW)/8_final,$(SPARE_DIR)/spare_paths_12)
+	$(call spare_paths,$(SPARE_FLOW)/9_final,$(SPARE_DIR)/spare_paths_13)
+	paste -d' ' $(SPARE_DIR)/spare_paths_12.txt $(SPARE_DIR)/spare_paths_13.txt | column -t
+
+# The project's own checks on the spare layout and release 1.3's sources.
+# The spare flops stay off the chains with their clock pins tied.
+SPARE_NETLIST  := $(SPARE_FLOW)/9_final.cells.v
+
+.PHONY: spare-own-checks
+spare-own-checks: $(SPARE_NETLIST) spare-src $(VIEWS_DIR)/ame_spares.csv
+	$(PYTHON) scripts/check_slvt.py $(SPARE_NETLIST)
+	$(PYTHON) scripts/check_floorplan.py $(SPARE_FLOW)/9_final.def --stage placed --spares '$(SPARE_PATTERN)'
+	$(PYTHON) scripts/check_rf_read.py $(SPARE_NETLIST)
+	$(PYTHON) scripts/scan_shift.py $(SPARE_NETLIST) --build $(BUILD)/checks/scan_spare --spares '$(SPARE_PATTERN)'
+	$(PYTHON) scripts/check_xprop.py --sources $(SPARE_SRC)/files.f --build $(BUILD)/checks/xprop_spare_rtl
+	$(PYTHON) scripts/check_xprop.py --sources $(SPARE_SRC)/files.f --netlist $(SPARE_NETLIST) \
+	    --build $(BUILD)/checks/xprop_spare_netlist
 
 # --------------------------------------------------------------------------
 # Sign-off
@@ -551,16 +637,21 @@ signoff/ame_power.toml: $(FLOW_DIR)/6_final.odb scripts/power_sources.py
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-# Release 1.1's layout and its sign-off, then the ECO of release 1.2 on it,
-# its views and its sign-off; any failure fails, after both have run.
+# Release 1.1's layout and its sign-off, then the ECO of release 1.2 on it
+# and its sign-off, then release 1.3's spares on that, its views and its
+# sign-off; any failure fails, after all have run.
+SIGNOFF_STATUS = $(foreach dir,$(FLOW_DIR) $(ECO_FLOW) $(SPARE_FLOW),$(dir)/signoff.status $(dir)/own_checks.status)
+
 signoff: synth finish signoff/ame_power.toml
 	signoff run signoff/ame.toml $(SIGNOFF_ARGS); echo $$? > $(FLOW_DIR)/signoff.status
 	$(MAKE) -k own-checks; echo $$? > $(FLOW_DIR)/own_checks.status
-	$(MAKE) eco views && signoff run signoff/ame_eco.toml $(SIGNOFF_ARGS); echo $$? > $(ECO_FLOW)/signoff.status
+	$(MAKE) eco eco-src && signoff run signoff/ame_eco.toml $(SIGNOFF_ARGS); echo $$? > $(ECO_FLOW)/signoff.status
 	$(MAKE) -k eco-own-checks; echo $$? > $(ECO_FLOW)/own_checks.status
-	@grep -H . $(FLOW_DIR)/signoff.status $(FLOW_DIR)/own_checks.status $(ECO_FLOW)/signoff.status $(ECO_FLOW)/own_checks.status
-	@exit $$(cat $(FLOW_DIR)/signoff.status $(FLOW_DIR)/own_checks.status $(ECO_FLOW)/signoff.status \
-	    $(ECO_FLOW)/own_checks.status | sort -n | tail -1)
+	$(MAKE) spares spare-src views && signoff run signoff/ame_spare.toml $(SIGNOFF_ARGS); \
+	    echo $$? > $(SPARE_FLOW)/signoff.status
+	$(MAKE) -k spare-own-checks; echo $$? > $(SPARE_FLOW)/own_checks.status
+	@grep -H . $(SIGNOFF_STATUS)
+	@exit $$(cat $(SIGNOFF_STATUS) | sort -n | tail -1)
 
 .PHONY: clean
 clean:

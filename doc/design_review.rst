@@ -654,3 +654,82 @@ finding holds for both.
      - release 1.3's sign-off (bench, 12 runs and 3 extra); ``make
        fit-assert-bench`` (29 runs, releases 1.1 and 1.2), seen to fail
        once with an assertion made too tight
+
+7 Spare cells of release 1.3
+============================
+
+The spare plan of the specification (section 6.7) was worked through on
+release 1.2's layout: its room, the slack of the control units' registers,
+and the reach of every cell to a cluster on the placed spares, which the
+spare table's check measures. Table 9 lists what that showed and what
+covers it.
+
+.. list-table:: Table 9. Spare cell findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - S1
+     - A first grid over the whole core put its northern line on the
+       SRAMs. Its points moved up to 26 um to free sites, and the pin
+       channel between W0 and W1 got no cluster, so cells there lay 75 um
+       from one, beyond the reach of 59 um.
+     - major
+     - The grid covers the band below the macro row, and each pin channel
+       and the area under F0 and under F1 get a cluster at their middle
+       (``flow/9_2_place.tcl``)
+     - run r13; the spare table's reach check (``make views``), seen to
+       fail at a limit of 40 um
+   * - S2
+     - The plan's 19 clusters need 24.4 um2, and 19.32 um2 remain below
+       the floorplan check's 56%. Four control units get no cluster of
+       their own.
+     - minor
+     - 15 clusters are placed. The two own clusters go to the units with
+       the least slack (search control, fit scheduler). A spread cluster
+       lies 12 um from the warp check's and the command queue's
+       centroids, and 43 to 45 um from the result queue's and the
+       configuration's, whose registers keep at least 361 ps at the tenth
+       percentile. Listed as a shortfall of four clusters, 5.13 um2.
+     - spare table check (at most 165 cells); floorplan check (56.0%);
+       run r13
+   * - S3
+     - 1,611 cells of the pass-through strips and the F0 and F1 pin
+       channels lie beyond 59 um of a cluster, up to 78.8 um.
+     - minor
+     - None. Those areas have no room for a cluster beside the pins and
+       the fixed two-stage pass-through; a fix there needs a base-layer
+       ECO. Listed in the specification and the README.
+     - spare table check (its note line); run r13
+   * - S4
+     - The reach is derived at the first quartile of the control
+       registers' slack (203 ps). The tenth with less than 89 ps would
+       need a cluster within 16 um, a grid at a pitch of 16 um over the
+       27,750 um2 outside the macros, about 108 clusters and seven times
+       the room.
+     - minor
+     - None; such fixes need a base-layer ECO. Listed in the
+       specification.
+     - ``make spare-budget``
+   * - S5
+     - The sign-off's frozen clock tree counts each spare flop as an
+       added flop, although its clock pin is tied low and it is no sink.
+     - minor
+     - The 15 spare flops stand under ``except`` of the frozen table,
+       with the reason. The own floorplan and scan checks confirm that
+       each has a tied clock and is on no chain.
+     - release 1.3's sign-off (frozen); ``make spare-own-checks``, whose
+       chain check fails with a pattern that matches no spare
+   * - S6
+     - A spare flop brought into use lengthens one chain to 834
+       registers and loads a clock leaf, against a hold margin of 6.1 ps
+       at FF.
+     - minor
+     - The metal-only fix has its own sign-off configuration, whose
+       clock, hold and scan checks judge it (specification, section 6.7;
+       integration notes, section 1.5)
+     - not run; no fix has been made

@@ -11,12 +11,12 @@ Ortler-AME affine motion estimator: integration
 =======
 
 ``make views`` builds the hand-off views from the routed database of
-release 1.2, the ECO's layout (section 1.4), into ``build/views``. Table 1
-lists them. The figures of sections 1.1 to 1.3 were taken from the views of
-release 1.1, built by run r08 from the RTL at commit ``cba6584``, on the
-layout that the sign-off of run r08 read. Release 1.1's run r10 rebuilt
-that layout unchanged from a clean checkout. Section 1.4 gives the views
-of release 1.2 against them.
+release 1.3, the spare cells' layout (section 1.5), into ``build/views``.
+Table 1 lists them. The figures of sections 1.1 to 1.3 were taken from the
+views of release 1.1, built by run r08 from the RTL at commit ``cba6584``,
+on the layout that the sign-off of run r08 read. Release 1.1's run r10
+rebuilt that layout unchanged from a clean checkout. Sections 1.4 and 1.5
+give the views of releases 1.2 and 1.3 against them.
 
 =====================  ==========================================================
 View                   Contents
@@ -33,6 +33,8 @@ View                   Contents
 ``port_budgets.txt``   port budgets against the SS and FF models
 ``sdc_check.txt``      each SDC read alone, and its port slacks against the
                        sign-off SDC (section 1.3)
+``ame_spares.csv``     each spare cell's instance, master, place and cluster,
+                       written from the database (section 1.5)
 =====================  ==========================================================
 
 The timing models leave the input drivers out, so the top times its own
@@ -286,6 +288,43 @@ paths with its own clock tree, derates and extraction, and may find them
 a few picoseconds worse than the block's sign-off did. A hold miss that
 such a run finds inside the block is repaired by an ECO on the block's
 routed database, not at the top.
+
+1.5 Release 1.3
+---------------
+
+Release 1.3 adds 15 clusters of spare cells, 165 cells in all, to release
+1.2's routed layout (specification, section 6.7). Function, ports, pins and
+their order, the outline, the clock tree and the place and master of every
+released cell are those of release 1.2, so the abstract and the pin table
+are unchanged, and a top closed with release 1.2's views needs no change
+of its constraints or floorplan. The netlist ``ame.v`` holds the spares,
+their tie cells and tie nets (``spare_NN_low``), the GDS their layout, and
+the models their leakage.
+
+Each cluster holds a scan flop, an XOR, an AO22 that serves as a mux, an
+AOI21, an OAI21, a NAND2, a NOR2, a buffer and two inverters, all RVT, and
+a TIELO cell that drives every spare input. The outputs are open. The
+spares, ties and tie nets are set dont_touch in the database. The spare
+flops' clock pins are tied, so they are no sinks of the tree, and they are
+on no scan chain. ``ame_spares.csv`` gives every spare's instance, master,
+place and cluster, and the centre of each cluster.
+
+``make views`` on release 1.3's layout (run r13) passed the check of both
+modes' SDC and the port budgets against the SS and FF models. Its abstract
+has the same lines as one written from release 1.2's database, and its
+reference arrivals equal release 1.2's (``clk`` at 353.2 and 408.9 ps at
+SS, early and late).
+
+A fix found at the top that needs a few gates of the block is made as a
+metal-only ECO on the block's routed database: the spare's inputs leave the
+tie net for the signals of the fix, its output joins the sink, and only
+M1 to M7 and their vias change. Its own sign-off configuration starts from
+release 1.3's final layout and keeps ``base_layers`` (every cell and fill
+in its place, with its master), the ports, pins, pin order and outline,
+with the changed metal and via layers under ``layers``. A spare flop that
+joins the clock tree is listed under ``except`` of the clock tree. The
+block then hands the top a new GDS, netlist, SPEF and models, and the
+same LEF.
 
 2 Outline and pins
 ==================

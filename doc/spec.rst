@@ -895,6 +895,117 @@ of release 1.1's 71,740 placed cells) that the change is allowed, and no
 released cell moved. Registers are not added, so the scan chains and the
 clock tree stay as they are.
 
+6.7 Release 1.3 spare cells
+---------------------------
+
+Release 1.3 adds spare cells to release 1.2's routed layout, so that a fix
+of a few gates found after the base layers are committed can be made in
+metal and vias alone. Ports, pins, outline, clock tree, and the master and
+place of every released cell stay as they are. The spares stand in
+clusters. Each cluster's tie cell drives every input of its spares, the
+flop's clock, data and scan pins included, and the outputs are left open.
+The spares, their tie cells and the tie nets are set dont_touch in the
+database.
+
+Each cluster holds the gates that a small fix of this design's logic
+needs, in the flavour and drive strength that the design uses most. RVT
+holds most of the design's cells (10,320 of its 13,335 flops are
+SDFHx1_R), leaks less than LVT, and keeps the SLVT share where it is. The
+x1 gates are used because the flow's repairs bar the thinner sizes, which
+the design therefore does not contain. The kit has no two-input mux. Table
+9 gives the mix of one cluster.
+
+==========  =====  ========  ==================================================
+Cell        Count  um2       Use in a fix
+==========  =====  ========  ==================================================
+SDFHx1_R    1      0.3645    a missing state bit or pipeline stage, of the
+                             design's scan flop
+XOR2x1_R    1      0.1750    a compare or parity bit of the wrong polarity; with
+                             an inverter, an XNOR
+AO22x1_R    1      0.1312    a two-input mux, with an inverter on its select
+AOI21x1_R   1      0.1166    a term added to an AND-OR condition
+OAI21x1_R   1      0.1166    a term added to an OR-AND condition
+NAND2x1_R   1      0.0875    a missing qualifier of an enable or a valid
+NOR2x1_R    1      0.0875    a missing term of a clear or a stall
+BUFx2_R     1      0.0729    a repeater on the fix's wire, or hold delay
+INVx1_R     2      0.0875    an inverted enable, the mux select, a constant 1
+TIELOx1_R   1      0.0437    the cluster's tie, and a constant 0
+Cluster     11     1.2830
+==========  =====  ========  ==================================================
+
+The clusters must lie close enough that the wire of a fix still meets
+timing at 1.1 GHz. The six units with the most control logic (the search
+control, the fit scheduler and its contexts, the warp's table and check,
+the command queue, the result queue and the configuration) hold 3,214
+registers. On release 1.2's layout a quarter of them have less than
+203 ps of setup slack at SS, a tenth less than 89 ps and half less than
+309 ps (``make spare-budget``). A fix adds one spare gate, 53 ps at SS for
+a NAND2x1 with an 80 ps input slew and 5.8 fF of load, and a detour of d
+from the logic to the cluster and d back. The platform's signal wire has
+0.173 fF/um and 32.3 ohm/um, and an x1 gate drives about 6.4 kohm at SS,
+so the fix costs about 53 + 2.22 d + 0.0056 d\ :sup:`2` ps. For a register
+at the first quartile the detour may cost 150 ps, which gives a reach of
+d = 59 um, Manhattan.
+
+The spread follows the floorplan of section 6.3. The band below the macro
+row, 227.3 by 77.2 um, gets a grid of four columns and two lines, 56.8 by
+38.6 um, so that no point of it lies more than 28.4 + 19.3 = 47.7 um from a
+grid point. Above the band the standard cells lie in the three pin
+channels between facing SRAMs and in the area under F0 and under F1. Each
+gets one cluster at its middle, and no cell of a channel, 85 um tall and
+14 um wide beside its strips, lies more than 49.5 um from it. That makes
+13 clusters. The plan gives each of the six control units one more
+cluster at its register centroid, 19 clusters in all. A grid point that
+falls on an excluded area moves to the nearest free site, within 30 um.
+
+No cluster goes on a macro or its 1.08 um halo, in the strip of 4.32 um
+along each SRAM's pin edge, where the pin access and the SRAMs' hold
+buffers sit (about half of the channels' buffers lie within 4 um of a
+macro's edge), or in the 7 um channels beside F0 and F1, which are pin channels in
+full. The pass-through strips hold only its two register stages and
+repeaters, whose latency is fixed, and the register file's box holds the
+eight 64:1 read multiplexers at the block's most congested point, so
+neither gets a cluster.
+
+The room sets the count. The floorplan check allows 53% +- 3% of the core,
+and release 1.2 fills 55.948% of the 36,881.7 um2 core, which leaves
+19.32 um2, 15 clusters of 1.283 um2. The 13 clusters of the spread and two
+control units' own clusters are placed, 165 cells and 19.25 um2. The two
+are the search control and the fit scheduler, whose tenth-percentile slack
+is lowest (49 and 111 ps). The warp's check and the command queue have a
+spread cluster 12 um from their centroid. The result queue and the
+configuration have one 43 to 45 um away, and their registers have at least
+361 ps of slack at the tenth percentile. The shortfall is four clusters,
+5.13 um2.
+
+On the final layout (``make views``, table ``ame_spares.csv``) every
+register and gate outside the excluded areas lies within 59 um of a
+cluster, the farthest register at 48.5 um and the farthest gate at
+50.7 um. Of the 15,361 cells inside the excluded areas, the register
+file's lie within 47 um and those of the pin strips within 55 um. The
+1,611 cells beyond 59 um are repeaters, registers and buffers of the
+pass-through strips (up to 78.8 um) and input and hold buffers in the F0
+and F1 channels (up to 73.8 um). A fix to them needs a base-layer ECO, as
+does a fix on a path with less slack than its detour costs, such as the
+tenth of the control registers with under 89 ps, which would need a
+cluster within 16 um.
+
+A spare flop comes into use by metal alone. Its clock pin leaves the tie
+net for the nearest leaf net of the clock tree, which adds about 0.45 fF
+of pin and the wire to that leaf. Its scan input and output are cut into
+a chain next to the flop, and its scan enable joins ``scan_en``. The
+leaf's sinks then arrive later by the added load's delay, and the sign-off
+checks the hold margin at FF (6.1 ps in release 1.2) on them. The chain
+that takes the flop grows to 834 registers, one more than the others, and
+shift takes one more cycle. A flop left off the chains costs its own test
+coverage instead.
+
+A metal-only fix changes M1 to M7 and their vias. Its own sign-off
+configuration starts from release 1.3's final database, keeps
+``base_layers`` (every cell, fill included, in its place), the ports,
+pins, pin order and outline, and lists under ``layers`` the metal and via
+layers that the fix may change.
+
 7 Power, clock and test
 =======================
 
@@ -917,7 +1028,7 @@ synchronizer's first stage.
 8 Targets
 =========
 
-Table 9 lists each target and where it is measured.
+Table 10 lists each target and where it is measured.
 
 ===========================  =======================  ================================
 Target                       Limit                    Measured by

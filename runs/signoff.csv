@@ -28,3 +28,17 @@ ame_eco,setup_slack_ns,0.025154
 ame_eco,synth_cells,60165
 ame_eco,timed_endpoints,56076
 ame_eco,wire_length_um,781253
+ame_spare,bench_cycles_per_ctu,5675
+ame_spare,cell_area_um2,11357.2
+ame_spare,core_area_um2,36881.7
+ame_spare,die_area_um2,37727.8
+ame_spare,excepted_endpoints,48
+ame_spare,exceptions,6
+ame_spare,hold_slack_ns,0.006061
+ame_spare,max_delays_ns,0.909
+ame_spare,period_ns,0.909
+ame_spare,power_mw,79.604
+ame_spare,setup_slack_ns,0.025154
+ame_spare,synth_cells,60165
+ame_spare,timed_endpoints,56076
+ame_spare,wire_length_um,781344

@@ -140,6 +140,7 @@ def main():
         "PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7")))
     parser.add_argument("--stage", choices=["floorplan", "placed"], default="placed")
     parser.add_argument("--utilization-tolerance", type=float, default=3.0)
+    parser.add_argument("--spares", help="pattern of spare flops, which stay off the chains with a tied clock")
     args = parser.parse_args()
 
     report = Report()
@@ -266,13 +267,13 @@ def main():
                    if re.match(r"^(DFF|SDFL)", master)]
     report.line(not other_flops and scan, "scan flops",
                 f"{len(scan)} SDFH, {len(other_flops)} other flops {' '.join(other_flops[:3])}")
-    check_chains(report, design, masters, settings, scan, args.stage)
+    check_chains(report, design, masters, settings, scan, args.stage, args.spares)
 
     print(f"check_floorplan: {report.failed} failed")
     sys.exit(1 if report.failed else 0)
 
 
-def check_chains(report, design, masters, settings, scan, stage):
+def check_chains(report, design, masters, settings, scan, stage, spares=None):
     components = design["components"]
     net_of = {}
     loads = defaultdict(list)
@@ -386,7 +387,19 @@ def check_chains(report, design, masters, settings, scan, stage):
             faults.append(f"chain {chain} ends on synchronizer stage {clean(last)}")
         if last and not with_reset.search(clean(last)):
             faults.append(f"chain {chain} ends on {clean(last)}, which has no reset")
-    missing = len(set(scan) - seen)
+    # A spare flop stays off the chains, and its clock pin is tied
+    outside = set(scan) - seen
+    spare_flops = set()
+    if spares:
+        for inst in outside:
+            if re.search(spares, clean(inst)):
+                source = driver.get(net_of.get((inst, "CLK")))
+                if source and source[0] != "PIN" and components[source[0]][0].startswith("TIELO"):
+                    spare_flops.add(inst)
+                else:
+                    faults.append(f"spare {clean(inst)} has a clock")
+        report.line(bool(spare_flops), "spare flops", f"{len(spare_flops)} off the chains with a tied clock")
+    missing = len(outside - spare_flops)
     balanced = lengths and max(lengths) - min(lengths) <= 1
     report.line(not faults and not missing and balanced and len(lengths) == chains, "chains",
                 f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} registers, "

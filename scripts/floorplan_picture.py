@@ -17,7 +17,7 @@ PLACEMENT_GROUPS = {"regfile": "register file", "lanes": "fit sum lanes"}
 UNITS = [
     ("register file",      0xd62728, None),
     ("fit sum lanes",      0xffbb78, None),
-    ("search array",       0x1f77b4, r"^u_search\."),
+    ("search array",       0x1f77b4, r"^(u_search\.|eco__u_search_)"),
     ("fit unit",           0xff7f0e, r"^u_fit\."),
     ("warp check",         0x2ca02c, r"^u_warp\."),
     ("input buffers",      0x9467bd, r"^u_input\."),
@@ -112,6 +112,9 @@ def main():
                         help="draw only this part of the die, in um, with the legend beside it")
     parser.add_argument("--width", type=int, default=1000, help="image width in pixels")
     parser.add_argument("--changed", help="pattern of the cell names that an ECO added, drawn in a colour of their own")
+    parser.add_argument("--changed-label", default="added by the ECO", help="legend of those cells")
+    parser.add_argument("--grow", type=float, default=0.0,
+                        help="margin (um) drawn round each of those cells, so that small ones show")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -128,7 +131,7 @@ def main():
     layout.dbu = 1.0 / units
     top = layout.create_cell("ame")
     if args.changed:
-        UNITS.insert(0, ("added by the ECO", 0xff00ff, args.changed))
+        UNITS.insert(0, (args.changed_label, 0xff00ff, args.changed))
     layers = {label: layout.layer(index + 1, 0) for index, (label, _, _) in enumerate(UNITS)}
     macro_layer = layout.layer(100, 0)
     frame_layer = layout.layer(101, 0)
@@ -168,6 +171,8 @@ def main():
         if label is None:
             unknown.add(re.split(r"[./]", name)[0])
             continue
+        if args.changed and label == args.changed_label:
+            box = box.enlarged(args.grow, args.grow)
         top.shapes(layers[label]).insert(box)
         counts[label] += 1
     if unknown:

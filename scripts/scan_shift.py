@@ -289,6 +289,7 @@ def main():
     parser.add_argument("--keep-going", action="store_true",
                         help="simulate after clock-order errors of the trace, to see their effect")
     parser.add_argument("--liberty", nargs="*", help="Liberty files (default: the platform's SS corner)")
+    parser.add_argument("--spares", help="pattern of spare flops, which stay off the chains with a tied clock")
     args = parser.parse_args()
     start = time.monotonic()
     stem = pathlib.Path(args.netlist).name.split(".")[0]
@@ -333,10 +334,19 @@ def main():
 
     chained = {element["name"] for chain in chains for element in chain["elements"]}
     unchained = []
+    spare_flops = 0
     for name, instance in design.instances.items():
         cell = cells.get(instance.cell) if instance.cell else None
-        if cell is not None and cell.ff and name not in chained:
-            unchained.append(f"{name} ({instance.cell})")
+        if cell is None or not cell.ff or name in chained:
+            continue
+        if args.spares and re.search(args.spares, name):
+            source = design.net_driver(instance.pins.get("CLK"))
+            tie = design.instances.get(source[0]) if source else None
+            if tie is not None and (tie.cell or "").startswith("TIELO"):
+                spare_flops += 1
+                continue
+            errors.append(f"spare {name} has a clock")
+        unchained.append(f"{name} ({instance.cell})")
     if unchained:
         errors.append(f"{len(unchained)} registers on no chain, such as {', '.join(unchained[:5])}")
 
@@ -348,7 +358,8 @@ def main():
         last = design.register_name(elements[-1]["name"]) if elements else "-"
         print(f"{index:5d}  {chain['length']:6d}  {chain['latches']:7d}  {chain['parity']:9d}  "
               f"{first:<11}  {last}")
-    print(f"registers on chains {sum(chain['length'] for chain in chains)}, on none {len(unchained)}")
+    print(f"registers on chains {sum(chain['length'] for chain in chains)}, on none {len(unchained)}, "
+          f"spare flops with a tied clock {spare_flops}")
     if errors:
         for error in errors[:40]:
             print(f"error: {error}")
