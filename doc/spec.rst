@@ -1043,6 +1043,7 @@ throughput                   8,800 cycles per CTU     testbench, sign-off goal
 worst-case rate              8,800 cycles per CTU     testbench (``test=worst``, case
                                                       ``stress``), own check
 utilization                  53%                      own script
+spare cells' reach           59 um (section 6.7)      own script, release 1.3 layout
 ===========================  =======================  ================================
 
 8.1 Open items

@@ -165,3 +165,9 @@ No metal-only fix has been made with the spares, so the cost of bringing
 a spare flop onto a clock leaf and into a chain is estimated in the
 specification, not measured. The reach of 59 um is derived from the
 platform's average wire and the x1 gates' tables, not from a routed fix.
+
+``flow/9_5_finish.tcl`` repeats the fill, extraction, report and GDS
+steps of ``flow/6_finish.tcl`` and ``flow/8_finish.tcl`` with other file
+names, as ``flow/8_finish.tcl`` repeated those of release 1.1. A shared
+script would change the stage files that the frozen releases' stamps
+hold, so the three stay apart.
