@@ -13,7 +13,7 @@ block takes two reads and the CTU rate holds for any content. The top's
 reference-pixel bus crosses the block through two register stages, and
 configuration arrives on a register ring.
 
-![Release 1.3 (run r13): placed cells by unit, the 15 spare clusters in magenta, SRAMs and pins](runs/r13_spares.png)
+![Release 1.3 (run r13, equal to r14): placed cells by unit, the 15 spare clusters in magenta, SRAMs and pins](runs/r13_spares.png)
 
 The picture shows the routed block of release 1.3 (run r13) by unit, with
 the search array (blue) in the west, the register file (red) and its eight
@@ -25,22 +25,30 @@ and at the search control and the fit scheduler.
 
 ## Status
 
-**Release 1.3 is the layout of run r13.** It adds 15 clusters of spare
-cells, 165 cells in all, to release 1.2's routed database as a base-layer
-ECO (specification, section 6.7), so that a fix of a few gates can later
-be made in metal and vias alone. Function, ports, pins and their order, the
-outline, the clock tree and every released cell's master and place are
-release 1.2's. Each cluster holds a scan flop, an XOR, an AO22 as a mux,
-an AOI21, an OAI21, a NAND2, a NOR2, a buffer and two inverters, all RVT,
-with every input tied to the cluster's TIELO cell and the outputs open.
-`signoff run signoff/ame_spare.toml --record` ended **SIGNOFF PASS** with
-29 checks passed, its frozen table and its goals (165 cells added, none
-removed or moved) included, and the project's own checks passed on the
-new layout (`runs/r13_spares.rst`). No margin is thinner than release
-1.2's. The sources of release 1.3 are release 1.2's with the fit's
-read-port checker instantiated in its scheduler by the patch of
-`eco/release13`, so release 1.3's sign-off bench runs carry the port
-assertions. Its release run from a clean checkout is the next step.
+**Release 1.3 is commit `7accc1e` (tag `v1.3`).** It adds 15 clusters of
+spare cells, 165 cells in all, to release 1.2's routed database as a
+base-layer ECO (specification, section 6.7), so that a fix of a few gates
+can later be made in metal and vias alone. Function, ports, pins and their
+order, the outline, the clock tree and every released cell's master and
+place are release 1.2's. Each cluster holds a scan flop, an XOR, an AO22
+as a mux, an AOI21, an OAI21, a NAND2, a NOR2, a buffer and two inverters,
+all RVT, with every input tied to the cluster's TIELO cell and the outputs
+open. In a clean checkout of `7accc1e`, `make signoff THREADS=8`, without
+`--record`, ended **SIGNOFF PASS** for all three configurations, release
+1.1's `signoff/ame.toml` with 29 checks passed, release 1.2's
+`signoff/ame_eco.toml` with 30 and release 1.3's `signoff/ame_spare.toml`
+with 30, its frozen table and its goals (165 cells added, none removed or
+moved) included, and every own check passed on all three layouts. `signoff
+run signoff/ame_spare.toml --release` on the same layout then ended
+**SIGNOFF PASS** with 30 checks passed (run r14,
+`runs/r14_release13.rst`; the layout was made and recorded by run r13,
+`runs/r13_spares.rst`). No margin is thinner than release 1.2's. The
+sources of release 1.3 are release 1.2's with the fit's read-port checker
+instantiated in its scheduler by the patch of `eco/release13`, so release
+1.3's sign-off bench runs carry the port assertions. Release 1.3 is
+rebuilt by checking out `7accc1e` into an empty folder and running `make
+signoff` there, which rebuilds and signs off releases 1.1, 1.2 and 1.3 in
+turn.
 
 **Release 1.2 is commit `8f6e65c` (tag `v1.2`).** In a clean checkout of
 it, `make signoff THREADS=8`, without `--record`, ended **SIGNOFF PASS**
@@ -81,12 +89,13 @@ out `56fd4a4` into an empty folder and running `make signoff` there.
 Release 1.0 (`b255981`, run r06) is rebuilt the same way.
 
 Table 1 gives each target against its measured figure for release 1.3 from
-run r13, for release 1.2 from run r12 (commit `8f6e65c`) and for release
-1.1 from run r10 (commit `56fd4a4`). Figures that rest on the SRAMs'
+run r14 (commit `7accc1e`; the layout and figures equal run r13's), for
+release 1.2 from run r12 (commit `8f6e65c`) and for release 1.1 from run
+r10 (commit `56fd4a4`). Figures that rest on the SRAMs'
 typical-only views (IR drop, power, paths through the SRAMs) are
 estimates.
 
-| Target | Limit | Release 1.3 (r13) | Release 1.2 (r12) | Release 1.1 (r10) | Measured by |
+| Target | Limit | Release 1.3 (r14) | Release 1.2 (r12) | Release 1.1 (r10) | Measured by |
 |---|---|---|---|---|---|
 | Setup at SS, 5% OCV | 0 ps or better | +25.2 ps | +25.2 ps | +25.2 ps | sign-off, both modes |
 | Hold at SS and FF | 0 ps or better | +23.2 ps (SS), +6.1 ps (FF) | +23.2 ps (SS), +6.1 ps (FF) | +23.2 ps (SS), +6.0 ps (FF) | sign-off, both modes |
