@@ -369,7 +369,7 @@ CI_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci ci-signoff
 ci: model-test cases sim-unit mutants-unit bench-worst ci-signoff ci-flow eco-ci fit-bound-check fit-bound \
-    fit-assert-check fit-assert-bench
+    fit-assert-check fit-assert-bench spare-ci
 ci-signoff:
 	signoff run signoff/ame.toml --only $(CI_CHECKS)
 
@@ -523,8 +523,13 @@ $(SPARE_DIR)/src.stamp: FORCE
 $(SPARE_SRC)/design.json: $(SPARE_DIR)/src.stamp
 	$(call source_copy,$(SPARE_SRC),$(ECO_PATCHES) $(SPARE_PATCHES))
 
-.PHONY: spare-src
+.PHONY: spare-src spare-ci
 spare-src: $(SPARE_SRC)/design.json
+
+# Design and bench checks of release 1.3's sources, whose top-level bench
+# runs carry the fit's read-port checker
+spare-ci: spare-src
+	signoff run signoff/ame_spare.toml --only design,bench --out $(BUILD)/signoff/ame_spare_ci
 
 spare_pnr = $(call pnr_run,$(1),$(2),AME_BUILD=$(SPARE_FLOW) AME_SPARE_START=$(ECO_FLOW)/8_final.odb $(3))
 

@@ -651,7 +651,10 @@ finding holds for both.
        it. Releases 1.1 and 1.2 keep their sources, and their top-level
        bench runs with the bind file under ``make fit-assert-bench``, from
        a copy of each design file that adds it, with the worst-case runs.
-     - release 1.3's sign-off (bench, 12 runs and 3 extra); ``make
+     - release 1.3's sign-off (bench, 12 runs and 3 extra) and ``make
+       spare-ci``; one run of release 1.3's top-level bench on a copy of
+       its sources with the ``port_one_cu`` mutant of ``make
+       fit-assert-check`` failed in all 12 runs on that assertion; ``make
        fit-assert-bench`` (29 runs, releases 1.1 and 1.2), seen to fail
        once with an assertion made too tight
 

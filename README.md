@@ -213,7 +213,7 @@ The tools that the flow needs are described in `tools/README.rst`; the
 
 | Command | Result |
 |---|---|
-| `make ci` | model tests, case check, unit benches, mutant kills, sign-off of lock, design, bench and mutants, the flow through global placement with its checks, equivalence, the ECO's checks on the patched copy, the fit's cycle bound, the fit's read-port assertions on their mutants and in the top-level bench of releases 1.1 and 1.2 |
+| `make ci` | model tests, case check, unit benches, mutant kills, sign-off of lock, design, bench and mutants, the flow through global placement with its checks, equivalence, the ECO's checks on the patched copy, the fit's cycle bound, the fit's read-port assertions on their mutants and in the top-level bench of releases 1.1 and 1.2, the design and bench sign-off of release 1.3's sources |
 | `make finish` | routed, merged GDS in `build/flow` |
 | `make picture`, `make clock-report` | routed and floorplan pictures; clock insertion and skew by group |
 | `make views` | the views of release 1.3, from the spare cells' layout: GDS, abstract LEF, Liberty per corner, netlist with the spares, SPEF, an SDC per mode that reads alone and its check against the sign-off SDC, the port budgets against the models, and the spare table `ame_spares.csv` with its reach check |
@@ -224,7 +224,7 @@ The tools that the flow needs are described in `tools/README.rst`; the
 | `make eco` | release 1.2: the patched copy in `build/eco/src`, its synthesis, the patch, and the ECO's layout in `build/eco/flow` |
 | `make eco-ci`, `make eco-bench-worst`, `make eco-own-checks` | model tests, search unit bench, design and bench sign-off of the patched copy; its worst-case rate; the own checks on the ECO's layout |
 | `make spares` | release 1.3: the five steps of the spare ECO on release 1.2's database in `build/spare/flow`, each saving its database |
-| `make spare-src`, `make spare-own-checks` | release 1.3's sources (release 1.2's with the patch of `eco/release13`) in `build/spare/src`; the own checks on the spare layout |
+| `make spare-src`, `make spare-ci`, `make spare-own-checks` | release 1.3's sources (release 1.2's with the patch of `eco/release13`) in `build/spare/src`; their design and bench sign-off; the own checks on the spare layout |
 | `make spare-budget`, `make spare-paths`, `make spare-picture RUN=name` | room, cell use and register slack of release 1.2 for the spare plan; worst registers near each cluster on both layouts; the picture with the spares |
 | `make fit-assert-check`, `make fit-assert-bench` | each read-port assertion against its mutant in the fit unit bench; the top-level bench of releases 1.1 and 1.2 with the assertions bound in |
 | `make signoff` | release 1.1's layout and sign-off, then release 1.2's ECO and sign-off, then release 1.3's spares, its views and its sign-off, each with the project's own checks |
