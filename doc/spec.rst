@@ -909,7 +909,7 @@ database.
 
 Each cluster holds the gates that a small fix of this design's logic
 needs, in the flavour and drive strength that the design uses most. RVT
-holds most of the design's cells (10,320 of its 13,335 flops are
+holds most of the design's cells (10,320 of its 13,320 flops are
 SDFHx1_R), leaks less than LVT, and keeps the SLVT share where it is. The
 x1 gates are used because the flow's repairs bar the thinner sizes, which
 the design therefore does not contain. The kit has no two-input mux. Table
@@ -961,11 +961,11 @@ falls on an excluded area moves to the nearest free site, within 30 um.
 No cluster goes on a macro or its 1.08 um halo, in the strip of 4.32 um
 along each SRAM's pin edge, where the pin access and the SRAMs' hold
 buffers sit (about half of the channels' buffers lie within 4 um of a
-macro's edge), or in the 7 um channels beside F0 and F1, which are pin channels in
-full. The pass-through strips hold only its two register stages and
-repeaters, whose latency is fixed, and the register file's box holds the
-eight 64:1 read multiplexers at the block's most congested point, so
-neither gets a cluster.
+macro's edge), or in the 7 um channels beside F0 and F1, which are pin
+channels in full. The pass-through strips hold only its two register
+stages and repeaters, whose latency is fixed, and the register file's box
+holds the eight 64:1 read multiplexers at the block's most congested
+point, so neither gets a cluster.
 
 The room sets the count. The floorplan check allows 53% +- 3% of the core,
 and release 1.2 fills 55.948% of the 36,881.7 um2 core, which leaves
