@@ -35,7 +35,9 @@ locked limits beside it, two runs were made one after the other:
 
 CI ran beside the first run, in a fresh clone of the same commit with an
 empty home folder (``.ci/run``), and passed in about 25 minutes, with the
-sign-off sharing the machine.
+sign-off sharing the machine. After the release, commit ``b62d9a8`` added
+the design and bench sign-off of release 1.3's sources to CI, and CI
+passed there alone in 10.5 minutes.
 
 3 Results
 =========
