@@ -736,3 +736,149 @@ covers it.
        clock, hold and scan checks judge it (specification, section 6.7;
        integration notes, section 1.5)
      - not run; no fix has been made
+
+8 Fallback of release 1.4
+=========================
+
+Sections 4.4 and 5.8 of the specification, as first written for release
+1.4, were read against the change before the walker's RTL was changed, by a
+reading that had no part in them. It worked the cases of Table 11 through
+the text and through a model of the text written for the reading, which
+gave the same flag and subblock vectors as section 4.4 for 8.55 million CUs
+over the nine shapes. It checked the rule against the source of a public
+VVC decoder (the H.266 text itself was not read). Table 10 lists what it
+showed and what covers it.
+
+.. list-table:: Table 10. Fallback review findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - F1
+     - Section 5.8 pointed to a section 6.8 that did not exist, and the
+       registers and cells that the change adds were not given.
+     - major
+     - Section 6.8 gives the patched synthesis, the ECO's budget and the
+       register count (none added).
+     - the ECO's goals of cells added, removed and moved in its sign-off;
+       the patch stops on an added or removed register
+   * - F2
+     - The change's statement that the bound of bi-prediction depends on
+       the other list is not what the decoder does: it depends on this
+       list's vectors and on the prediction direction. Every CU in fallback
+       under the bound of uni-prediction is in fallback under that of
+       bi-prediction, so the rules differ one way. An 8x8 CU with
+       cpv1 - cpv0 = (0, 96) gives 156 under the first and 256 > 225 under
+       the second.
+     - moderate
+     - Section 4.4 states the one-way difference with that example.
+     - warp unit case ``fallback``, vector of the bound of bi-prediction
+       (flag 0, per-subblock positions)
+   * - F3
+     - The flag is valid from the third setup cycle, not the second. A
+       flag taken from the neighbouring CU puts the 165 CU after the 168
+       CU at (-7, 4) for all four blocks, in place of (-3, 2), (-5, 8),
+       (-10, 0) and (-11, 7).
+     - moderate
+     - Section 5.8 gives the cycle, the CU that the flag belongs to, and
+       why a fourth setup cycle is not taken. The flag selects late, after
+       the shifted sums (section 5.8).
+     - warp unit case ``fallback``, back-to-back CUs with products 168,
+       165, 169 and 165; the layout's timing (run r15)
+   * - F4
+     - The centre formula named neither component of cpv0 nor where the
+       walker takes h. Width and height exchanged put the 16x8 shape's
+       blocks at (9, 3) in place of (10, -2).
+     - minor
+     - Section 5.8 gives both components as shifts of the step registers
+       and takes h from the last row index.
+     - warp unit case ``fallback``, one vector per shape
+   * - F5
+     - The old reason for leaving the fallback out was not plainly
+       withdrawn, and the step to integer pel came after Table 6.
+     - minor
+     - Section 4.4 says that every decoder applies the bound whatever its
+       fetch, and the step to integer pel follows the derivation.
+     - warp unit case ``fallback``, centre clipped at 131,071 before the
+       step to integer pel
+   * - F6
+     - Section 5.4 said that every CU of the worst case passes. Every CU
+       passes its fit, and 275 of 1,176 fail the warped check.
+     - minor
+     - Section 5.4 corrected.
+     - the case generator's worst-case check
+   * - F7
+     - Every 18-bit saturation CU of the warp unit bench's directed case is
+       in fallback under the rule, and two of them no longer saturate, so
+       saturation without fallback had no directed vector.
+     - moderate
+     - The fallback case adds CUs that saturate without fallback at both
+       ends of the range.
+     - warp unit case ``fallback``
+   * - F8
+     - The flag leaves the walker on no port or record, so a bench cannot
+       count the bound's cells from the outputs.
+     - minor
+     - The signal is named ``fallback`` (section 5.8). The case generator
+       checks that its vectors reach all 40 cells of the limit table on
+       the model side. No cover point reads the RTL's net, because the
+       same bench must run on release 1.3's RTL. Listed as a weakness.
+     - warp unit case ``fallback`` (its generator's coverage check)
+   * - F9
+     - VVC codes explicit control points only for CUs of 16x16 and more,
+       and every CU in fallback in the generated cases has a side of 8.
+     - note
+     - Section 4.4 says so. The block's CU list is not changed.
+     - none
+   * - F10
+     - Table 6 named no source for its counts.
+     - minor
+     - Section 4.4 says that release 1.4's case generator prints them.
+     - ``make r14-src`` (its generator log)
+
+Table 11 lists the cases that the reading worked without a fault in the
+rule, and the test that now holds each.
+
+.. list-table:: Table 11. Fallback cases and their tests
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Outcome through section 4.4
+     - Test
+   * - each CU shape, 8, 16 and 32 on each side, with dHorX 1,536 and
+       dVerX -1,024
+     - in fallback (16 x 11 = 176), every block at the centre's relative
+       vector, for example (7, 0) for 8x8 and (10, -2) for 16x8
+     - warp unit case ``fallback``
+   * - products 165, 168 and 169 at widths 8, 16 and 32
+     - 165 keeps per-subblock vectors, 168 and 169 take the centre; 166
+       and 167 cannot occur
+     - warp unit case ``fallback``; model tests
+   * - dHorX near -2,048, where 2048 + dHorX changes sign
+     - (-129, 256) and (-127, 256) give 9 x 17 = 153, (-256, 128) gives
+       13 x 13 = 169
+     - warp unit case ``fallback``; model tests
+   * - large |dVerX|, up to 2^20 - 16 in the step register
+     - in fallback; the centre fits the walker's 26-bit registers
+     - warp unit case ``fallback``
+   * - centre clipped at each window edge and at both ends of the vector
+     - the window position clips to 0 or 76; the vector clips to 131,071 or
+       -131,072 before the step to integer pel
+     - warp unit case ``fallback``
+   * - result changed both ways
+     - three CUs of the generated cases go from pass to fail; CTU 0x42 of
+       the fallback case has two that go from fail to pass
+     - top-level case ``fallback``; warp unit case ``fallback``
+   * - the random case's CTU 0x11, CU at pel (16, 24)
+     - centre (102552, -93576), warped SAD 1,558, fails (release 1.3: cost
+       1,051, passes)
+     - top-level case ``fallback``, which fails on release 1.3's RTL
+   * - worst and stress cases
+     - worst has no CU in fallback; 112 CUs of stress fall back, all still
+       pass, and stress still reaches every stored byte and window edge
+     - ``make r14-bench-worst``; the case generator's stress check

@@ -383,39 +383,123 @@ away from zero. With q = floor(8 n / (N D)) and r = 8 n - q N D
 
 The subblock vectors of a passing fit follow VVC's derivation of motion
 vector arrays from affine control-point motion vectors for the 4-parameter
-model (Versatile Video Coding, ITU-T H.266, clause 8.5.5.9), with the CU's
-width cbWidth = 4 w:
+model and one reference list (Versatile Video Coding, ITU-T H.266, clause
+8.5.5.9), with the CU's width cbWidth = 4 w and height cbHeight = 4 h:
 
 - mvScaleHor = cpv0_x << 7, mvScaleVer = cpv0_y << 7
 - dHorX = (cpv1_x - cpv0_x) << (7 - log2(cbWidth)), dVerX likewise with y
 - dHorY = -dVerX, dVerY = dHorX
-- xPos = 2 + 4 i, yPos = 2 + 4 j
+- xPos = 2 + 4 i, yPos = 2 + 4 j for subblock (i, j), or xPos = cbWidth >> 1,
+  yPos = cbHeight >> 1 for every subblock of a CU in fallback
 - mvx = mvScaleHor + dHorX xPos + dHorY yPos, mvy = mvScaleVer + dVerX xPos
   + dVerY yPos
 - each component is rounded by the clause's rounding process for motion
   vectors with a right shift of 7, ``(m + 64 - (m >= 0)) >> 7``, which
   rounds ties toward zero, and clipped to -131,072 to 131,071
 
-The clause's fallback to one vector for the whole CU is not applied, because
-the search window already bounds the reference fetch. Each component is then
-rounded to integer pel by the same process with a right shift of 4,
-``(m + 8 - (m >= 0)) >> 4``, and the predictor is subtracted. The subblock at pel
-(X, Y) of the CTU reads the window at x = clip(X + rx + 8, 0, 76) and
-y = clip(Y + ry + 8, 0, 76), where (rx, ry) is that relative integer vector.
+Each component is then rounded to integer pel by the same process with a
+right shift of 4, ``(m + 8 - (m >= 0)) >> 4``, and the predictor is
+subtracted. The subblock at pel (X, Y) of the CTU reads the window at
+x = clip(X + rx + 8, 0, 76) and y = clip(Y + ry + 8, 0, 76), where (rx, ry)
+is that relative integer vector.
+
+The clause bounds the reference area that the subblocks of one CU may
+fetch. Every decoder applies this bound as part of the vector derivation,
+whatever its own reference fetch, so the block must apply it to cost the
+vectors that a decoder will use. With
+
+- bxWXh = (|4 (2048 + dHorX)| >> 11) + 9, bxHXh = (|4 dVerX| >> 11) + 9
+- bxWXv = (|4 dHorY| >> 11) + 9, bxHXv = (|4 (2048 + dVerY)| >> 11) + 9
+
+a CU is in fallback unless both bxWXh x bxHXh <= 165 and bxWXv x bxHXv <=
+165. In the 4-parameter model bxWXv = bxHXh and bxHXv = bxWXh, so the two
+products are equal and one comparison decides. Every subblock of a CU in
+fallback takes the vector at the CU's centre. The rounding, the clip and
+the window read below are the same in both cases.
+
+For a CU that a decoder predicts from both lists, the clause replaces this
+bound by bxWX4 x bxHX4 <= 225, where bxWX4 and bxHX4 span the four corners
+of the same list's subblock reference area. That bound depends on this
+list's vectors and on the prediction direction only, not on the other
+list's vectors. For the 4-parameter model a CU is in fallback under it when
+(|4 (2048 + dHorX)| + |4 dVerX|) >> 11 is 7 or more, which includes every
+CU in fallback under the bound above. Whether a CU is bi-predicted is
+decided after the searches of both lists, outside the block, so the block
+applies the bound of uni-prediction to every CU. The two rules therefore
+differ in one direction only. An 8x8 CU with cpv1 - cpv0 = (0, 96) gives
+13 x 12 = 156 under the bound of uni-prediction, so the block costs its
+per-subblock vectors, but 16 x 16 = 256 > 225 under that of bi-prediction,
+so a decoder that predicts it from both lists uses its centre vector. The
+mode decision must cost such a CU itself.
+
+VVC codes explicit control-point vectors only for CUs whose width and height
+are both 16 or more. A CU with a side of 8 can take affine motion only by
+affine merge, with inherited control points, so its record tells the mode
+decision about the motion but cannot be coded as it stands. Every CU in
+fallback in the generated cases has a side of 8.
+
+Table 5 gives the bound near its edge for 8x8 CUs (cbWidth = 8, so dHorX
+and dVerX are 16 times the control-point differences). Products of 166 and
+167 cannot occur, because neither has two factors of 9 or more.
+
+=====================  ===========  ===========  ===============  ==========
+cpv1 - cpv0            dHorX        dVerX        product          fallback
+=====================  ===========  ===========  ===============  ==========
+(-48, 200)             -768         3,200        11 x 15 = 165    no
+(-16, 176)             -256         2,816        12 x 14 = 168    yes
+(0, 128)               0            2,048        13 x 13 = 169    yes
+(96, -64)              1,536        -1,024       16 x 11 = 176    yes
+=====================  ===========  ===========  ===============  ==========
+
+The last row is the CU at pel (16, 24) of the random case's CTU with tag
+0x11 (RES_THR 94, SAD_MUL 41, predictor (6409, -5845)), whose control-point
+vectors are (102472, -93592) and (102568, -93656) and whose summed best SAD
+is 517. Its centre, at xPos = yPos = 4, gives the vector (102552, -93576)
+for all four subblocks. The warped SAD is then 1,558, and 16 x 1,558 >
+41 x 517, so the CU fails. Releases 1.1 to 1.3 leave the fallback out, take
+the per-subblock vectors, and send the CU as a record with cost 1,051.
+
+Releases 1.1 to 1.3 differ from this rule only for CUs in fallback. Their
+control-point vectors, the records' format and order and the cycles per CTU
+are the same, but the warped SAD of such a CU changes, so its record may
+carry another cost, disappear, or appear, and the end record's count
+follows. Table 6 gives the counts on the generated cases, from the model
+with and without the rule (release 1.4's case generator prints the
+fallback count of each case).
+
+==========  ====  ===========  ===========  ============  ==========  ===========
+Case        CTUs  Fitted CUs   In fallback  Other cost    Record      Record
+                                                          lost        gained
+==========  ====  ===========  ===========  ============  ==========  ===========
+directed    4     521          1            0             0           0
+random      3     579          2            0             1           0
+edge        3     99           1            0             1           0
+outliers    2     127          1            0             0           0
+config      6     1,009        3            1             1           0
+workload    6     1,134        0            0             0           0
+short       2     353          1            0             0           0
+hold        4     368          0            0             0           0
+worst       6     1,176        0            0             0           0
+stress      6     1,176        112          112           0           0
+flat        5     979          0            0             0           0
+==========  ====  ===========  ===========  ============  ==========  ===========
+
+The fallback arises on small CUs with a steep fit. The workload has none,
+so its measured rate and results stay, but content with more noise than the
+generated cases gives more.
 
 The warped SAD is the sum over the CU's subblocks of the SAD between the
 source subblock and the 4x4 window block at (x, y). The CU's summed best SAD
 is the sum of its subblocks' best SADs from the search. The CU passes when
 16 x warped SAD <= SAD_MUL x summed best SAD, and it then leaves as a result
 record.
-
 5 Units and pipeline
 ====================
 
 5.1 Units
 ---------
 
-Table 5 lists the units and their rates.
+Table 7 lists the units and their rates.
 
 ===========  ======================================================  ====================
 Unit         Function                                                Cycles per CTU
@@ -491,7 +575,7 @@ cycles later.
 
 The rate is stated for a top that offers window, source and command words
 whenever the block is ready for them and holds ``res_ready`` high. Three of
-the unit rates of Table 5 are bounds that hold for any content. The search
+the unit rates of Table 7 are bounds that hold for any content. The search
 takes 5,653 cycles a CTU at LANES = 12 (section 5.6), whatever the samples.
 The warp takes two read cycles for each warped block (section 3.3), and a
 CTU has at most 2,304 of them, one for each subblock of each of its 196 CUs
@@ -592,9 +676,11 @@ which is then close to S for any content.
 The content that is worst under this layout is a CTU in which every CU
 passes its fit, because that gives the warp the most blocks, and the
 position of the warped blocks no longer counts. The generated case of
-``test=worst`` is such content: every CU passes and every warped block would
-have spanned two words of the previous layout. The case ``stress`` runs in
-the same test, and every CU passes too. Its warped blocks start at every x
+``test=worst`` is such content: every CU passes its fit (275 of its 1,176
+then fail the warped check) and every warped block would have spanned two
+words of the previous layout. The case ``stress`` runs in the same test,
+and every CU passes its fit and the warped check, with the fallback of
+release 1.4 too. Its warped blocks start at every x
 from 0 to 76 and so in every byte that a block can start in (bytes 0 to 12
 of words 0 to 4, bytes 0 to 11 of word 5), and some are clipped at each
 edge of the window. While such CTUs run, the search sets the period, and
@@ -615,7 +701,7 @@ cases ``win_ready`` is low for at most 5,176 cycles at a time,
 The register file holds one quadrant, 64 entries of 10 bits at address
 8 row + column. Each of the eight sum lanes has its own read port, a 64:1
 multiplexer from the lane's 6-bit address register to its lane register, so
-any lane reads any entry and a read takes one cycle. Table 6 lists the two
+any lane reads any entry and a read takes one cycle. Table 8 lists the two
 write ports.
 
 =====  ==========================================  ==================  ===========
@@ -662,7 +748,7 @@ The solver takes the sums of a CU at most every other cycle, so the last
 chunk of a stream waits a cycle when another stream ended in the cycle
 before.
 
-Table 7 gives the cycle budget of the refit loop, from a CU's last pass-1
+Table 9 gives the cycle budget of the refit loop, from a CU's last pass-1
 address register to its model terms at the residual lanes' input register.
 For a CU that fails after pass 1 the loop ends at its failing model. The
 limit is 20, and an assertion checks every CU. The class rule acts at
@@ -730,14 +816,14 @@ SAD, and keeps the negative dx when they are equal. ``|dx|`` runs from 0 to
 takes 5 bits.
 
 At LANES = 12 the quads take the quarters of section 5.6 (dx -8 to -5, -4
-to -1, 0 to 3 and 4 to 7). Table 8 gives the tie rule of each node by the
+to -1, 0 to 3 and 4 to 7). Table 10 gives the tie rule of each node by the
 phase of its data. Quad A always holds a negative quarter and quad C a
 non-negative one. Quad B holds quarter 1 in phases 0 and 1 and quarter 2 in
 phases 2 and 3, so its nodes take the direction from the phase of the slot
 whose SADs they hold: the first level from the phase that arrives with the
 lanes' SADs, and the quad level from that phase one cycle later.
 
-Table 8 lists the nodes of the split minimum at LANES = 12 whose outputs
+Table 10 lists the nodes of the split minimum at LANES = 12 whose outputs
 are used, and how each decides a tie. The A-B pair of phase 2 and the B-C
 pair of phases 0, 1 and 3 are not read.
 
@@ -767,6 +853,48 @@ formed there, combinationally: for the candidate from the tree's index
 (dx + 8) and the pass counter (dy + 8), and for the best from its stored
 two's complement vector. No register is added, and the field word and the
 cycles per CTU are unchanged. Section 6.6 gives the cells that the change
+adds.
+
+5.8 Warp vector walker
+----------------------
+
+The warp's vector walker takes each CU of the warp's table in three setup
+cycles and then steps through its subblocks, one a cycle when the fetch
+takes them. In the first setup cycle it loads the control-point vectors, in
+the second it forms the step registers, which hold dHorX / 4 and dVerX / 4
+for the whole CU, and in the third it starts the vector of the first
+subblock. A column step adds dHorX / 2 to the running vector, and a row step
+starts the next row from the row's first vector. The running vectors hold
+mvx / 8 and mvy / 8, whose low three bits are zero in every case.
+
+The fallback of section 4.4 is decided from the step registers alone. As
+both hold dHorX / 4 and dVerX / 4, bxWXh = (|512 + dHorX / 4| >> 7) + 9 and
+bxHXh = (|dVerX / 4| >> 7) + 9. The product is not formed. The CU is in
+range when A = |512 + dHorX / 4| >> 7 and B = |dVerX / 4| >> 7 satisfy B <=
+limit(A), with limit(0) to limit(9) equal to 9, 7, 6, 4, 3, 2, 2, 1, 0 and
+0, and it is in fallback (signal ``fallback`` of the walker) when A or B
+exceeds 9 or B exceeds limit(A). The step registers are loaded at the end of
+the second setup cycle and hold until the CU's last subblock, so the flag
+is valid from the third setup cycle on and belongs to the CU whose steps
+are held. It is combinational and needs no register of its own.
+
+In the third setup cycle the walker forms both the first subblock's vector
+and the centre. The centre is
+
+- x: (cpv0_x << 4) + (d_hor << log2 w) - (d_ver << log2 h)
+- y: (cpv0_y << 4) + (d_ver << log2 w) + (d_hor << log2 h)
+
+where d_hor and d_ver are the step registers and w and h the CU's width and
+height in subblocks (2, 4 or 8). The walker takes w from the size code that
+it holds and h from its last row index. The flag selects between the two
+vectors last, because its logic (an addition, an absolute value and the
+table) arrives later than the shifted operands. In the following cycles the
+flag likewise selects the held vector in place of the column and row
+steps, so every subblock keeps the centre vector and reads the window at
+its own pel position. The walker's setup stays three cycles, so the cycles
+per CU and per CTU, the record format and the warp's read schedule are
+unchanged, and the rate bound of section 5.4 stands. A fourth setup cycle
+would change that analysis. Section 6.8 gives the cells that the change
 adds.
 
 6 Floorplan
@@ -913,7 +1041,7 @@ holds most of the design's cells (10,320 of its 13,320 flops are
 SDFHx1_R), leaks less than LVT, and keeps the SLVT share where it is. The
 x1 gates are used because the flow's repairs bar the thinner sizes, which
 the design therefore does not contain. The kit has no two-input mux. Table
-9 gives the mix of one cluster.
+11 gives the mix of one cluster.
 
 ==========  =====  ========  ==================================================
 Cell        Count  um2       Use in a fix
@@ -1006,6 +1134,43 @@ configuration starts from release 1.3's final database, keeps
 pins, pin order and outline, and lists under ``layers`` the metal and via
 layers that the fix may change.
 
+6.8 Release 1.4 ECO
+-------------------
+
+Release 1.4 brings the fallback of section 4.4 into release 1.3's routed
+layout as a functional ECO, and keeps its ports, pins, outline, placement,
+clock tree and spare clusters. The patched RTL is synthesized as the
+earlier releases were. In its netlist the warp has 6,032 cells and
+909.9 um2, against 5,377 cells and 833.6 um2 in release 1.2's synthesis,
+which release 1.3's layout carries. For each of the 397 registers of the
+walker the inputs of the two netlists are proved equal or different, and
+the 104 inputs of the running vectors differ (``mv_x``, ``mv_y``, ``row_x``
+and ``row_y``, 26 bits each). No register is added or removed, so the scan
+chains and the clock tree stay as they are, and the flag of section 5.8
+has no flop.
+
+The logic in front of those 104 inputs has 1,800 cells and 200.3 um2 in the
+patched netlist, because the cone of each running vector holds its whole
+adders and muxes. The cells of release 1.3's layout that then drive nothing
+are 919, with 110.5 um2. The ECO's budget is therefore at most 2,400 cells
+added (the 1,800 and a third for the repairs, which buffer the patched
+paths over the longer wires of a full layout), at most 950 removed (the 919
+and 3%), and no released cell moved, resized or changed. Its planned area
+is 150 um2 net of the removed cells (200.3 um2 added, 60 um2 for the
+repairs, 110.5 um2 removed), or 0.41% of the core's 36,881.7 um2.
+
+Release 1.3 fills the core to 56.00%, the top of the floorplan check's band
+of 53 +- 3%, which belongs to the implementation of the frozen RTL. The
+check on release 1.4's layout therefore holds it to 56% plus the planned
+150 um2, 56.41%, and says so. Every other floorplan and scan rule of the
+check stays as it is.
+
+The warp's region is full, so the new cells join no region. They are
+placed from the mean of their neighbours by the global placer, with every
+released cell fixed, over the free sites beside the region, then legalized,
+and repaired for slew, capacitance and setup on the placed wires before
+routing. Only the new cells may be sized, and only their nets buffered.
+
 7 Power, clock and test
 =======================
 
@@ -1028,7 +1193,7 @@ synchronizer's first stage.
 8 Targets
 =========
 
-Table 10 lists each target and where it is measured.
+Table 12 lists each target and where it is measured.
 
 ===========================  =======================  ================================
 Target                       Limit                    Measured by
