@@ -176,6 +176,7 @@ def generate(unit, build):
 # --------------------------------------------------------------------------
 
 def main():
+    global ROOT, RTL
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("list", nargs="?", default=str(ROOT / "tests" / "unit" / "mutants.toml"),
                         help="units and mutants (default: tests/unit/mutants.toml)")
@@ -184,7 +185,13 @@ def main():
     parser.add_argument("--jobs", type=int, default=4, help="runs side by side")
     parser.add_argument("--timeout", type=float, default=900, help="seconds a run may take")
     parser.add_argument("--only", nargs="*", help="mutant names to run (default: all)")
+    parser.add_argument("--root", help="source tree whose rtl/ and tests/ the list names (default: this one)")
     args = parser.parse_args()
+
+    # a patched copy of the sources has its own tree
+    if args.root:
+        ROOT = pathlib.Path(args.root).resolve()
+        RTL = ROOT / "rtl"
 
     if not args.sim:
         print("FAIL mutants: no simulator command (--sim or AME_SIM)")
