@@ -21,6 +21,10 @@ SPARE_DIR    := $(BUILD)/spare
 SPARE_SRC    := $(SPARE_DIR)/src
 SPARE_FLOW   := $(SPARE_DIR)/flow
 SPARE_PATTERN := ^spare_
+R14_DIR      := $(BUILD)/r14
+R14_SRC      := $(R14_DIR)/src
+R14_SYNTH    := $(R14_DIR)/synth
+R14_FLOW     := $(R14_DIR)/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 PYTHON       := python3
@@ -72,7 +76,7 @@ FORCE:
 # flow/N_* belongs to stage N; other flow scripts are shared by every stage.
 # The commands that run the tools count by their text, not by the file
 # that holds them.
-FLOW_SHARED  = $(filter-out $(wildcard flow/[0-9]_*),$(wildcard flow/*.tcl flow/*.py))
+FLOW_SHARED  = $(filter-out $(wildcard flow/[0-9]_* flow/[0-9][0-9]_*),$(wildcard flow/*.tcl flow/*.py))
 stage_files  = $(wildcard flow/$(1)_*.tcl flow/$(1)_*.py) $(FLOW_SHARED) $(SDC_FILES)
 recipe_sum   = $(shell printf '%s' '$(value $(1))' | sha256sum | cut -c1-16)
 STAGE_SETTINGS = THREADS=$(THREADS) "$(TOOL_VERSIONS)" pnr_run=$(call recipe_sum,pnr_run)
@@ -138,9 +142,9 @@ finish:    $(FLOW_DIR)/6_final.odb
 
 CORNERS := SS TT FF
 
-# The views describe release 1.3, the spare cells' layout of the section
+# The views describe release 1.4, the fallback ECO's layout of the section
 # below
-VIEW_FINAL = $(SPARE_FLOW)/9_final
+VIEW_FINAL = $(R14_FLOW)/10_final
 
 MODES   := func shift
 
@@ -163,11 +167,20 @@ $(VIEWS_DIR)/ame.spef: $(VIEW_FINAL).odb
 SPARE_REACH := $(shell sed -n 's/^set spare_reach *//p' flow/9_settings.tcl)
 SPARE_COUNT := 165
 
+# $(call spare_table,LAYOUT,CSV)
+define spare_table
+@mkdir -p $(dir $(2))
+$(PYTHON) scripts/spare_table.py $(1).def --exclusions $(SPARE_FLOW)/reports/9_spares.txt \
+    --max-distance $(SPARE_REACH) --cells-max $(SPARE_COUNT) --csv $(2).new | tee $(dir $(2))spares.txt
+@mv $(2).new $(2)
+endef
+
 $(VIEWS_DIR)/ame_spares.csv: $(VIEW_FINAL).odb scripts/spare_table.py
-	@mkdir -p $(VIEWS_DIR)
-	$(PYTHON) scripts/spare_table.py $(VIEW_FINAL).def --exclusions $(SPARE_FLOW)/reports/9_spares.txt \
-	    --max-distance $(SPARE_REACH) --cells-max $(SPARE_COUNT) --csv $@.new | tee $(VIEWS_DIR)/spares.txt
-	@mv $@.new $@
+	$(call spare_table,$(VIEW_FINAL),$@)
+
+# Release 1.3's own table, for its checks
+$(SPARE_FLOW)/ame_spares.csv: $(SPARE_FLOW)/9_final.odb scripts/spare_table.py
+	$(call spare_table,$(SPARE_FLOW)/9_final,$@)
 
 # Each mode's SDC in one file that reads alone, with the register that the
 # port budgets count from written in. Each corner is timed in its own
@@ -369,7 +382,7 @@ CI_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci ci-signoff
 ci: model-test cases sim-unit mutants-unit bench-worst ci-signoff ci-flow eco-ci fit-bound-check fit-bound \
-    fit-assert-check fit-assert-bench spare-ci
+    fit-assert-check fit-assert-bench spare-ci r14-ci
 ci-signoff:
 	signoff run signoff/ame.toml --only $(CI_CHECKS)
 
@@ -578,10 +591,10 @@ spare-picture: $(SPARE_FLOW)/9_final.odb scripts/floorplan_picture.py
 # layout and on release 1.3's, each with the flow's own parasitics
 # $(call spare_paths,DATABASE,OUTPUT)
 spare_paths = $(call pnr_run,scripts/spare_paths.tcl,$(2).log,AME_DB=$(1).odb AME_SPEF=$(1).spef \
-    AME_SPARE_TABLE=$(VIEWS_DIR)/ame_spares.csv AME_SPARE_RADIUS=10 AME_SPARE_PATHS=$(2).txt)
+    AME_SPARE_TABLE=$(SPARE_FLOW)/ame_spares.csv AME_SPARE_RADIUS=10 AME_SPARE_PATHS=$(2).txt)
 
 .PHONY: spare-paths
-spare-paths: $(VIEWS_DIR)/ame_spares.csv scripts/spare_paths.tcl
+spare-paths: $(SPARE_FLOW)/ame_spares.csv scripts/spare_paths.tcl
 	$(call spare_paths,$(ECO_FLOW)/8_final,$(SPARE_DIR)/spare_paths_12)
 	$(call spare_paths,$(SPARE_FLOW)/9_final,$(SPARE_DIR)/spare_paths_13)
 	paste -d' ' $(SPARE_DIR)/spare_paths_12.txt $(SPARE_DIR)/spare_paths_13.txt | column -t
@@ -591,7 +604,7 @@ spare-paths: $(VIEWS_DIR)/ame_spares.csv scripts/spare_paths.tcl
 SPARE_NETLIST  := $(SPARE_FLOW)/9_final.cells.v
 
 .PHONY: spare-own-checks
-spare-own-checks: $(SPARE_NETLIST) spare-src $(VIEWS_DIR)/ame_spares.csv
+spare-own-checks: $(SPARE_NETLIST) spare-src $(SPARE_FLOW)/ame_spares.csv
 	$(PYTHON) scripts/check_slvt.py $(SPARE_NETLIST)
 	$(PYTHON) scripts/check_floorplan.py $(SPARE_FLOW)/9_final.def --stage placed --spares '$(SPARE_PATTERN)'
 	$(PYTHON) scripts/check_rf_read.py $(SPARE_NETLIST)
@@ -599,6 +612,159 @@ spare-own-checks: $(SPARE_NETLIST) spare-src $(VIEWS_DIR)/ame_spares.csv
 	$(PYTHON) scripts/check_xprop.py --sources $(SPARE_SRC)/files.f --build $(BUILD)/checks/xprop_spare_rtl
 	$(PYTHON) scripts/check_xprop.py --sources $(SPARE_SRC)/files.f --netlist $(SPARE_NETLIST) \
 	    --build $(BUILD)/checks/xprop_spare_netlist
+
+# --------------------------------------------------------------------------
+# Release 1.4: the warped check's fallback on release 1.3's routed database
+# --------------------------------------------------------------------------
+
+# Release 1.3's sources with the patches of eco/release14, which add the
+# fallback of the subblock vectors to the model, the walker and the tests
+R14_PATCHES := $(sort $(wildcard eco/release14/*.patch))
+R14_SCOPE   := u_warp.u_vector
+
+# Planned area of the ECO (um2), net of the cells that it removes
+R14_ECO_AREA := 150
+
+$(R14_DIR)/src.stamp: FORCE
+	$(call stamp,$@,$(ECO_INPUTS) $(ECO_PATCHES) $(SPARE_PATCHES) $(R14_PATCHES) scripts/eco_design.py,)
+
+$(R14_SRC)/design.json: $(R14_DIR)/src.stamp
+	$(call source_copy,$(R14_SRC),$(ECO_PATCHES) $(SPARE_PATCHES) $(R14_PATCHES))
+
+.PHONY: r14-src
+r14-src: $(R14_SRC)/design.json
+
+$(R14_SYNTH)/1_synth.stamp: $(R14_SRC)/design.json FORCE
+	$(call stamp,$@,$(R14_DIR)/src.stamp tools/synth.tcl $(SDC_FILES),\
+	    THREADS=$(THREADS) "$(TOOL_VERSIONS)" syn_run=$(call recipe_sum,syn_run) \
+	    SYNTH_EFFORT=$(SYNTH_EFFORT) $(notdir $(SYNTH_LIBS)))
+
+$(R14_SYNTH)/1_synth.v: $(R14_SYNTH)/1_synth.stamp
+	@mkdir -p $(R14_SYNTH)
+	rm -rf $(R14_SYNTH)/stages
+	$(call syn_run,$(R14_SRC)/files.f,$(FUNC_SDC),$@,$(R14_SYNTH))
+	@cat $(R14_SYNTH)/units.txt
+
+# The walker's registers whose next state differs, against the netlist that
+# release 1.2's ECO gives, which release 1.3's layout carries
+$(R14_FLOW)/patch.stamp: $(ECO_FLOW)/patch.txt $(R14_SYNTH)/1_synth.v FORCE
+	$(call stamp,$@,$(ECO_FLOW)/ame_patched.v $(R14_SYNTH)/1_synth.v flow/8_patch.py scripts/netlist.py scripts/liberty.py,\
+	    R14_SCOPE=$(R14_SCOPE))
+
+$(R14_FLOW)/patch.txt: $(R14_FLOW)/patch.stamp
+	$(PYTHON) flow/8_patch.py --old $(ECO_FLOW)/ame_patched.v --new $(R14_SYNTH)/1_synth.v \
+	    $(foreach scope,$(R14_SCOPE),--scope $(scope)) --work $(R14_FLOW)/prove -o $(R14_FLOW)/patch.json \
+	    --netlist-out $(R14_FLOW)/ame_patched.v
+
+# Patch and dead cells, fill out, placement, routing, repair, and fill,
+# extraction and GDS, each step with its own database
+r14_pnr = $(call pnr_run,$(1),$(2),AME_BUILD=$(R14_FLOW) AME_R14_START=$(SPARE_FLOW)/9_final.odb \
+    AME_ECO_PATCH=$(R14_FLOW)/patch.txt $(3))
+
+$(R14_FLOW)/10.stamp: $(R14_FLOW)/patch.txt $(SPARE_FLOW)/9_final.odb FORCE
+	$(call stamp,$@,$(R14_FLOW)/patch.txt $(SPARE_FLOW)/9_final.def $(call stage_files,10),$(STAGE_SETTINGS))
+
+$(R14_FLOW)/10_1_patch.odb: $(R14_FLOW)/10.stamp
+	$(call r14_pnr,flow/10_1_patch.tcl,$(R14_FLOW)/10_1_patch.log)
+	@grep '^eco patch: .* cells added' $(R14_FLOW)/10_1_patch.log
+
+$(R14_FLOW)/10_2_unfill.odb: $(R14_FLOW)/10_1_patch.odb
+	$(call r14_pnr,flow/10_2_unfill.tcl,$(R14_FLOW)/10_2_unfill.log)
+
+$(R14_FLOW)/10_3_place.odb: $(R14_FLOW)/10_2_unfill.odb
+	$(call r14_pnr,flow/10_3_place.tcl,$(R14_FLOW)/10_3_place.log)
+	@grep '^eco place:' $(R14_FLOW)/10_3_place.log
+
+$(R14_FLOW)/10_4_route.odb: $(R14_FLOW)/10_3_place.odb
+	$(call r14_pnr,flow/10_4_route.tcl,$(R14_FLOW)/10_4_route.log)
+	@grep '^eco route:' $(R14_FLOW)/10_4_route.log
+
+$(R14_FLOW)/10_5_repair.odb: $(R14_FLOW)/10_4_route.odb
+	$(call r14_pnr,flow/10_5_repair.tcl,$(R14_FLOW)/10_5_repair.log)
+	@grep '^eco repair' $(R14_FLOW)/10_5_repair.log | tail -2
+
+$(R14_FLOW)/10_final.odb: $(R14_FLOW)/10_5_repair.odb
+	$(call r14_pnr,flow/10_6_finish.tcl,$(R14_FLOW)/10_6_finish.log)
+	@test -s $(R14_FLOW)/10_final.def && test -s $(R14_FLOW)/10_final.gds
+
+$(R14_FLOW)/10_final.cells.v: $(R14_FLOW)/10_final.odb flow/7_netlist.tcl
+	$(call r14_pnr,flow/7_netlist.tcl,$(R14_FLOW)/10_final.cells.log,AME_DB=$< AME_VERILOG=$@)
+
+# The committed list of removed cells of the frozen table must be the one
+# that the patch wrote
+R14_EXCEPT := signoff/ame_fallback_frozen.toml
+
+.PHONY: fallback fallback-except
+fallback: $(R14_FLOW)/10_final.odb fallback-except
+fallback-except: $(R14_FLOW)/10_1_patch.odb
+	diff $(R14_FLOW)/frozen_except.toml $(R14_EXCEPT)
+
+# Model tests, the warp unit bench of the patched copy, and the new tests
+# run on release 1.3's walker, where each must fail
+.PHONY: r14-model-test r14-sim-unit r14-fails-on-13 r14-mutants-unit r14-ci r14-bench-worst
+r14-model-test: r14-src
+	cd $(R14_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/model
+
+r14-sim-unit: r14-src
+	@mkdir -p $(R14_DIR)/unit_warp
+	$(PYTHON) $(R14_SRC)/tests/unit/warp/gen_warp_cases.py $(R14_DIR)/unit_warp/vectors \
+	    > $(R14_DIR)/unit_warp/vectors.log || { cat $(R14_DIR)/unit_warp/vectors.log; exit 1; }
+	$(call sim_run,-F $(R14_SRC)/tests/unit/warp/files.f +vectors=$(R14_DIR)/unit_warp/vectors,ame_warp_tb,1,$(R14_DIR)/unit_warp/ame_warp_tb.log)
+	@echo "ame_warp_tb: $$(tail -1 $(R14_DIR)/unit_warp/ame_warp_tb.log)"
+
+# The fallback cases of the warp unit bench and the top-level bench, run on
+# release 1.3's RTL, must fail there on a wrong result
+r14-fails-on-13: r14-src spare-src
+	$(PYTHON) $(R14_SRC)/tests/fails_on_rtl.py --rtl $(SPARE_SRC)/files.f --rtl-root . \
+	    --build $(R14_DIR)/fails_on_13 unit:fallback top:directed:fallback top:worst:fallback
+
+# The sign-off's surviving mutants of release 1.4's sources, each killed by
+# a unit bench of the copy
+r14-mutants-unit: r14-src
+	$(PYTHON) scripts/check_mutants.py $(R14_SRC)/tests/unit/mutants.toml --root $(R14_SRC) \
+	    --build $(R14_DIR)/mutants --jobs 4
+
+r14-ci: r14-model-test r14-sim-unit r14-mutants-unit r14-fails-on-13
+	signoff run signoff/ame_fallback.toml --only design,bench --out $(BUILD)/signoff/ame_fallback_ci
+
+r14-bench-worst: r14-src
+	$(PYTHON) scripts/check_bench.py --design $(R14_SRC)/design.json --build $(R14_FLOW)/bench_worst \
+	    --threads $(THREADS) \
+	    $(foreach case,$(WORST_CASES),--plusargs "+test=worst +case=$(case) +case_root=$(R14_SRC)/tests/cases/") \
+	    --figure-max cycles_per_ctu_worst=$(RATE_LIMIT)
+
+# Placed cells by unit with the ECO's cells in a colour of their own, each
+# drawn 1 um larger so that it shows. RUN names the run in the legend.
+.PHONY: fallback-picture
+fallback-picture: $(R14_FLOW)/10_final.odb scripts/floorplan_picture.py
+	$(PYTHON) scripts/floorplan_picture.py $(R14_FLOW)/10_final.def --lef $(PICTURE_LEFS) $(if $(RUN),--run $(RUN)) \
+	    --changed-list $(R14_FLOW)/reports/10_changed_cells.txt --changed-label 'fallback ECO cells' --grow 1.0 \
+	    -o $(R14_FLOW)/10_final_units.png
+
+# Worst paths through the ECO's cells at each corner, with the flow's own
+# parasitics
+.PHONY: fallback-paths
+fallback-paths: $(R14_FLOW)/10_final.odb scripts/eco_paths.tcl
+	$(call r14_pnr,scripts/eco_paths.tcl,$(R14_FLOW)/eco_paths.log,AME_DB=$(R14_FLOW)/10_final.odb \
+	    AME_SPEF=$(R14_FLOW)/10_final.spef AME_REPORT=$(R14_FLOW)/reports/10_eco_paths.txt \
+	    AME_ECO_LIST=$(R14_FLOW)/reports/10_changed_cells.txt)
+	@cat $(R14_FLOW)/reports/10_eco_paths.txt
+
+# The project's own checks on the patched layout and release 1.4's sources.
+# The floorplan check's utilization band belongs to the frozen RTL, so the
+# patched layout is held to its top plus the ECO's planned area.
+R14_NETLIST := $(R14_FLOW)/10_final.cells.v
+
+.PHONY: r14-own-checks
+r14-own-checks: $(R14_NETLIST) r14-src r14-bench-worst $(VIEWS_DIR)/ame_spares.csv
+	$(PYTHON) scripts/check_slvt.py $(R14_NETLIST)
+	$(PYTHON) scripts/check_floorplan.py $(R14_FLOW)/10_final.def --stage placed --spares '$(SPARE_PATTERN)' \
+	    --eco-area $(R14_ECO_AREA)
+	$(PYTHON) scripts/check_rf_read.py $(R14_NETLIST)
+	$(PYTHON) scripts/scan_shift.py $(R14_NETLIST) --build $(BUILD)/checks/scan_r14 --spares '$(SPARE_PATTERN)'
+	$(PYTHON) scripts/check_xprop.py --sources $(R14_SRC)/files.f --build $(BUILD)/checks/xprop_r14_rtl
+	$(PYTHON) scripts/check_xprop.py --sources $(R14_SRC)/files.f --netlist $(R14_NETLIST) \
+	    --build $(BUILD)/checks/xprop_r14_netlist
 
 # --------------------------------------------------------------------------
 # Sign-off
@@ -642,19 +808,29 @@ signoff/ame_power.toml: $(FLOW_DIR)/6_final.odb scripts/power_sources.py
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-# Release 1.1's layout and its sign-off, then the ECO of release 1.2 on it
-# and its sign-off, then release 1.3's spares on that, its views and its
-# sign-off; any failure fails, after all have run.
-SIGNOFF_STATUS = $(foreach dir,$(FLOW_DIR) $(ECO_FLOW) $(SPARE_FLOW),$(dir)/signoff.status $(dir)/own_checks.status)
+# Every release's layout and sources are built first: release 1.1, the ECO
+# of release 1.2 on it, release 1.3's spares on that, and release 1.4's ECO
+# on release 1.3 with its views. The sign-offs then run one at a time,
+# because one takes up to 27 GB of the machine's 47 (run r15), and each
+# release's own checks follow. Any failure fails, after all have run.
+SIGNOFF_STATUS = $(BUILD)/layouts.status \
+    $(foreach dir,$(FLOW_DIR) $(ECO_FLOW) $(SPARE_FLOW) $(R14_FLOW),$(dir)/signoff.status $(dir)/own_checks.status)
+
+# $(call signoff_job,CONFIGURATION,STATUS_FOLDER)
+signoff_job = { signoff run signoff/$(1).toml $(SIGNOFF_ARGS) > $(BUILD)/signoff/$(1).log 2>&1; \
+    echo $$? > $(2)/signoff.status; tail -3 $(BUILD)/signoff/$(1).log; }
 
 signoff: synth finish signoff/ame_power.toml
-	signoff run signoff/ame.toml $(SIGNOFF_ARGS); echo $$? > $(FLOW_DIR)/signoff.status
+	$(MAKE) eco eco-src spares spare-src fallback r14-src views; echo $$? > $(BUILD)/layouts.status
+	@mkdir -p $(BUILD)/signoff
+	$(call signoff_job,ame,$(FLOW_DIR))
+	$(call signoff_job,ame_eco,$(ECO_FLOW))
+	$(call signoff_job,ame_spare,$(SPARE_FLOW))
+	$(call signoff_job,ame_fallback,$(R14_FLOW))
 	$(MAKE) -k own-checks; echo $$? > $(FLOW_DIR)/own_checks.status
-	$(MAKE) eco eco-src && signoff run signoff/ame_eco.toml $(SIGNOFF_ARGS); echo $$? > $(ECO_FLOW)/signoff.status
 	$(MAKE) -k eco-own-checks; echo $$? > $(ECO_FLOW)/own_checks.status
-	$(MAKE) spares spare-src views && signoff run signoff/ame_spare.toml $(SIGNOFF_ARGS); \
-	    echo $$? > $(SPARE_FLOW)/signoff.status
 	$(MAKE) -k spare-own-checks; echo $$? > $(SPARE_FLOW)/own_checks.status
+	$(MAKE) -k r14-own-checks; echo $$? > $(R14_FLOW)/own_checks.status
 	@grep -H . $(SIGNOFF_STATUS)
 	@exit $$(cat $(SIGNOFF_STATUS) | sort -n | tail -1)
 

@@ -309,8 +309,13 @@ def main():
     if not new_registers:
         print(f"FAIL eco patch: no register in scope {args.scope}")
         return 1
+    # The layout keeps its own flop and only its data input moves, so a
+    # register may differ in drive and threshold, but not in function
+    def function(cell):
+        return re.sub(r"x\d+(p\d+)?_ASAP7_75t_[A-Z]+$", "", cell)
+
     for name in sorted(new_registers):
-        if old.instances[name].cell != new.instances[name].cell:
+        if function(old.instances[name].cell) != function(new.instances[name].cell):
             print(f"FAIL eco patch: {name} is {old.instances[name].cell} in the old netlist, "
                   f"{new.instances[name].cell} in the new")
             return 1

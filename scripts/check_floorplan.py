@@ -141,6 +141,8 @@ def main():
     parser.add_argument("--stage", choices=["floorplan", "placed"], default="placed")
     parser.add_argument("--utilization-tolerance", type=float, default=3.0)
     parser.add_argument("--spares", help="pattern of spare flops, which stay off the chains with a tied clock")
+    parser.add_argument("--eco-area", type=float, default=0.0,
+                        help="planned cell area (um2) of a functional ECO on a frozen layout, allowed above the band")
     args = parser.parse_args()
 
     report = Report()
@@ -180,8 +182,17 @@ def main():
                for master, *_ in components.values() if not fill.match(master))
     utilization = 100 * area / (core_width * core_height)
     target = 100 * float(settings["core_utilization"])
-    report.line(abs(utilization - target) <= args.utilization_tolerance, "utilization",
-                f"{utilization:.1f}% of the core (target {target:.0f} +- {args.utilization_tolerance:.0f})")
+    if args.eco_area:
+        # The band belongs to the implementation of the frozen RTL. A
+        # functional ECO on a full frozen layout may add its planned area.
+        extra = 100 * args.eco_area / (core_width * core_height)
+        top = target + args.utilization_tolerance + extra
+        report.line(target - args.utilization_tolerance <= utilization <= top, "utilization",
+                    f"{utilization:.3f}% of the core (band {target:.0f} +- {args.utilization_tolerance:.0f}, "
+                    f"top raised by the ECO's planned {args.eco_area:.2f} um2 to {top:.3f}%)")
+    else:
+        report.line(abs(utilization - target) <= args.utilization_tolerance, "utilization",
+                    f"{utilization:.1f}% of the core (target {target:.0f} +- {args.utilization_tolerance:.0f})")
 
     # Macros: legal orientation, north row, facing pairs, channels, halos
     macros = {}

@@ -19,9 +19,17 @@ set ::clock_tree_built 1
 read_sdc $::env(AME_SDC)
 set_propagated_clock [all_clocks]
 
-# Outputs of every cell that the patch added
-set pins [get_pins -of_objects [get_cells eco_*] -filter "direction == output"]
-puts "eco paths: [llength [get_cells eco_*]] cells"
+# Outputs of every cell that the patch added: eco_*, or the cells that a
+# list names
+if {[info exists ::env(AME_ECO_LIST)]} {
+    set handle [open $::env(AME_ECO_LIST) r]
+    set cells [get_cells [split [string trim [read $handle]] \n]]
+    close $handle
+} else {
+    set cells [get_cells eco_*]
+}
+set pins [get_pins -of_objects $cells -filter "direction == output"]
+puts "eco paths: [llength $cells] cells"
 
 set out [open $report w]
 foreach {corner delay} {ss max ff min ss min} {

@@ -5,6 +5,7 @@
 # ==========================================================================
 
 import argparse
+import pathlib
 import re
 import sys
 
@@ -112,6 +113,7 @@ def main():
                         help="draw only this part of the die, in um, with the legend beside it")
     parser.add_argument("--width", type=int, default=1000, help="image width in pixels")
     parser.add_argument("--changed", help="pattern of the cell names that an ECO added, drawn in a colour of their own")
+    parser.add_argument("--changed-list", help="file of the cell names that an ECO added, one a line, in place of --changed")
     parser.add_argument("--changed-label", default="added by the ECO", help="legend of those cells")
     parser.add_argument("--grow", type=float, default=0.0,
                         help="margin (um) drawn round each of those cells, so that small ones show")
@@ -130,6 +132,16 @@ def main():
     layout = db.Layout()
     layout.dbu = 1.0 / units
     top = layout.create_cell("ame")
+    if args.changed_list:
+        try:
+            names = pathlib.Path(args.changed_list).read_text().split()
+        except OSError as error:
+            print(f"floorplan_picture: {error}")
+            return 1
+        if not names:
+            print(f"floorplan_picture: {args.changed_list} names no cell")
+            return 1
+        args.changed = "^(" + "|".join(re.escape(name) for name in names) + ")$"
     if args.changed:
         UNITS.insert(0, (args.changed_label, 0xff00ff, args.changed))
     layers = {label: layout.layer(index + 1, 0) for index, (label, _, _) in enumerate(UNITS)}
