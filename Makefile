@@ -738,7 +738,8 @@ r14-bench-worst: r14-src
 .PHONY: fallback-picture
 fallback-picture: $(R14_FLOW)/10_final.odb scripts/floorplan_picture.py
 	$(PYTHON) scripts/floorplan_picture.py $(R14_FLOW)/10_final.def --lef $(PICTURE_LEFS) $(if $(RUN),--run $(RUN)) \
-	    --changed-list $(R14_FLOW)/reports/10_changed_cells.txt --changed-label 'fallback ECO cells' --grow 1.0 \
+	    --changed-list $(R14_FLOW)/reports/10_changed_cells.txt --changed-label 'fallback ECO cells' \
+	    --spares '$(SPARE_PATTERN)' --grow 1.0 \
 	    -o $(R14_FLOW)/10_final_units.png
 
 # Worst paths through the ECO's cells at each corner, with the flow's own

@@ -863,7 +863,7 @@ rule, and the test that now holds each.
      - (-129, 256) and (-127, 256) give 9 x 17 = 153, (-256, 128) gives
        13 x 13 = 169
      - warp unit case ``fallback``; model tests
-   * - large |dVerX|, up to 2^20 - 16 in the step register
+   * - large ``|dVerX|``, up to 2^20 - 16 in the step register
      - in fallback; the centre fits the walker's 26-bit registers
      - warp unit case ``fallback``
    * - centre clipped at each window edge and at both ends of the vector

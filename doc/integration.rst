@@ -326,6 +326,34 @@ joins the clock tree is listed under ``except`` of the clock tree. The
 block then hands the top a new GDS, netlist, SPEF and models, and the
 same LEF.
 
+1.6 Release 1.4
+---------------
+
+Release 1.4 changes the function as the specification, section 4.4, gives
+it: a CU whose control-point vectors spread beyond the clause's bound of
+165 is checked with the vector at its centre for every subblock, as a
+decoder predicts it. The top sees the change only in the result records of
+such CUs. Their control-point vectors and the record format stay, but the
+cost field can change, a record can disappear or appear, and the end
+record's count follows. The cycles per CTU are unchanged. On the generated
+cases 8 of 3,301 fitted CUs of the six ordinary cases are in fallback, 4
+of them with another result, and the workload has none. A mode decision
+that later codes a CU with bi-prediction must cost it itself (section 4.4).
+
+The change is a functional ECO on release 1.3's routed layout
+(specification, section 6.8). Ports, pins and their order, the outline,
+the clock tree, the spare clusters and the place and master of every
+released cell are those of release 1.3, as the sign-off's frozen check
+holds them, so the abstract's pins and outline and the pin table stand. The
+abstract was not compared line by line with release 1.3's. A top closed
+with release 1.3's views needs no change of its floorplan, and its timing
+is to be checked again with release 1.4's models. The ECO removes 919 cells and adds 2,074,
+placed in the free band west of the warp's region. ``make views`` on
+release 1.4's layout (run r15) gives the GDS, abstract, netlist, SPEF,
+models, both modes' SDC and the spare table, and passed the SDC check, the
+port budgets against the SS and FF models and the spare reach check
+(farthest register 48.5 um, farthest gate 50.7 um, as in release 1.3).
+
 2 Outline and pins
 ==================
 

@@ -408,8 +408,8 @@ fetch. Every decoder applies this bound as part of the vector derivation,
 whatever its own reference fetch, so the block must apply it to cost the
 vectors that a decoder will use. With
 
-- bxWXh = (|4 (2048 + dHorX)| >> 11) + 9, bxHXh = (|4 dVerX| >> 11) + 9
-- bxWXv = (|4 dHorY| >> 11) + 9, bxHXv = (|4 (2048 + dVerY)| >> 11) + 9
+- bxWXh = (``|4 (2048 + dHorX)|`` >> 11) + 9, bxHXh = (``|4 dVerX|`` >> 11) + 9
+- bxWXv = (``|4 dHorY|`` >> 11) + 9, bxHXv = (``|4 (2048 + dVerY)|`` >> 11) + 9
 
 a CU is in fallback unless both bxWXh x bxHXh <= 165 and bxWXv x bxHXv <=
 165. In the 4-parameter model bxWXv = bxHXh and bxHXv = bxWXh, so the two
@@ -422,7 +422,7 @@ bound by bxWX4 x bxHX4 <= 225, where bxWX4 and bxHX4 span the four corners
 of the same list's subblock reference area. That bound depends on this
 list's vectors and on the prediction direction only, not on the other
 list's vectors. For the 4-parameter model a CU is in fallback under it when
-(|4 (2048 + dHorX)| + |4 dVerX|) >> 11 is 7 or more, which includes every
+(``|4 (2048 + dHorX)|`` + ``|4 dVerX|``) >> 11 is 7 or more, which includes every
 CU in fallback under the bound above. Whether a CU is bi-predicted is
 decided after the searches of both lists, outside the block, so the block
 applies the bound of uni-prediction to every CU. The two rules therefore
@@ -868,9 +868,9 @@ starts the next row from the row's first vector. The running vectors hold
 mvx / 8 and mvy / 8, whose low three bits are zero in every case.
 
 The fallback of section 4.4 is decided from the step registers alone. As
-both hold dHorX / 4 and dVerX / 4, bxWXh = (|512 + dHorX / 4| >> 7) + 9 and
-bxHXh = (|dVerX / 4| >> 7) + 9. The product is not formed. The CU is in
-range when A = |512 + dHorX / 4| >> 7 and B = |dVerX / 4| >> 7 satisfy B <=
+both hold dHorX / 4 and dVerX / 4, bxWXh = (``|512 + dHorX / 4|`` >> 7) + 9 and
+bxHXh = (``|dVerX / 4|`` >> 7) + 9. The product is not formed. The CU is in
+range when A = ``|512 + dHorX / 4|`` >> 7 and B = ``|dVerX / 4|`` >> 7 satisfy B <=
 limit(A), with limit(0) to limit(9) equal to 9, 7, 6, 4, 3, 2, 2, 1, 0 and
 0, and it is in fallback (signal ``fallback`` of the walker) when A or B
 exceeds 9 or B exceeds limit(A). The step registers are loaded at the end of

@@ -28,6 +28,20 @@ ame_eco,setup_slack_ns,0.025154
 ame_eco,synth_cells,60165
 ame_eco,timed_endpoints,56076
 ame_eco,wire_length_um,781253
+ame_fallback,bench_cycles_per_ctu,5675
+ame_fallback,cell_area_um2,11468.5
+ame_fallback,core_area_um2,36881.7
+ame_fallback,die_area_um2,37727.8
+ame_fallback,excepted_endpoints,48
+ame_fallback,exceptions,6
+ame_fallback,hold_slack_ns,0.006049
+ame_fallback,max_delays_ns,0.909
+ame_fallback,period_ns,0.909
+ame_fallback,power_mw,79.6589
+ame_fallback,setup_slack_ns,0.025158
+ame_fallback,synth_cells,61060
+ame_fallback,timed_endpoints,56076
+ame_fallback,wire_length_um,794261
 ame_spare,bench_cycles_per_ctu,5675
 ame_spare,cell_area_um2,11357.2
 ame_spare,core_area_um2,36881.7

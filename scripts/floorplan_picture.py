@@ -115,6 +115,7 @@ def main():
     parser.add_argument("--changed", help="pattern of the cell names that an ECO added, drawn in a colour of their own")
     parser.add_argument("--changed-list", help="file of the cell names that an ECO added, one a line, in place of --changed")
     parser.add_argument("--changed-label", default="added by the ECO", help="legend of those cells")
+    parser.add_argument("--spares", help="pattern of the spare cells of an earlier release, drawn in a colour of their own")
     parser.add_argument("--grow", type=float, default=0.0,
                         help="margin (um) drawn round each of those cells, so that small ones show")
     parser.add_argument("-o", "--output", required=True)
@@ -142,6 +143,8 @@ def main():
             print(f"floorplan_picture: {args.changed_list} names no cell")
             return 1
         args.changed = "^(" + "|".join(re.escape(name) for name in names) + ")$"
+    if args.spares:
+        UNITS.insert(0, ("spare cells", 0x00c0c0, args.spares))
     if args.changed:
         UNITS.insert(0, (args.changed_label, 0xff00ff, args.changed))
     layers = {label: layout.layer(index + 1, 0) for index, (label, _, _) in enumerate(UNITS)}
