@@ -1207,8 +1207,11 @@ pass-through latency         exactly two cycles       testbench
 throughput                   8,800 cycles per CTU     testbench, sign-off goal
 worst-case rate              8,800 cycles per CTU     testbench (``test=worst``, case
                                                       ``stress``), own check
-utilization                  53%                      own script
-spare cells' reach           59 um (section 6.7)      own script, release 1.3 layout
+utilization                  53%, and at most 56%     own script (band 53 +- 3%; on
+                             plus a planned ECO area  release 1.4's layout 56.41%,
+                                                      section 6.8)
+spare cells' reach           59 um (section 6.7)      own script, layouts of releases
+                                                      1.3 and 1.4
 ===========================  =======================  ================================
 
 8.1 Open items
@@ -1229,3 +1232,18 @@ carry none of them, and the recurrence's latencies outside the port are
 read from the RTL and not asserted. The cycle model is still not proven
 equal to the RTL. The fit unit bench fails above 3,407 on
 its cases, and real content reaches 3,399 there.
+
+Release 1.4 applies the bound of uni-prediction to every CU (section 4.4).
+A CU that the mode decision later codes with bi-prediction can be in
+fallback under the bound of bi-prediction and not under the block's, and
+its record then carries the cost of per-subblock vectors that such a
+decoder does not use.
+
+The fallback flag of section 5.8 is read by no cover point in the RTL,
+because the same warp unit bench must also run on release 1.3's RTL. The
+warp unit case's generator checks on the model side that its vectors reach
+all 40 cells of the limit table.
+
+Release 1.4's new cells lie outside the warp's region (section 6.8), and
+its layout fills the core to 56.30%, above the band of 53 +- 3% and within
+the planned ECO area.
