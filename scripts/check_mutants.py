@@ -57,8 +57,9 @@ def read_config(path):
 
 
 def read_list(path):
-    """Sources of a unit's file list. As in the Makefile, the entries count
-    from the root when the first one is found there, else from the list."""
+    """Sources of a unit's file list. The entries count from the list's
+    folder when the first one is found there, else from the root. A copy of
+    the sources below the root finds the root's own files from the root."""
     path = ROOT / path
     entries = []
     for line in path.read_text().splitlines():
@@ -70,7 +71,7 @@ def read_list(path):
         entries.append(line)
     if not entries:
         raise ValueError(f"{path}: empty list")
-    base = ROOT if (ROOT / entries[0]).is_file() else path.parent
+    base = path.parent if (path.parent / entries[0]).is_file() else ROOT
     return [(base / entry).resolve() for entry in entries]
 
 
