@@ -14,10 +14,11 @@ a register ring.
 ## Targets
 
 Table 1 gives each target with the figures of release 1.4 from run r15
-(the commit that adds run r15's record) and those of release 1.3 from run r14 (commit
-`7accc1e`), whose layout and figures equal run r13's.
+(commit `a97ea7f`, signed off as checked out in run r16) and those of
+release 1.3 from run r14 (commit `7accc1e`), whose layout and figures equal
+run r13's.
 
-| Target | Limit | Release 1.4 (run r15) | Release 1.3 (run r14, `7accc1e`) | Measured by |
+| Target | Limit | Release 1.4 (run r15, `a97ea7f`) | Release 1.3 (run r14, `7accc1e`) | Measured by |
 |---|---|---|---|---|
 | Setup at SS, 5% OCV | 0 ps or better | +25.2 ps | +25.2 ps | sign-off, both modes |
 | Hold at SS and FF | 0 ps or better | +23.2 ps (SS), +6.0 ps (FF) | +23.2 ps (SS), +6.1 ps (FF) | sign-off, both modes |
@@ -46,7 +47,7 @@ running `make signoff` there. Table 2 lists the releases.
 
 | Release | Commit | What changed | Sign-off run |
 |---|---|---|---|
-| 1.4 | candidate, named after its release run | VVC affine fallback in the warped check, functional ECO on release 1.3's routed database | r15, release run r16 |
+| 1.4 | `a97ea7f` (tag `v1.4`) | VVC affine fallback in the warped check, functional ECO on release 1.3's routed database | r15, release run r16 |
 | 1.3 | `7accc1e` (tag `v1.3`) | 15 clusters of spare cells, 165 cells in all, as a base-layer ECO on release 1.2's routed database | r14 (layout from r13) |
 | 1.2 | `8f6e65c` (tag `v1.2`) | a tie among equal SADs goes to the candidate nearest the predictor, functional ECO on release 1.1's routed database | r12 |
 | 1.1 | `56fd4a4` (tag `v1.1`) | the window stored six words a row at a stride of 13 samples, so the rate holds for any content | r10, and r12 again |
@@ -67,8 +68,10 @@ Closed:
 - In release 1.4 (run r15, SIGNOFF PASS with 29 checks): the fallback of
   the warped check as VVC derives it, release 1.3's frozen layout and the
   ECO's goals (2,074 cells added, 919 removed, none moved), every own check,
-  the new tests failing on release 1.3's RTL, and the views. Its release
-  run from a clean checkout (r16) is the next step of the release.
+  the new tests failing on release 1.3's RTL, and the views. From a clean
+  checkout of `a97ea7f`, `make signoff` passed all four releases with every
+  own check, and the release run passed (run r16). CI failed at that commit
+  on a path fault of the mutant check, fixed in `36b1eb0`, where CI passes.
 
 Open or thin:
 
