@@ -376,9 +376,10 @@ early: $(FLOW_DIR)/3_place.odb
 ci-flow: synth place early equiv
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/3_place.def --stage placed
 
-# Continuous integration: checks of the sources, then the flow through
-# global placement. Coverage joins CI_CHECKS once the RTL is frozen.
-CI_CHECKS := lock,design,bench,mutants
+# Continuous integration: checks of the sources with coverage and mutants,
+# then the flow through global placement, and the same source checks on
+# each release's patched copy
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff
 ci: model-test cases sim-unit mutants-unit bench-worst ci-signoff ci-flow eco-ci fit-bound-check fit-bound \
@@ -497,7 +498,7 @@ eco-sim-unit: eco-src
 # Design and bench checks of the patched copy, and its worst-case rate
 .PHONY: eco-ci eco-bench-worst
 eco-ci: eco-model-test eco-sim-unit
-	signoff run signoff/ame_eco.toml --only design,bench --out $(BUILD)/signoff/ame_eco_ci
+	signoff run signoff/ame_eco.toml --only design,bench,coverage,mutants --out $(BUILD)/signoff/ame_eco_ci
 
 eco-bench-worst: eco-src
 	$(PYTHON) scripts/check_bench.py --design $(ECO_SRC)/design.json --build $(ECO_FLOW)/bench_worst \
@@ -542,7 +543,7 @@ spare-src: $(SPARE_SRC)/design.json
 # Design and bench checks of release 1.3's sources, whose top-level bench
 # runs carry the fit's read-port checker
 spare-ci: spare-src
-	signoff run signoff/ame_spare.toml --only design,bench --out $(BUILD)/signoff/ame_spare_ci
+	signoff run signoff/ame_spare.toml --only design,bench,coverage,mutants --out $(BUILD)/signoff/ame_spare_ci
 
 spare_pnr = $(call pnr_run,$(1),$(2),AME_BUILD=$(SPARE_FLOW) AME_SPARE_START=$(ECO_FLOW)/8_final.odb $(3))
 
@@ -725,7 +726,7 @@ r14-mutants-unit: r14-src
 	    --build $(R14_DIR)/mutants --jobs 4
 
 r14-ci: r14-model-test r14-sim-unit r14-mutants-unit r14-fails-on-13
-	signoff run signoff/ame_fallback.toml --only design,bench --out $(BUILD)/signoff/ame_fallback_ci
+	signoff run signoff/ame_fallback.toml --only design,bench,coverage,mutants --out $(BUILD)/signoff/ame_fallback_ci
 
 r14-bench-worst: r14-src
 	$(PYTHON) scripts/check_bench.py --design $(R14_SRC)/design.json --build $(R14_FLOW)/bench_worst \

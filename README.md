@@ -123,7 +123,7 @@ to `build/`.
 
 | Command | Result |
 |---|---|
-| `make ci` | model tests, case check, unit benches, mutant kills, sign-off of lock, design, bench and mutants, the flow through global placement with its checks, equivalence, the ECO's checks on the patched copy, the fit's cycle bound, the fit's read-port assertions on their mutants and in the top-level bench of releases 1.1 and 1.2, the design and bench sign-off of release 1.3's sources, and for release 1.4 its model tests, warp unit bench, mutant kills, the new tests failing on release 1.3's RTL, and the design and bench sign-off of its sources |
+| `make ci` | model tests, case check, unit benches, mutant kills, sign-off of lock, design, bench, coverage and mutants, the flow through global placement with its checks, equivalence, the fit's cycle bound, the fit's read-port assertions on their mutants and in the top-level bench of releases 1.1 and 1.2, and the sign-off of design, bench, coverage and mutants on the sources of each later release, with that release's own checks: model tests and search unit bench for release 1.2, and for release 1.4 model tests, warp unit bench, mutant kills and the new tests failing on release 1.3's RTL |
 | `make finish` | routed, merged GDS in `build/flow` |
 | `make picture`, `make clock-report` | routed and floorplan pictures, and clock insertion and skew by group |
 | `make views` | the views of release 1.4, from the fallback ECO's layout: GDS, abstract LEF, Liberty per corner, netlist with the spares and the ECO's cells, SPEF, an SDC per mode that reads alone and its check against the sign-off SDC, the port budgets against the models, and the spare table `ame_spares.csv` with its reach check |
@@ -132,13 +132,13 @@ to `build/`.
 | `make path-groups`, `make passthru-report` | worst paths of each timing group, and the pass-through against its budgets, from a sign-off folder |
 | `make fit-bound`, `make fit-bound-check` | the fit's worst cycles per CTU over every outcome of its CUs from its cycle model, failing above 3,407 (`fit-bound`), and the model against the fit unit bench with forced outcomes (`fit-bound-check`) |
 | `make eco` | release 1.2: the patched copy in `build/eco/src`, its synthesis, the patch, and the ECO's layout in `build/eco/flow` |
-| `make eco-ci`, `make eco-bench-worst`, `make eco-own-checks` | model tests, search unit bench, design and bench sign-off of the patched copy (`eco-ci`), its worst-case rate (`eco-bench-worst`), and the own checks on the ECO's layout (`eco-own-checks`) |
+| `make eco-ci`, `make eco-bench-worst`, `make eco-own-checks` | model tests, search unit bench, design, bench, coverage and mutant sign-off of the patched copy (`eco-ci`), its worst-case rate (`eco-bench-worst`), and the own checks on the ECO's layout (`eco-own-checks`) |
 | `make spares` | release 1.3: the five steps of the spare ECO on release 1.2's database in `build/spare/flow`, each saving its database |
-| `make spare-src`, `make spare-ci`, `make spare-own-checks` | release 1.3's sources (release 1.2's with the patch of `eco/release13`) in `build/spare/src` (`spare-src`), their design and bench sign-off (`spare-ci`), and the own checks on the spare layout (`spare-own-checks`) |
+| `make spare-src`, `make spare-ci`, `make spare-own-checks` | release 1.3's sources (release 1.2's with the patch of `eco/release13`) in `build/spare/src` (`spare-src`), their design, bench, coverage and mutant sign-off (`spare-ci`), and the own checks on the spare layout (`spare-own-checks`) |
 | `make spare-budget`, `make spare-paths`, `make spare-picture RUN=name` | room, cell use and register slack of release 1.2 for the spare plan (`spare-budget`), worst registers near each cluster on both layouts (`spare-paths`), and the picture with the spares (`spare-picture`) |
 | `make fit-assert-check`, `make fit-assert-bench` | each read-port assertion against its mutant in the fit unit bench (`fit-assert-check`), and the top-level bench of releases 1.1 and 1.2 with the assertions bound in (`fit-assert-bench`) |
 | `make fallback` | release 1.4: the patched copy in `build/r14/src`, its synthesis, the patch, and the six steps of the ECO on release 1.3's database in `build/r14/flow`, each saving its database |
-| `make r14-ci`, `make r14-bench-worst`, `make r14-own-checks`, `make r14-fails-on-13` | model tests, warp unit bench, mutant kills and design and bench sign-off of release 1.4's sources (`r14-ci`), their worst-case rate (`r14-bench-worst`), the own checks on the ECO's layout (`r14-own-checks`), and the new warp unit case and top-level case on release 1.3's RTL, where each must fail (`r14-fails-on-13`) |
+| `make r14-ci`, `make r14-bench-worst`, `make r14-own-checks`, `make r14-fails-on-13` | model tests, warp unit bench, mutant kills and design, bench, coverage and mutant sign-off of release 1.4's sources (`r14-ci`), their worst-case rate (`r14-bench-worst`), the own checks on the ECO's layout (`r14-own-checks`), and the new warp unit case and top-level case on release 1.3's RTL, where each must fail (`r14-fails-on-13`) |
 | `make fallback-picture RUN=name`, `make fallback-paths` | the picture with the ECO's cells, and the worst paths through them at each corner |
 | `make signoff` | the layouts of releases 1.1 to 1.4 and release 1.4's views, then the sign-off of each release, one at a time, and each release's own checks |
 
