@@ -882,3 +882,132 @@ rule, and the test that now holds each.
      - worst has no CU in fallback; 112 CUs of stress fall back, all still
        pass, and stress still reaches every stored byte and window edge
      - ``make r14-bench-worst``; the case generator's stress check
+
+9 Configuration crossing of release 1.5
+=======================================
+
+Sections 2.3 and 2.4 of the specification and sections 7.3 and 8 of the
+interface document, as first written for release 1.5, were read against the
+change by a reading that had no part in them and saw neither the RTL nor
+the testbench. It worked each case edge by edge, with the crossing paths
+within their bound of one ``clk`` period and each synchronizer resolving
+either way. Table 12 lists what it showed and what covers it. The text was
+corrected before the layout's sign-off.
+
+.. list-table:: Table 12. Crossing review findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - C1
+     - ``ring_clk`` stops between frames, as allowed, and a ``clk`` reset
+       follows. The request for values cannot be answered, so
+       ``cmd_ready`` stays low while ``ring_clk`` is stopped, which no
+       document said.
+     - moderate
+     - Interface section 7.3 counts the wait in ``ring_clk`` cycles and
+       says that a stopped ``ring_clk`` delays ``cmd_ready``.
+     - top-level test ``ring_stop``
+   * - C2
+     - No bound was given from the end of ``rst_n`` to ``cmd_ready``, and
+       section 8 said that a transfer can be accepted at the first edge
+       after the release, which a command never is.
+     - moderate
+     - Section 7.3 gives 16 ``ring_clk`` cycles from the later of the two
+       releases (about 9 in the worst case worked). Section 8 names
+       window and source words for the first edge and sends commands to
+       section 7.3.
+     - bound check after every ``rst_n`` release in every top-level test
+   * - C3
+     - A write whose data word is sampled at the edge that starts a
+       transfer: the holding register takes the old value, and the
+       documents did not say whether the write stays marked.
+     - moderate
+     - The RTL keeps it marked (the write takes priority over the
+       launch's clear). Specification section 2.4 says so, and Table 7 of
+       the interface has the row.
+     - top-level test ``write_launch``, which a mutant dropping such a
+       write fails
+   * - C4
+     - The text said that a transfer under way during the reset completes
+       unused. A request that reaches the synchronizer in the last two
+       reset cycles is captured right after the reset, with values
+       launched at most three cycles before its end.
+     - minor
+     - Both documents say that transfers captured during the reset are
+       unused and that the first capture after it is used.
+     - top-level test ``reset_transfer``, ``rst_n`` from 3 cycles before
+       to 7 after a write's data edge
+   * - C5
+     - The rule of section 7.3 gave no precedence over a later write or a
+       ring reset, and said nothing of commands inside the 16 cycles.
+     - minor
+     - Section 7.3 adds the later write or ring reset, and that an earlier
+       command takes each register's old or new value.
+     - none new; the test ``config`` checks a write in the same cycle as a
+       command
+   * - C6
+     - The derivation of the ``rst_n`` minimum still rested on a
+       synchronizer held in reset. Worked anew, a ``clk`` reset alone needs
+       one edge after the boundary register, and 16 and 4 cycles hold.
+     - minor
+     - Section 2.3 derives the minimum from the new structure and keeps 16
+       and 4 cycles as margin.
+     - top-level tests ``reset_min`` and ``reset_clk``
+   * - C7
+     - A four-state simulation started with ``ring_clk`` late and ``rst_n``
+       released just after its second edge, or with ``clk`` starting after
+       ``ring_rst_n`` has ended, can keep ``cmd_ready`` unknown for a while
+       at gate level, because the acknowledge is not reset. Silicon is not
+       affected.
+     - minor
+     - None in the design. Section 8 gives the power-up order, and the
+       four-state check starts both clocks at time zero.
+     - top-level test ``powerup_idle`` (RTL, four states); own four-state
+       check on the netlist
+
+Table 13 lists the cases that the reading worked without a fault in the
+behaviour, and the tests that run them.
+
+.. list-table:: Table 13. Crossing cases and their tests
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Outcome through sections 2.3 and 2.4
+     - Test
+   * - a write's transfer, with one under way
+     - captured at most about 9.2 ``ring_clk`` cycles after its data edge,
+       within the 16 of section 7.3
+     - top-level tests ``config`` and ``write_launch``
+   * - the first capture after a ``clk`` reset
+     - its request rose at most three ``clk`` cycles before the reset
+       ended, counting the path's bound of one period
+     - top-level tests ``reset_write`` and ``reset_transfer``
+   * - holding register at a capture
+     - stable from before the synchronized request rises, and not loaded
+       again for at least six ``ring_clk`` cycles
+     - the sending side's assertion in every run; the sign-off's crossing
+       check
+   * - ``rst_n`` of 2 to 16 cycles in a transfer
+     - one capture for each launch, and the first after the reset raises
+       ``cmd_ready`` with values no older than the rule allows
+     - top-level test ``reset_clk`` (2, 3, 5 and 16 cycles, one during a
+       transfer); the other phases were worked by hand only
+   * - ``ring_rst_n`` alone, in each phase of a transfer
+     - the transfer under way completes, and the defaults follow about one
+       ``ring_clk`` cycle after the reset
+     - top-level test ``reset_ring``
+   * - both resets overlapping, in either order
+     - the request for values is answered after the later release
+     - top-level tests ``powerup_write`` and ``reset_min``
+   * - power-up with ``clk`` starting late, in silicon
+     - the request for values makes the ring side send again
+     - top-level test ``powerup_idle``
+   * - deadlock
+     - none while both clocks run
+     - every top-level test, through its watchdog

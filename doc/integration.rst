@@ -428,8 +428,11 @@ flow's own extraction. For run r08 it gives means of 406.1 ps (``clk``) and
 
 Both resets are synchronous and active low. At power-up both are held
 together, ``rst_n`` for at least 16 ``clk`` cycles and ``ring_rst_n`` for at
-least 4 ``ring_clk`` cycles. Either may be applied alone later. The
-interface document (section 8) states what each does.
+least 4 ``ring_clk`` cycles. At power-up each reset's minimum counts from
+its own clock's first rising edge, and ``rst_n`` stays low until
+``ring_rst_n`` has been sampled low by two ``ring_clk`` edges. Either reset
+may be applied alone later. The interface document (section 8) states what
+each does.
 
 5 Pass-through
 ==============

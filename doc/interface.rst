@@ -13,8 +13,10 @@ Ortler-AME affine motion estimator: ports
 The block ``ame`` has one clock domain for the datapath (``clk``) and one for
 the configuration ring (``ring_clk``). Every handshake port is on ``clk`` and
 transfers a word at a rising edge where its valid and ready are both high.
-Ready never depends combinationally on valid. Every port budget is counted
-from the mean clock arrival at the registers.
+Ready never depends combinationally on valid. A valid output stays high,
+with its word unchanged, until the word is taken or ``rst_n`` clears it
+(section 8). An input's valid may fall before its word is taken. Every port
+budget is counted from the mean clock arrival at the registers.
 
 2 Port list
 ===========
@@ -100,7 +102,13 @@ free and that stream has not yet delivered its words for the set, except that
 exactly 480 when ``win_valid`` is high in every cycle that ``win_ready`` is.
 The source takes at least 256 cycles. The set is loaded when both streams are
 complete, and loading moves to the other set as soon as that set is free.
-After a ``rst_n`` reset the first window and source go to set 0 from their
+
+``win_ready`` and ``src_ready`` rise within 16 cycles of the later of two
+events: the transfer of the end record of the CTU two before, and the end of
+the previous CTU's load. Once the configuration is present, ``cmd_ready``
+rises within 16 cycles of the later of two events: the last command's
+acceptance, and the transfer of the end record of the CTU accepted before
+it. After a ``rst_n`` reset the first window and source go to set 0 from their
 first words, whatever was loaded before.
 
 5 Result records
@@ -153,7 +161,8 @@ pass-through has no reset and no ready. Two cycles with ``pt_in_valid`` and
 
 The ring is a chain of nodes clocked by ``ring_clk``. Every word entering on
 ``ring_in_data`` and ``ring_in_frame`` leaves on ``ring_out_data`` and
-``ring_out_frame`` one ``ring_clk`` cycle later. A frame is two words: a
+``ring_out_frame`` one ``ring_clk`` cycle later. ``ring_clk`` may stop
+between frames, and section 7.3 counts its edges. A frame is two words: a
 header with ``ring_in_frame`` high, then a data word with it low. Table 4
 gives the header layout.
 
@@ -193,9 +202,22 @@ Bits above a register's width read as 0 and are ignored on writes.
 
 RES_THR and SAD_MUL reach the ``clk`` domain through a four-phase handshake.
 A write applies to every command accepted at least 16 ``ring_clk`` cycles
-after the ``ring_clk`` edge that samples its data word. Commands accepted
-before that edge use the earlier values. ``cmd_ready`` stays low after a
-``clk`` reset until the configuration has arrived from the ring domain.
+after the ``ring_clk`` edge that samples its data word, until a later write
+to the same register or a ``ring_rst_n`` reset replaces it. A command
+accepted earlier takes, for each register, either its old or its new value.
+After a ``ring_rst_n`` reset, the defaults apply to every command accepted
+at least 16 ``ring_clk`` cycles after the edge that first samples
+``ring_rst_n`` high.
+
+``cmd_ready`` stays low after a ``clk`` reset until the configuration has
+arrived from the ring domain. It rises within 16 ``ring_clk`` cycles of the
+later of two edges: the ``clk`` edge that first samples ``rst_n`` high and
+the ``ring_clk`` edge that first samples ``ring_rst_n`` high. A stopped
+``ring_clk`` delays it, since the cycles are ``ring_clk`` cycles. The
+configuration comes from the first transfer that the ``clk`` side captures
+after the reset, which began at most three ``clk`` cycles before the reset
+ended. It therefore holds every write that the rule above covers, for any
+length of ``rst_n`` and in any phase of a transfer.
 
 8 Reset behaviour
 =================
@@ -213,15 +235,22 @@ rst_n         16 clk cycles   empties the datapath, the command queue and the
 ring_rst_n    4 ring cycles   restores the register defaults and sends them to
                               the clk domain once any transfer under way has
                               completed; the clk domain keeps its values until
-                              then; the ring stage outputs 0 during the reset
+                              then; every word sampled from the edge that
+                              first samples ``ring_rst_n`` low to the edge
+                              that first samples it high, both included,
+                              leaves as 0, and a frame can begin at the next
+                              edge
 ============  ==============  ===================================================
 
 Every valid and ready output of a handshake port (win, src, cmd, res) is low
 from the cycle after the edge
 that first samples ``rst_n`` low until the cycle after the edge that first
-samples it high. A transfer can be accepted at the first edge after that
-release edge. When both resets are applied together from power-up, each is
-held for its own minimum length.
+samples it high. A window or source word can be accepted at the first edge
+after that release edge, and a command once the configuration has arrived
+(section 7.3). When both resets are applied together from power-up, each is
+held for its own minimum length. At power-up each reset's minimum counts
+from its own clock's first rising edge, and ``rst_n`` stays low until
+``ring_rst_n`` has been sampled low by two ``ring_clk`` edges.
 
 9 Requests that meet
 ====================
@@ -240,8 +269,13 @@ ring write while a transfer is under way    the transfer completes with its own 
                                             values
 ring write in the same cycle as a command   the command takes the values already in
                                             the clk domain
+ring write whose data word is sampled at    the transfer carries the earlier values;
+the edge that starts a transfer             a second transfer then carries the new
+                                            values
 result back-pressure                        the fit, warp and search stall in turn;
                                             no record is lost or reordered
 rst_n during a pass-through beat            the beat leaves two cycles after it entered
-ring_rst_n during a ring read               the frame's words are replaced by 0
+ring_rst_n during a ring read               the words that the reset covers (Table 6)
+                                            leave as 0; a later word of the frame
+                                            passes unchanged
 ==========================================  ==========================================

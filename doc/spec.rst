@@ -30,7 +30,8 @@ specified in the interface document (``doc/interface.rst``).
 2.1 Clocks
 ----------
 
-Table 1 lists the clocks. In ``func`` they are asynchronous to each other.
+Table 1 lists the clocks. In ``func``, ``clk`` runs at 909 ps and
+``ring_clk`` at 4 ns or slower, in any phase.
 
 =========  ========  ===============  ========  ==================================
 Clock      Port      func             shift     Contents
@@ -81,7 +82,8 @@ into every clock-gate enable, so gated registers see the reset edge.
 A ``clk`` reset alone empties the datapath and both queues and frees both
 buffer sets. The ``clk`` copy of the configuration is marked absent, and
 ``cmd_ready`` stays low until the ring domain has sent it again. The ring
-domain sees the request through a synchronizer and sends its current values.
+domain sees the request through a synchronizer and sends its current values
+(section 2.4).
 
 A ``ring_clk`` reset alone restores the register defaults. The holding
 register of the crossing is not reset, and it is loaded only while the
@@ -96,14 +98,16 @@ The minimum lengths follow from the crossing:
   request, and two more so that the ``clk`` side, which samples the request
   through two flops (at most 3 ns), has seen it low before the holding
   register may reload. Minimum 4 ``ring_clk`` cycles (16 ns).
-- ``rst_n``: at power-up the ring request starts in an unknown state and is
-  cleared by the second ``ring_clk`` edge of its own reset (8 ns). The
-  ``clk`` side must still be in reset then, so that its synchronizer never
-  passes the unknown request. 8 ns plus the boundary register and one cycle
-  of margin is 10.9 ns; the minimum is set at 16 ``clk`` cycles (14.5 ns).
-  A ``clk`` reset alone needs only two cycles, since all clk state is reset
-  at once and no clock gate adds a cycle (the gate's latch is open in the low
-  phase before the first reset edge).
+- ``rst_n``: at power-up the ring request and the holding register start
+  in an unknown state, and the request is cleared by the second ``ring_clk``
+  edge of the ring reset. ``rst_n`` stays low until then, so that the
+  ``clk`` side never leaves its reset while the request is unknown. Each
+  minimum counts from its own clock's first rising edge, since a register
+  is reset only by an edge. The ``clk`` side itself needs only the
+  boundary register and one reset edge, because its synchronizer and
+  acknowledge are not reset and follow the request in reset too. The
+  minimum is set at 16 ``clk`` cycles (14.5 ns) for margin, for a ``clk``
+  reset alone as well.
 
 2.4 Configuration crossing
 --------------------------
@@ -112,13 +116,33 @@ The ring side keeps RES_THR and SAD_MUL (20 bits). A transfer starts when the
 registers were written or reset since the last transfer, or when the ``clk``
 side asks for them, and the handshake is idle (request low and the
 synchronized acknowledge low). The ring side then loads the holding register
-and raises the request. The ``clk`` side captures the holding register once
-its two-flop synchronizer shows the request high while its acknowledge is low,
-and raises the acknowledge. The ring side drops the request when it sees the
-acknowledge, and the ``clk`` side drops the acknowledge when it sees the
-request low. A write reaches the ``clk`` domain within 16 ``ring_clk``
-cycles of the edge that samples its data word, including one transfer
-already under way.
+and raises the request. The ``clk`` side's acknowledge follows its
+synchronized request one cycle later, in reset too, and the ``clk`` side
+captures the holding register in the cycle in which the synchronized request
+is high and the acknowledge still low. The ring side drops the request when
+it sees the acknowledge, and the ``clk`` side drops the acknowledge when it
+sees the request low. A write reaches the ``clk`` domain within 16
+``ring_clk`` cycles of the edge that samples its data word, including one
+transfer already under way.
+
+The request's synchronizer is not reset. A ``clk`` reset holds the request
+for values, and the handshake keeps running through the reset, so every
+transfer captured during it is unused, and the ring side starts another
+while the request for values stands. The capture that ends the request for
+values, and raises ``cmd_ready``, is the first one after the reset. Its
+request rose at most three ``clk`` cycles before the end of the reset, or
+later, so the values hold every write made before that transfer began,
+whatever the length of the reset and the phase of a transfer when it
+began. A capture made during the reset loads values that this capture
+replaces. A write whose data word is sampled at the edge that starts a
+transfer stays marked as written, so the next transfer carries it.
+
+After a ``clk`` reset the ring side sees the request for values within
+three ``ring_clk`` edges, one transfer under way completes in at most six
+cycles, and the next is captured within two more, so ``cmd_ready`` rises
+within 16 ``ring_clk`` cycles of the later release, as for a write. The
+ring side acts only on ``ring_clk`` edges, so a stopped ``ring_clk`` holds
+``cmd_ready`` low until it runs again.
 
 2.5 Port budgets that the limits do not fix
 -------------------------------------------
@@ -1171,6 +1195,35 @@ released cell fixed, over the free sites beside the region, then legalized,
 and repaired for slew, capacitance and setup on the placed wires before
 routing. Only the new cells may be sized, and only their nets buffered.
 
+6.9 Release 1.5 ECO
+-------------------
+
+Release 1.5 brings the crossing's ``clk`` side of section 2.4 into release
+1.4's routed layout as a functional ECO, and keeps its ports, pins,
+outline, placement, clock tree and spare clusters. The patched RTL is
+synthesized as the earlier releases were. For each of the 24 registers of
+``u_cfg`` the inputs of the two netlists are proved equal or different, and
+three differ: the acknowledge and both stages of the request's
+synchronizer, which lose their reset. Synthesis names a register after the
+kind of flop that it infers, so these three are renamed to their released
+names before the proof. No register is added or removed, so the scan chains
+and the clock tree stay as they are.
+
+The patched netlist gives each changed input one inverter from the
+driving flop's inverted output, and the reset gates that the inputs leave
+then drive nothing. In release 1.4's layout five cells are removed: three
+gates of ``u_cfg`` and two hold buffers that stood on the old inputs. The
+ECO's budget is at most 12 cells added (the three inverters and up to three
+repair buffers on each changed input), at most 8 removed (the five and
+three for margin), and no released cell moved, resized or changed.
+The area changes by less than 1 um2, so the floorplan check holds the
+layout to release 1.4's top of 56.41% (section 6.8).
+
+The three inverters are placed from the mean of their neighbours with
+every released cell fixed, then legalized, routed and repaired by the
+steps of section 6.8. The synchronizer's first stage is timed from the
+ring's request only in ``shift`` mode, where the two clocks are one.
+
 7 Power, clock and test
 =======================
 
@@ -1208,10 +1261,11 @@ throughput                   8,800 cycles per CTU     testbench, sign-off goal
 worst-case rate              8,800 cycles per CTU     testbench (``test=worst``, case
                                                       ``stress``), own check
 utilization                  53%, and at most 56%     own script (band 53 +- 3%; on
-                             plus a planned ECO area  release 1.4's layout 56.41%,
-                                                      section 6.8)
+                             plus a planned ECO area  the layouts of releases 1.4
+                                                      and 1.5 56.41%, sections 6.8
+                                                      and 6.9)
 spare cells' reach           59 um (section 6.7)      own script, layouts of releases
-                                                      1.3 and 1.4
+                                                      1.3 to 1.5
 ===========================  =======================  ================================
 
 8.1 Open items
@@ -1246,4 +1300,12 @@ all 40 cells of the limit table.
 
 Release 1.4's new cells lie outside the warp's region (section 6.8), and
 its layout fills the core to 56.30%, above the band of 53 +- 3% and within
-the planned ECO area.
+the planned ECO area. Release 1.5 keeps that fill.
+
+The tests of writes made around a ``clk`` reset (section 2.4) stop
+``ring_clk`` only while the handshake is idle, and no check of internal
+signals holds that the write at the edge that starts a transfer is
+reached, beyond the settings that were probed. A four-state simulation
+with the clocks started in another order than section 8 of the interface
+document gives can keep ``cmd_ready`` unknown for a while, because the
+acknowledge is not reset.
