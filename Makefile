@@ -25,6 +25,10 @@ R14_DIR      := $(BUILD)/r14
 R14_SRC      := $(R14_DIR)/src
 R14_SYNTH    := $(R14_DIR)/synth
 R14_FLOW     := $(R14_DIR)/flow
+R15_DIR      := $(BUILD)/r15
+R15_SRC      := $(R15_DIR)/src
+R15_SYNTH    := $(R15_DIR)/synth
+R15_FLOW     := $(R15_DIR)/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 PYTHON       := python3
@@ -142,9 +146,9 @@ finish:    $(FLOW_DIR)/6_final.odb
 
 CORNERS := SS TT FF
 
-# The views describe release 1.4, the fallback ECO's layout of the section
+# The views describe release 1.5, the crossing ECO's layout of the section
 # below
-VIEW_FINAL = $(R14_FLOW)/10_final
+VIEW_FINAL = $(R15_FLOW)/11_final
 
 MODES   := func shift
 
@@ -178,9 +182,12 @@ endef
 $(VIEWS_DIR)/ame_spares.csv: $(VIEW_FINAL).odb scripts/spare_table.py
 	$(call spare_table,$(VIEW_FINAL),$@)
 
-# Release 1.3's own table, for its checks
+# Release 1.3's and release 1.4's own tables, for their checks
 $(SPARE_FLOW)/ame_spares.csv: $(SPARE_FLOW)/9_final.odb scripts/spare_table.py
 	$(call spare_table,$(SPARE_FLOW)/9_final,$@)
+
+$(R14_FLOW)/ame_spares.csv: $(R14_FLOW)/10_final.odb scripts/spare_table.py
+	$(call spare_table,$(R14_FLOW)/10_final,$@)
 
 # Each mode's SDC in one file that reads alone, with the register that the
 # port budgets count from written in. Each corner is timed in its own
@@ -383,7 +390,7 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff
 ci: model-test cases sim-unit mutants-unit bench-worst ci-signoff ci-flow eco-ci fit-bound-check fit-bound \
-    fit-assert-check fit-assert-bench spare-ci r14-ci
+    fit-assert-check fit-assert-bench spare-ci r14-ci r15-ci
 ci-signoff:
 	signoff run signoff/ame.toml --only $(CI_CHECKS)
 
@@ -758,7 +765,7 @@ fallback-paths: $(R14_FLOW)/10_final.odb scripts/eco_paths.tcl
 R14_NETLIST := $(R14_FLOW)/10_final.cells.v
 
 .PHONY: r14-own-checks
-r14-own-checks: $(R14_NETLIST) r14-src r14-bench-worst $(VIEWS_DIR)/ame_spares.csv
+r14-own-checks: $(R14_NETLIST) r14-src r14-bench-worst $(R14_FLOW)/ame_spares.csv
 	$(PYTHON) scripts/check_slvt.py $(R14_NETLIST)
 	$(PYTHON) scripts/check_floorplan.py $(R14_FLOW)/10_final.def --stage placed --spares '$(SPARE_PATTERN)' \
 	    --eco-area $(R14_ECO_AREA)
@@ -767,6 +774,157 @@ r14-own-checks: $(R14_NETLIST) r14-src r14-bench-worst $(VIEWS_DIR)/ame_spares.c
 	$(PYTHON) scripts/check_xprop.py --sources $(R14_SRC)/files.f --build $(BUILD)/checks/xprop_r14_rtl
 	$(PYTHON) scripts/check_xprop.py --sources $(R14_SRC)/files.f --netlist $(R14_NETLIST) \
 	    --build $(BUILD)/checks/xprop_r14_netlist
+
+# --------------------------------------------------------------------------
+# Release 1.5: the configuration crossing's reset on release 1.4's routed
+# database
+# --------------------------------------------------------------------------
+
+# Release 1.4's sources with the patches of eco/release15, which let the
+# clk side of the configuration crossing acknowledge requests while in
+# reset, and add the tests of writes made during a clk reset
+R15_PATCHES := $(sort $(wildcard eco/release15/*.patch))
+R15_SCOPE   := u_cfg
+
+# Tests of writes made around a clk reset, each of which must fail on
+# release 1.4's RTL
+R15_FAILS := top:reset_write:crossing top:reset_transfer:crossing top:powerup_write:crossing \
+             top:powerup_idle:crossing
+
+$(R15_DIR)/src.stamp: FORCE
+	$(call stamp,$@,$(ECO_INPUTS) $(ECO_PATCHES) $(SPARE_PATCHES) $(R14_PATCHES) $(R15_PATCHES) scripts/eco_design.py,)
+
+$(R15_SRC)/design.json: $(R15_DIR)/src.stamp
+	$(call source_copy,$(R15_SRC),$(ECO_PATCHES) $(SPARE_PATCHES) $(R14_PATCHES) $(R15_PATCHES))
+
+.PHONY: r15-src
+r15-src: $(R15_SRC)/design.json
+
+$(R15_SYNTH)/1_synth.stamp: $(R15_SRC)/design.json FORCE
+	$(call stamp,$@,$(R15_DIR)/src.stamp tools/synth.tcl $(SDC_FILES),\
+	    THREADS=$(THREADS) "$(TOOL_VERSIONS)" syn_run=$(call recipe_sum,syn_run) \
+	    SYNTH_EFFORT=$(SYNTH_EFFORT) $(notdir $(SYNTH_LIBS)))
+
+$(R15_SYNTH)/1_synth.v: $(R15_SYNTH)/1_synth.stamp
+	@mkdir -p $(R15_SYNTH)
+	rm -rf $(R15_SYNTH)/stages
+	$(call syn_run,$(R15_SRC)/files.f,$(FUNC_SDC),$@,$(R15_SYNTH))
+	@cat $(R15_SYNTH)/units.txt
+
+# The crossing's registers whose next state differs, against the netlist
+# that release 1.4's ECO gives, which its layout carries. The registers that
+# lose their reset take their released names first.
+$(R15_FLOW)/patch.stamp: $(R14_FLOW)/patch.txt $(R15_SYNTH)/1_synth.v FORCE
+	$(call stamp,$@,$(R14_FLOW)/ame_patched.v $(R15_SYNTH)/1_synth.v flow/8_patch.py flow/11_registers.py \
+	    scripts/netlist.py scripts/liberty.py,R15_SCOPE=$(R15_SCOPE))
+
+$(R15_FLOW)/patch.txt: $(R15_FLOW)/patch.stamp
+	@mkdir -p $(R15_FLOW)
+	$(PYTHON) flow/11_registers.py --old $(R14_FLOW)/ame_patched.v --new $(R15_SYNTH)/1_synth.v \
+	    $(foreach scope,$(R15_SCOPE),--scope $(scope)) -o $(R15_FLOW)/1_synth_named.v
+	$(PYTHON) flow/8_patch.py --old $(R14_FLOW)/ame_patched.v --new $(R15_FLOW)/1_synth_named.v \
+	    $(foreach scope,$(R15_SCOPE),--scope $(scope)) --work $(R15_FLOW)/prove -o $(R15_FLOW)/patch.json \
+	    --netlist-out $(R15_FLOW)/ame_patched.v
+
+# Patch and dead cells, fill out, placement, routing, repair, and fill,
+# extraction and GDS, each step with its own database
+r15_pnr = $(call pnr_run,$(1),$(2),AME_BUILD=$(R15_FLOW) AME_R15_START=$(R14_FLOW)/10_final.odb \
+    AME_ECO_PATCH=$(R15_FLOW)/patch.txt $(3))
+
+$(R15_FLOW)/11.stamp: $(R15_FLOW)/patch.txt $(R14_FLOW)/10_final.odb FORCE
+	$(call stamp,$@,$(R15_FLOW)/patch.txt $(R14_FLOW)/10_final.def $(call stage_files,11),$(STAGE_SETTINGS))
+
+$(R15_FLOW)/11_1_patch.odb: $(R15_FLOW)/11.stamp
+	$(call r15_pnr,flow/11_1_patch.tcl,$(R15_FLOW)/11_1_patch.log)
+	@grep '^eco patch: .* cells added' $(R15_FLOW)/11_1_patch.log
+
+$(R15_FLOW)/11_2_unfill.odb: $(R15_FLOW)/11_1_patch.odb
+	$(call r15_pnr,flow/11_2_unfill.tcl,$(R15_FLOW)/11_2_unfill.log)
+
+$(R15_FLOW)/11_3_place.odb: $(R15_FLOW)/11_2_unfill.odb
+	$(call r15_pnr,flow/11_3_place.tcl,$(R15_FLOW)/11_3_place.log)
+	@grep '^eco place:' $(R15_FLOW)/11_3_place.log
+
+$(R15_FLOW)/11_4_route.odb: $(R15_FLOW)/11_3_place.odb
+	$(call r15_pnr,flow/11_4_route.tcl,$(R15_FLOW)/11_4_route.log)
+	@grep '^eco route:' $(R15_FLOW)/11_4_route.log
+
+$(R15_FLOW)/11_5_repair.odb: $(R15_FLOW)/11_4_route.odb
+	$(call r15_pnr,flow/11_5_repair.tcl,$(R15_FLOW)/11_5_repair.log)
+	@grep '^eco repair' $(R15_FLOW)/11_5_repair.log | tail -2
+
+$(R15_FLOW)/11_final.odb: $(R15_FLOW)/11_5_repair.odb
+	$(call r15_pnr,flow/11_6_finish.tcl,$(R15_FLOW)/11_6_finish.log)
+	@test -s $(R15_FLOW)/11_final.def && test -s $(R15_FLOW)/11_final.gds
+
+$(R15_FLOW)/11_final.cells.v: $(R15_FLOW)/11_final.odb flow/7_netlist.tcl
+	$(call r15_pnr,flow/7_netlist.tcl,$(R15_FLOW)/11_final.cells.log,AME_DB=$< AME_VERILOG=$@)
+
+# The committed list of removed cells of the frozen table must be the one
+# that the patch wrote
+R15_EXCEPT := signoff/ame_crossing_frozen.toml
+
+.PHONY: crossing crossing-except
+crossing: $(R15_FLOW)/11_final.odb crossing-except
+crossing-except: $(R15_FLOW)/11_1_patch.odb
+	diff $(R15_FLOW)/frozen_except.toml $(R15_EXCEPT)
+
+# Model tests of the copy, the new top-level tests on release 1.4's RTL,
+# where each must fail, and the sign-off's surviving mutants of the copy,
+# each killed by a unit bench
+.PHONY: r15-model-test r15-fails-on-14 r15-mutants-unit r15-ci r15-bench-worst
+r15-model-test: r15-src
+	cd $(R15_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/model
+
+r15-fails-on-14: r15-src r14-src
+	$(PYTHON) $(R15_SRC)/tests/fails_on_rtl.py --rtl $(R14_SRC)/files.f --rtl-root . \
+	    --build $(R15_DIR)/fails_on_14 $(R15_FAILS)
+
+r15-mutants-unit: r15-src
+	$(PYTHON) scripts/check_mutants.py $(R15_SRC)/tests/unit/mutants.toml --root $(R15_SRC) \
+	    --build $(R15_DIR)/mutants --jobs 4
+
+r15-ci: r15-model-test r15-fails-on-14 r15-mutants-unit
+	signoff run signoff/ame_crossing.toml --only design,bench,coverage,mutants --out $(BUILD)/signoff/ame_crossing_ci
+
+r15-bench-worst: r15-src
+	$(PYTHON) scripts/check_bench.py --design $(R15_SRC)/design.json --build $(R15_FLOW)/bench_worst \
+	    --threads $(THREADS) \
+	    $(foreach case,$(WORST_CASES),--plusargs "+test=worst +case=$(case) +case_root=$(R15_SRC)/tests/cases/") \
+	    --figure-max cycles_per_ctu_worst=$(RATE_LIMIT)
+
+# Placed cells by unit with the ECO's cells in a colour of their own, each
+# drawn 1 um larger so that it shows. RUN names the run in the legend.
+.PHONY: crossing-picture
+crossing-picture: $(R15_FLOW)/11_final.odb scripts/floorplan_picture.py
+	$(PYTHON) scripts/floorplan_picture.py $(R15_FLOW)/11_final.def --lef $(PICTURE_LEFS) $(if $(RUN),--run $(RUN)) \
+	    --changed-list $(R15_FLOW)/reports/11_changed_cells.txt --changed-label 'crossing ECO cells' \
+	    --spares '$(SPARE_PATTERN)' --grow 1.0 \
+	    -o $(R15_FLOW)/11_final_units.png
+
+# Worst paths through the ECO's cells at each corner, with the flow's own
+# parasitics
+.PHONY: crossing-paths
+crossing-paths: $(R15_FLOW)/11_final.odb scripts/eco_paths.tcl
+	$(call r15_pnr,scripts/eco_paths.tcl,$(R15_FLOW)/eco_paths.log,AME_DB=$(R15_FLOW)/11_final.odb \
+	    AME_SPEF=$(R15_FLOW)/11_final.spef AME_REPORT=$(R15_FLOW)/reports/11_eco_paths.txt \
+	    AME_ECO_LIST=$(R15_FLOW)/reports/11_changed_cells.txt)
+	@cat $(R15_FLOW)/reports/11_eco_paths.txt
+
+# The project's own checks on the patched layout and release 1.5's
+# sources. The layout is held to the top of release 1.4's utilization.
+R15_NETLIST := $(R15_FLOW)/11_final.cells.v
+
+.PHONY: r15-own-checks
+r15-own-checks: $(R15_NETLIST) r15-src r15-bench-worst $(VIEWS_DIR)/ame_spares.csv
+	$(PYTHON) scripts/check_slvt.py $(R15_NETLIST)
+	$(PYTHON) scripts/check_floorplan.py $(R15_FLOW)/11_final.def --stage placed --spares '$(SPARE_PATTERN)' \
+	    --eco-area $(R14_ECO_AREA)
+	$(PYTHON) scripts/check_rf_read.py $(R15_NETLIST)
+	$(PYTHON) scripts/scan_shift.py $(R15_NETLIST) --build $(BUILD)/checks/scan_r15 --spares '$(SPARE_PATTERN)'
+	$(PYTHON) scripts/check_xprop.py --sources $(R15_SRC)/files.f --build $(BUILD)/checks/xprop_r15_rtl
+	$(PYTHON) scripts/check_xprop.py --sources $(R15_SRC)/files.f --netlist $(R15_NETLIST) \
+	    --build $(BUILD)/checks/xprop_r15_netlist
 
 # --------------------------------------------------------------------------
 # Sign-off
@@ -811,28 +969,32 @@ signoff/ame_power.toml: $(FLOW_DIR)/6_final.odb scripts/power_sources.py
 SIGNOFF_ARGS ?=
 
 # Every release's layout and sources are built first: release 1.1, the ECO
-# of release 1.2 on it, release 1.3's spares on that, and release 1.4's ECO
-# on release 1.3 with its views. The sign-offs then run one at a time,
-# because one takes up to 27 GB of the machine's 47 (run r15), and each
-# release's own checks follow. Any failure fails, after all have run.
+# of release 1.2 on it, release 1.3's spares on that, release 1.4's ECO on
+# release 1.3, and release 1.5's ECO on release 1.4 with its views. The
+# sign-offs then run one at a time, because one takes up to 27 GB of the
+# machine's 47 (run r15), and each release's own checks follow. Any failure
+# fails, after all have run.
 SIGNOFF_STATUS = $(BUILD)/layouts.status \
-    $(foreach dir,$(FLOW_DIR) $(ECO_FLOW) $(SPARE_FLOW) $(R14_FLOW),$(dir)/signoff.status $(dir)/own_checks.status)
+    $(foreach dir,$(FLOW_DIR) $(ECO_FLOW) $(SPARE_FLOW) $(R14_FLOW) $(R15_FLOW),$(dir)/signoff.status \
+        $(dir)/own_checks.status)
 
 # $(call signoff_job,CONFIGURATION,STATUS_FOLDER)
 signoff_job = { signoff run signoff/$(1).toml $(SIGNOFF_ARGS) > $(BUILD)/signoff/$(1).log 2>&1; \
     echo $$? > $(2)/signoff.status; tail -3 $(BUILD)/signoff/$(1).log; }
 
 signoff: synth finish signoff/ame_power.toml
-	$(MAKE) eco eco-src spares spare-src fallback r14-src views; echo $$? > $(BUILD)/layouts.status
+	$(MAKE) eco eco-src spares spare-src fallback r14-src crossing r15-src views; echo $$? > $(BUILD)/layouts.status
 	@mkdir -p $(BUILD)/signoff
 	$(call signoff_job,ame,$(FLOW_DIR))
 	$(call signoff_job,ame_eco,$(ECO_FLOW))
 	$(call signoff_job,ame_spare,$(SPARE_FLOW))
 	$(call signoff_job,ame_fallback,$(R14_FLOW))
+	$(call signoff_job,ame_crossing,$(R15_FLOW))
 	$(MAKE) -k own-checks; echo $$? > $(FLOW_DIR)/own_checks.status
 	$(MAKE) -k eco-own-checks; echo $$? > $(ECO_FLOW)/own_checks.status
 	$(MAKE) -k spare-own-checks; echo $$? > $(SPARE_FLOW)/own_checks.status
 	$(MAKE) -k r14-own-checks; echo $$? > $(R14_FLOW)/own_checks.status
+	$(MAKE) -k r15-own-checks; echo $$? > $(R15_FLOW)/own_checks.status
 	@grep -H . $(SIGNOFF_STATUS)
 	@exit $$(cat $(SIGNOFF_STATUS) | sort -n | tail -1)
 

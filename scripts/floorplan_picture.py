@@ -20,7 +20,7 @@ UNITS = [
     ("fit sum lanes",      0xffbb78, None),
     ("search array",       0x1f77b4, r"^(u_search\.|eco__u_search_)"),
     ("fit unit",           0xff7f0e, r"^u_fit\."),
-    ("warp check",         0x2ca02c, r"^u_warp\."),
+    ("warp check",         0x2ca02c, r"^(u_warp\.|eco__u_warp_)"),
     ("input buffers",      0x9467bd, r"^u_input\."),
     ("SRAM wrappers",      0x8c564b, r"^u_mem\."),
     ("result queue",       0xe377c2, r"^u_result\."),
