@@ -385,12 +385,15 @@ ci-flow: synth place early equiv
 
 # Continuous integration: checks of the sources with coverage and mutants,
 # then the flow through global placement, and the same source checks on
-# each release's patched copy
+# each release's patched copy. Each source sign-off keeps about seven cores
+# busy, so they run two at a time.
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff
-ci: model-test cases sim-unit mutants-unit bench-worst ci-signoff ci-flow eco-ci fit-bound-check fit-bound \
-    fit-assert-check fit-assert-bench spare-ci r14-ci r15-ci
+.PHONY: ci ci-signoff ci-releases
+ci: model-test cases sim-unit mutants-unit bench-worst ci-flow fit-bound-check fit-bound \
+    fit-assert-check fit-assert-bench ci-releases
+ci-releases:
+	$(MAKE) -j2 ci-signoff eco-ci spare-ci r14-ci r15-ci
 ci-signoff:
 	signoff run signoff/ame.toml --only $(CI_CHECKS)
 
