@@ -21,7 +21,64 @@ rate holds for any content. The top's reference-pixel bus crosses the
 block through two register stages, and configuration arrives on a
 register ring.
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 mends the configuration crossing after a ``clk`` reset
+(specification, sections 2.3 and 2.4). In releases 1.1 to 1.4 the ring side
+launched a transfer as soon as the ``clk`` side asked for values, and when
+``rst_n`` outlasted that launch, the ``clk`` side took the waiting transfer's
+values at the end of the reset and raised ``cmd_ready`` with them. Writes
+made during the reset then reached only later commands. For example, with
+RES_THR and SAD_MUL written during a reset of 200 cycles, the first CTU
+after it was computed with the earlier values. Now the ``clk`` side
+acknowledges every request, in reset too, and takes values only from the
+first transfer that it captures after the reset, so ``cmd_ready`` rises
+with every write that the rule of interface section 7.3 covers.
+
+The change is a functional ECO on release 1.4's routed database
+(specification, section 6.9). The acknowledge and both stages of the
+request's synchronizer lose their reset. Each of their inputs takes one
+inverter, three reset gates and two hold buffers that then drive nothing
+are removed, and the repair adds three hold buffers on the new inputs. No
+register is added, so the scan chains, the clock tree and the spare
+clusters stay.
+
+Six new top-level tests hold writes around a ``clk`` reset to the rule:
+``reset_write``, ``reset_transfer``, ``powerup_write`` and
+``powerup_idle`` fail on release 1.4's RTL and pass on release 1.5's,
+and ``ring_stop`` and ``write_launch`` check a stopped ``ring_clk`` and a
+write at the edge that starts a transfer. Every top-level test now checks
+that ``cmd_ready`` rises within 16 ``ring_clk`` cycles of a reset's
+release. The review of the change (design review, section 9) led to the
+bound, the row for a write at a launch in interface Table 7, and
+corrections of the documents' wording.
+
+Table 1 gives the sign-off figures of run r17 against release 1.4's.
+
+=============================  =============  =============
+Figure                         Release 1.4    Release 1.5
+=============================  =============  =============
+setup at SS                    +25.158 ps     +25.157 ps
+hold at SS, at FF              +23.2, +6.049  +23.2, +6.049
+clock-pin slew                 56.635 ps      56.635 ps
+port skew (clk, SS)            31.4 ps        31.4 ps
+IR drop                        0.55%          0.55%
+power at TT, workload          79.659 mW      79.659 mW
+utilization                    56.30%         56.30%
+cells added, removed, moved    2,074, 919, 0  6, 5, 0
+cycles per CTU (workload)      5,675          5,675
+=============================  =============  =============
+
+Open in release 1.5: the new tests run only in release 1.5's copy, so
+``ring_stop`` and ``write_launch``, which release 1.4 also passes, were not
+run on releases before it; ``ring_stop`` stops ``ring_clk`` only with the
+handshake idle; a write at a launch edge is reached by ``write_launch`` on
+the settings tried, which no check of internal signals holds; and the
+equivalence reference is release 1.4's reference with the proven patch
+of the crossing.
+
+2 Release 1.4
 =============
 
 Release 1.4 derives the subblock vectors of the warped check as VVC does,
@@ -79,7 +136,7 @@ release 1.3's; and the equivalence reference is release 1.2's reference
 with the proven patch of the walker. The release run from a clean checkout
 is run r16.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 is commit ``7accc1e`` (tag ``v1.3``). It adds 15 clusters of
@@ -98,7 +155,7 @@ read-port checker instantiated in its scheduler by the patch of
 ``eco/release13``, so the bench runs of release 1.3's sign-off carry the
 port assertions.
 
-2.1 Layout
+3.1 Layout
 ----------
 
 Figure 1 shows the routed block of release 1.3 (run r13) by unit. The
@@ -114,7 +171,7 @@ under F0 and F1, and at the search control and the fit scheduler.
    Figure 1. Release 1.3 (run r13, equal to r14): placed cells by unit,
    the 15 spare clusters in magenta, SRAMs and pins
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 In a clean checkout of ``7accc1e``, ``make signoff THREADS=8``, without
@@ -139,7 +196,7 @@ Release 1.3 is rebuilt by checking out ``7accc1e`` into an empty folder
 and running ``make signoff`` there, which rebuilds and signs off releases
 1.1, 1.2 and 1.3 in turn.
 
-2.3 Targets
+3.3 Targets
 -----------
 
 Table 2 gives each target against its measured figure for release 1.3
@@ -256,7 +313,7 @@ estimates.
      - \-
      - ``scripts/spare_table.py``
 
-2.4 Closed
+3.4 Closed
 ----------
 
 Releases 1.1, 1.2 and 1.3 close function (bench, gate-level simulation,
@@ -273,7 +330,7 @@ off the chains with tied clocks, the scan shift through all 16 chains, and
 the fit's read-port assertions in every top-level bench run of its
 sign-off.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The items below stay open or thin at release 1.3. The run records list
@@ -334,7 +391,7 @@ the rest.
   Equivalence is compared with ``scan_en`` at 0 only. Power leaves glitch
   power out.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 is commit ``8f6e65c`` (tag ``v1.2``). It changes one
@@ -348,7 +405,7 @@ the sources under ``build/eco/src``. The 36 register inputs of the search
 minimum take 615 new cells, 32 released cells are removed, and no released
 cell moves.
 
-3.1 Sign-off
+4.1 Sign-off
 ------------
 
 In a clean checkout of ``8f6e65c``, ``make signoff THREADS=8``, without
@@ -366,14 +423,14 @@ Release  Configuration                 Checks passed
 ``signoff run signoff/ame_eco.toml --release`` on the same layout then
 ended SIGNOFF PASS with 30 checks passed, and ``signoff run
 signoff/ame.toml --release`` on release 1.1's layout of that checkout with
-29 (run r12). Table 2 (section 2.3) gives the figures of release 1.2.
+29 (run r12). Table 2 (section 3.3) gives the figures of release 1.2.
 
 Release 1.2 is rebuilt by checking out ``8f6e65c`` into an empty folder
 and running ``make signoff`` there. That rebuilds release 1.1's layout and
 signs it off, then runs the ECO, the views of release 1.2 and the ECO's
 sign-off.
 
-3.2 Rate bound after the release
+4.2 Rate bound after the release
 --------------------------------
 
 From commit ``d4eb166``, after the release, the specification's rate bound
@@ -384,17 +441,17 @@ the fit's bound is 3,987 and the rate bound 8,618 (design review, section
 6). The RTL, the layout and the release's figures are unchanged by
 either.
 
-3.3 Closed
+4.3 Closed
 ----------
 
-Beyond what section 2.4 gives for releases 1.1 to 1.3, release 1.2
+Beyond what section 3.4 gives for releases 1.1 to 1.3, release 1.2
 closes the frozen layout of release 1.1 (ports, pins, pin order, outline,
 placement, clock tree) and the ECO's cell budget. It also closes the new
 search unit cases and the case ``flat``, each seen to fail on release
 1.1's RTL (design review, section 5), and the scan shift through all 16
 chains of the ECO's netlist.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 is commit ``56fd4a4`` (tag ``v1.1``). It stores the window
@@ -406,7 +463,7 @@ dy, then the smaller dx.
 In a clean checkout of ``56fd4a4``, ``make signoff THREADS=8``, without
 ``--record``, and ``signoff run signoff/ame.toml --release`` both ended
 SIGNOFF PASS with 29 checks passed (run r10). Run r12 signed off the same
-layout again from ``8f6e65c``. Table 2 (section 2.3) gives the figures of
+layout again from ``8f6e65c``. Table 2 (section 3.3) gives the figures of
 release 1.1.
 
 Commit ``f37763c``, first named as release 1.1, is not a release. Its
@@ -416,7 +473,7 @@ with ``--record`` (run r09).
 Release 1.1 is rebuilt by checking out ``56fd4a4`` into an empty folder
 and running ``make signoff`` there.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is commit ``b255981``, signed off by run r06. It is rebuilt in

@@ -13,6 +13,20 @@ ame,setup_slack_ns,0.025154
 ame,synth_cells,59581
 ame,timed_endpoints,56076
 ame,wire_length_um,778118
+ame_crossing,bench_cycles_per_ctu,5675
+ame_crossing,cell_area_um2,11468.4
+ame_crossing,core_area_um2,36881.7
+ame_crossing,die_area_um2,37727.8
+ame_crossing,excepted_endpoints,48
+ame_crossing,exceptions,6
+ame_crossing,hold_slack_ns,0.006049
+ame_crossing,max_delays_ns,0.909
+ame_crossing,period_ns,0.909
+ame_crossing,power_mw,79.6589
+ame_crossing,setup_slack_ns,0.025157
+ame_crossing,synth_cells,61059
+ame_crossing,timed_endpoints,56076
+ame_crossing,wire_length_um,794257
 ame_eco,bench_cycles_per_ctu,5675
 ame_eco,cell_area_um2,11338
 ame_eco,cells_changed,647
