@@ -76,7 +76,7 @@ run on releases before it; ``ring_stop`` stops ``ring_clk`` only with the
 handshake idle; a write at a launch edge is reached by ``write_launch`` on
 the settings tried, which no check of internal signals holds; and the
 equivalence reference is release 1.4's reference with the proven patch
-of the crossing.
+of the crossing. The release run from a clean checkout is run r18.
 
 2 Release 1.4
 =============

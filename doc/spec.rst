@@ -137,10 +137,10 @@ began. A capture made during the reset loads values that this capture
 replaces. A write whose data word is sampled at the edge that starts a
 transfer stays marked as written, so the next transfer carries it.
 
-After a ``clk`` reset the ring side sees the request for values within
-three ``ring_clk`` edges, one transfer under way completes in at most six
-cycles, and the next is captured within two more, so ``cmd_ready`` rises
-within 16 ``ring_clk`` cycles of the later release, as for a write. The
+After a ``clk`` reset a transfer under way completes within about eight
+``ring_clk`` cycles, and the next is captured about one cycle after it
+starts, so ``cmd_ready`` rises within 16 ``ring_clk`` cycles of the later
+release, as for a write. The
 ring side acts only on ``ring_clk`` edges, so a stopped ``ring_clk`` holds
 ``cmd_ready`` low until it runs again.
 
