@@ -38,4 +38,5 @@ r14    release 1.3 (7accc1e), PASS  +25.2      0        +6.1        0         0 
 r15    release 1.4 ECO, PASS        +25.2      0        +6.0        0         0         56.3             74k    229.4 x 164.4
 r16    release 1.4 (a97ea7f), PASS  +25.2      0        +6.0        0         0         56.3             74k    229.4 x 164.4
 r17    release 1.5 ECO, PASS        +25.2      0        +6.0        0         0         56.3             74k    229.4 x 164.4
+r18    release 1.5 (24bfc40), PASS  +25.2      0        +6.0        0         0         56.3             74k    229.4 x 164.4
 =====  ===========================  =========  =======  ==========  ========  ========  ===============  =====  ==============

@@ -14,10 +14,11 @@ a register ring.
 ## Targets
 
 Table 1 gives each target with the figures of release 1.5 from run r17
-(the commit that records that run) and those of release 1.4 from run r15
-(commit `a97ea7f`, signed off as checked out in run r16).
+(commit `24bfc40`, signed off as checked out in run r18) and those of
+release 1.4 from run r15 (commit `a97ea7f`, signed off as checked out in
+run r16).
 
-| Target | Limit | Release 1.5 (run r17) | Release 1.4 (run r15, `a97ea7f`) | Measured by |
+| Target | Limit | Release 1.5 (run r17, `24bfc40`) | Release 1.4 (run r15, `a97ea7f`) | Measured by |
 |---|---|---|---|---|
 | Setup at SS, 5% OCV | 0 ps or better | +25.2 ps | +25.2 ps | sign-off, both modes |
 | Hold at SS and FF | 0 ps or better | +23.2 ps (SS), +6.0 ps (FF) | +23.2 ps (SS), +6.0 ps (FF) | sign-off, both modes |
@@ -47,7 +48,7 @@ running `make signoff` there. Table 2 lists the releases.
 
 | Release | Commit | What changed | Sign-off run |
 |---|---|---|---|
-| 1.5 | the commit that records run r17 | after a `clk` reset, `cmd_ready` rises with every write that the ring made before it, functional ECO on release 1.4's routed database | r17 |
+| 1.5 | `24bfc40` (tag `v1.5`) | after a `clk` reset, `cmd_ready` rises with every write that the ring made before it, functional ECO on release 1.4's routed database | r17, release run r18 |
 | 1.4 | `a97ea7f` (tag `v1.4`) | VVC affine fallback in the warped check, functional ECO on release 1.3's routed database | r15, release run r16 |
 | 1.3 | `7accc1e` (tag `v1.3`) | 15 clusters of spare cells, 165 cells in all, as a base-layer ECO on release 1.2's routed database | r14 (layout from r13) |
 | 1.2 | `8f6e65c` (tag `v1.2`) | a tie among equal SADs goes to the candidate nearest the predictor, functional ECO on release 1.1's routed database | r12 |
@@ -77,20 +78,20 @@ Closed:
   crossing after a `clk` reset of any length and phase, release 1.4's
   frozen layout and the ECO's goals (6 cells added, 5 removed, none moved),
   every own check, the new tests failing on release 1.4's RTL, and the
-  views.
+  views. From a clean checkout of `24bfc40`, `make signoff` passed all five
+  releases with every own check, and the release run passed (run r18).
 - CI signs off coverage, and coverage and mutants on the sources of every
-  later release.
+  later release, two sign-offs at a time; at `24bfc40` it passed in a
+  fresh clone in 20 minutes.
 
 Open or thin:
 
-- Release 1.5 is not yet signed off from a clean checkout.
 - `ring_stop` stops `ring_clk` only with the handshake idle, and that
   `write_launch` meets the edge that starts a transfer rests on a probe of
   internal signals, not on a check.
 - A four-state simulation with the clocks started in another order than
   the interface document's section 8 gives can keep `cmd_ready` unknown
   for a while, because the acknowledge is not reset.
-- CI takes about 28 minutes beside a sign-off, above the aim of 20.
 - Release 1.4's margins of FF hold and clock-pin slew are 0.012 ps and
   0.018 ps thinner than release 1.3's, on the same released path and pin.
 - Release 1.4's ECO fills the core to 56.3%, above the band of 53 +- 3%,
