@@ -11,7 +11,7 @@ Ortler-AME affine motion estimator: integration
 =======
 
 ``make views`` builds the hand-off views from the routed database of
-release 1.3, the spare cells' layout (section 1.5), into ``build/views``.
+release 1.5, the crossing ECO's layout, into ``build/views``.
 Table 1 lists them. The figures of sections 1.1 to 1.3 were taken from the
 views of release 1.1, built by run r08 from the RTL at commit ``cba6584``,
 on the layout that the sign-off of run r08 read. Release 1.1's run r10
